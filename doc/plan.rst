@@ -1,0 +1,796 @@
+Kembs-CRS plan
+==============
+
+Kembs-CRS is the cull-result replay sequencer of one graphics processing
+cluster. The front end sends every draw, in API order, both to the position
+prepass and to us. The prepass culls every primitive of every instance and
+sends back one verdict bit per primitive per instance, packed in 64-bit
+survivor words, in any draw order. We queue the draws, collect their masks,
+retire the draws strictly in API order, and turn each surviving primitive
+into three 32-bit index-buffer offsets and a 16-bit instance ID for attribute
+fetch, up to four primitives a cycle. Freed mask space goes back to the
+prepass as credits.
+
+The block is one flat level, ``kembs_crs``, in ASAP7 at 900 MHz (period
+1.111 ns) at the SS corner (0.63 V, 100 C). It has about 51,000 placed cells
+and 20 SRAM macros, with memory BIST and full scan. Module names start with
+``crs_``. The ports and registers are specified bit by bit in Kembs-CRS
+interface, and the signals between units in Kembs-CRS unit interfaces. This
+document is the specification of the block as a whole, with its floorplan and
+clocking.
+
+Draw flow
+---------
+
+A draw descriptor arrives on the draw port and is written into the
+descriptor queue. At the same time its epoch stamp, its expected word count
+and its topology go into a side table in flops. When a window slot is free
+the draw moves from the side table into the scoreboard, which then waits for
+the draw to become complete.
+
+The prepass meanwhile culls the same draw and sends its survivor words on the
+survivor port, each with the draw's tag, a ring address and the epoch it
+culled under. The words are written into the mask ring, and the scoreboard
+counts them at the bank write. Strip and fan draws also send segment records,
+which go into the segment store.
+
+Retire selection looks at the draws from the retire head onward and retires
+them strictly in order. A complete draw with no survivor that does not
+replay retires without touching the expansion. Any other draw is issued to
+the expansion. The replay unit reads its descriptor and its mask two words a
+cycle into a pair buffer. The compress picks out up to four surviving
+primitives a cycle, the four expansion lanes compute their offsets and
+instance IDs, and the output stage sends them to attribute fetch as one
+512-bit beat.
+
+As an example, take a list draw of 12 primitives and 300 instances. Its
+stride is 16 verdicts, so four instances share a 64-bit word and the mask is
+75 words long. If a tenth of the primitives survive, the draw sends 360
+primitives in 90 beats. Its 75 words go back to the prepass as credits once
+their read data has reached the pair buffer and every older word has gone
+back, and its tag goes back when its last primitive leaves the expansion.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - held in
+   * - in-flight window (``WINDOW``)
+     - 48 draws, accepted from 32 to 64
+     - flops
+   * - descriptor queue
+     - 128 descriptors of 128 bits
+     - two ``fakeram7_128x64``, each holding one half of every descriptor
+   * - descriptor side table
+     - 128 entries of 23 bits (epoch 8, expected words 13, topology 2)
+     - flops
+   * - mask ring
+     - 4,096 words of 64 bits, 262,144 verdicts
+     - sixteen ``fakeram_256x64``, bank selected by ring address bits 3:0
+   * - segment store
+     - 256 records of 64 bits
+     - two ``fakeram7_256x32``, first primitive in one, index offset in the
+       other
+   * - pair buffer
+     - 6 entries of two words
+     - flops
+   * - segment walk buffer
+     - 8 records
+     - flops
+   * - draw tag
+     - 6 bits
+     -
+   * - epoch
+     - 8 bits
+     -
+
+The widths follow from these sizes. A tag of 6 bits covers a window of up to
+64 draws, so the tag width does not change with ``WINDOW``. The ring holds
+16 x 256 = 4,096 words, so a ring address has 12 bits, and a word count or a
+word credit from 0 to 4,096 needs 13. A draw of at most 4,096 words holds at
+most 4,096 x 64 = 262,144 verdicts, which bounds ``prim_count``. The queue
+index has 7 bits and the segment index 8, and segment credits from 0 to 256
+need 9. An 8-bit epoch is enough because the intake never lets the epoch run
+255 or more ahead of the oldest draw not yet retired (see Prepass protocol
+below), so all epochs in flight are distinct.
+
+The window fill needs each draw's epoch stamp, expected word count and
+topology, so these sit in the side table and the fill never reads the
+macros. That leaves the queue with two accesses per draw, the intake write
+and the expansion read.
+
+Window size
+~~~~~~~~~~~
+
+``WINDOW`` is the sizing parameter of the block. It is set at the first
+synthesis, within 32 to 64, to bring the placed cell count (fill, tap and
+decap cells aside) nearest 51,000. It changes mainly the scoreboard, at about
+167 cells an entry before scan, the clock tree and repair (8,000 cells for 48
+entries), so the accepted range moves the placed count by 3,000 to 3,600
+cells either way. The tag stays 6 bits wide whatever ``WINDOW`` is, and the
+queue, ring and segment store do not change.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+     - estimated cells at ``WINDOW`` = 48
+   * - ``crs_draw_intake``
+     - draw port, epoch counter, stamping, marker hold-back, error checks
+     - 800
+   * - ``crs_desc_queue``
+     - the two 128x64 macros, one access a cycle, expansion read ahead of
+       intake write
+     - 900
+   * - ``crs_desc_side``
+     - side table, written at intake
+     - 4,200
+   * - ``crs_window_fill``
+     - moves queued draws from the side table into free window slots
+       without reading the macros
+     - 600
+   * - ``crs_surv_intake``
+     - survivor port and write buffer, which waits on a bank conflict
+     - 800
+   * - ``crs_mask_store``
+     - the 16 banks and the read crossbar, one write and two reads a cycle
+     - 4,500
+   * - ``crs_seg_intake``, ``crs_seg_store``
+     - segment port and ring
+     - 900
+   * - ``crs_scoreboard``
+     - ``WINDOW`` entries of expected and written words, epochs and flags,
+       and the retire selection
+     - 8,000
+   * - ``crs_replay``
+     - reads the descriptor and word pairs of the issued draw into the
+       six-entry pair buffer, and replays in full
+     - 2,300
+   * - ``crs_seg_walk``
+     - fetches the records of a strip or fan draw from the moment it
+       completes, into an eight-record buffer
+     - 1,200
+   * - ``crs_compress``
+     - up to four surviving primitives a cycle from a window over the current
+       and next pair
+     - 4,000
+   * - ``crs_expand``, ``crs_expand_lane`` (4)
+     - offsets for lists, strips and fans, and instance IDs
+     - 6,000
+   * - ``crs_output``
+     - 512-bit beat with a skid buffer
+     - 2,000
+   * - ``crs_credit``
+     - credit beats
+     - 300
+   * - ``crs_apb`` (apb_pclk), ``crs_regs`` (clk)
+     - APB slave, request and acknowledge handshake, control, status and
+       counters
+     - 1,500
+   * - ``crs_mbist``, ``crs_mbist_collar`` (20)
+     - march engine and collars
+     - 5,000
+   * - wrappers
+     - ``crs_sram_256x64``, ``crs_sram_128x64``, ``crs_sram_256x32``,
+       ``crs_clock_gate``, ``crs_sync``, ``crs_reset_sync``, ``crs_lockup``
+     -
+
+The column of cells is an estimate until the first synthesis, whose counts
+replace it. It sums to about 43,000 cells before scan, the clock tree and
+repair. The scan swap exchanges flops one for one and adds only the lockup
+latch and the scan enable tree. Clock tree and repair buffers are expected to
+add 15 to 35 percent, which gives 49,000 to 58,000 placed cells and brackets
+the 51,000 target. ``WINDOW`` then brings the count to the target.
+
+Retire selection is the hardest unit and is written first. In one cycle it
+looks from the head across the window, retires every complete draw ahead of
+the first draw that needs the expansion, issues that draw if it is complete
+and the expansion can take it, and moves the head. It is a rotating
+find-first over ``WINDOW`` bits and a ``WINDOW``-to-1 multiplexer.
+
+Latency and throughput
+----------------------
+
+A complete draw that becomes the retire head at one clock edge has its first
+primitive in the output register nine edges later, when no other draw is in
+the expansion and ``af_ready`` is high. The read request must come from a
+flop, because the ready of a macro write port depends on it in the same
+cycle, so the replay registers the request before the collars take it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - loaded at that edge
+   * - 0
+     - the draw becomes the retire head
+   * - 1
+     - retire selection issues it, and the replay's request register takes
+       the descriptor address and the first word pair
+   * - 2
+     - collar input registers
+   * - 3
+     - the macros sample the request
+   * - 4
+     - read data through the crossbar into the pair buffer, and the
+       descriptor into the replay
+   * - 5, 6
+     - compress
+   * - 7, 8
+     - expansion
+   * - 9
+     - output register, ``af_valid`` high
+
+The count has no spare cycle. For a strip or fan the bound holds when the
+segment record of the first survivor is among the first four records of the
+draw, because the walk fetches them from the moment the draw completes. Each
+further record before it adds one cycle.
+
+Throughput is four surviving primitives a cycle in steady state. Three
+limits apply, and the interface specification states them for verification.
+
+* Small draws. The queue port serves one access a cycle and each draw needs
+  two (intake write and expansion read), so in steady state one draw passes
+  every two cycles at most. A draw of ``n`` survivors then delivers ``n / 2``
+  primitives a cycle, and full rate needs eight survivors or more. Draws of
+  four survivors run at two a cycle.
+* Segments. The segment store gives one record a cycle, so strips and fans
+  reach four a cycle only when their segments hold four primitives or more
+  on average. A strip of two-triangle segments runs at two a cycle.
+* Culled stretches. The mask is walked two words a cycle, 128 verdicts. When
+  ``prim_count`` is a multiple of 64 every verdict is a primitive, so a fully
+  culled stretch skips 128 primitives a cycle. Otherwise the unused bits of
+  each stride are walked too. The stride is less than twice ``prim_count``,
+  so at least 64 primitives pass a cycle (33 primitives in a stride of 64
+  skip 66 a cycle).
+
+The pair buffer has six entries. An entry is taken when its read issues and
+freed when the compress moves past it. A pair with survivors holds its entry
+for five cycles (three from issue to landing, two in the compress window),
+and a zero pair for four, because it passes in one. One pair a cycle
+therefore needs five entries. The sixth keeps the rate if the crossbar ever
+gains a register stage. With four entries, alternating pairs of 2 and 6
+survivors would reach only 4 x 4 / 5 = 3.2 primitives a cycle.
+
+Prepass protocol
+----------------
+
+The ordering and replay rules between the prepass and us are a main job of
+the block, so they are model-checked before the scoreboard RTL is written (see
+Verification). In order:
+
+1. Tags. Draw ``k``, counting descriptors since reset and not markers, has
+   tag ``k mod WINDOW``. After reset the prepass holds ``WINDOW`` tag
+   credits, 4,096 word credits and 256 segment credits. It takes a tag credit
+   when it starts a draw and sends words and records only for tags it holds.
+2. Mask ring and stride. Each instance of a draw takes a stride of verdict
+   bits, ``prim_count`` rounded up to a power of two up to 64 and to a
+   multiple of 64 above. Instance and primitive then follow from a verdict's
+   position by shifts and masks, and at least half of every stride is used.
+   Every draw takes ``max(1, ceil(inst_count * stride / 64))`` words, so an
+   empty draw (no primitives or no instances) still takes exactly one word,
+   which the prepass sends as zero. The prepass allocates each draw's words
+   contiguously in ring order and spends their credits before sending any of
+   them. Words of different draws, and words of one draw, may arrive in any
+   order. No draw exceeds 4,096 words, because the front end splits larger
+   ones.
+3. Segments. A strip or fan draw that is not empty sends 1 to 256 segment
+   records, in API order of draws and in primitive order within a draw, the
+   last marked with ``pp_seg_last``. The store fills in arrival order. List
+   draws and empty draws send none.
+4. Epoch and hold-back. Each marker advances the epoch by one. We stamp each
+   draw with the epoch in force at its place in the draw stream. The intake
+   holds back a marker while accepting it would put the epoch 255 or more
+   ahead of the oldest unretired draw's stamp. If any word of a draw carries
+   an epoch other than its stamp, the draw replays in full (every primitive
+   of every instance), after all of its words have been written. Empty draws
+   never replay.
+5. Completion. A draw is complete when its descriptor is in the window, all
+   of its words have been written into their banks (counted at the bank
+   write, not at the port), and, for a strip or fan, its last record has
+   been written. Since every draw has at least one word, completion proves
+   that the prepass has started the draw and taken its tag.
+6. Credits. Word credits go back strictly in ring order, behind a release
+   pointer that passes only words whose read data has landed in the pair
+   buffer. The words of a draw that retires without expansion, or replays in
+   full, go back when the pointer reaches them, never earlier, because an
+   older draw may still be reading below them. A draw's tag and its segment
+   credits go back together, in API order, when its last primitive leaves
+   the expansion or when it retires without expansion. One credit beat a
+   cycle may carry words, a tag and records together.
+
+The protocol cannot deadlock. The prepass works only on draws whose tags it
+holds, so at most ``WINDOW`` draws (64 at most) lie between the retire head
+and the newest draw with words in flight. Their descriptors always fit in the
+128-entry queue, so the draw port never waits on the prepass and the survivor
+port never waits on the front end. A bank write waits only on a read of the
+same bank in the same cycle, and a read issues only into a free pair buffer
+entry.
+
+Memories and collars
+--------------------
+
+Each of the 20 macros sits in a ``crs_sram_*`` wrapper inside a
+``crs_mbist_collar``.
+
+* On the input side a functional or BIST multiplexer feeds registers that
+  drive the macro pins directly, so every macro input comes from a scan flop
+  and the logic ahead of it is observed by those flops. With ``test_mode``
+  and ``test_scan_en`` both high, ``ce_in`` and ``we_in`` are held low, so
+  shifting never writes a macro.
+* On the output side, in test mode, a bypass multiplexer puts the collar's
+  write-data register in place of ``rd_out``, so the logic after the macro
+  is controllable in scan. The BIST comparator sits after this multiplexer,
+  which passes ``rd_out`` whenever ``test_mode`` is 0.
+* The macros have a typical view only (218 ps access, 50 ps setup and hold).
+  Sign-off derates them by 10 percent, so the access counts as 240 ps and
+  setup and hold as 55 ps at every corner. Figures that rest on this view are
+  estimates.
+* The macro clock pins are clocked 60 to 80 ps ahead of the collar
+  registers, set at clock tree synthesis. This holds the macro inputs
+  without hold buffers and gives the read path the same time (see Timing
+  budgets).
+
+Each macro is single-port, and a read always goes ahead of a write to the
+same macro in the same cycle.
+
+Memory test
+-----------
+
+``crs_mbist`` runs March C- on all 20 macros at once over 256 addresses. The
+128-word macros take the lower half. Their collars skip both the access and
+the compare two cycles later for every address in the upper half, so a read
+they never made is not checked. Each collar
+compares its own read data and keeps a sticky fail bit, which the registers
+report per macro.
+
+The test starts with an APB write. The core drops ``draw_ready``,
+``pp_surv_ready`` and ``pp_seg_ready``, waits four cycles for transfers
+already accepted to land in the port registers, and then tests for idle. An
+occupied port register or write buffer counts as busy, as do a queued
+descriptor, a window entry, the expansion, a waiting output beat and any
+credit still owed. If the block is idle the collar select switches and the
+march runs. Otherwise the start is refused with a status bit and the readies
+rise again, so no transfer is lost. Waiting for the ports to drain instead
+could hang the block (Kembs-CRS design review, DR-15). While the test runs,
+the three readies, ``af_valid`` and ``pp_credit_valid`` stay low. The memory
+contents are undefined afterwards, which is harmless because every word is
+written before it is read.
+
+March C- makes ten accesses per address (w0, then r0 w1 and r1 w0 upward,
+then r0 w1 and r1 w0 downward, then r0). At one access a cycle the march
+takes 10 x 256 = 2,560 cycles. The start sequence (four cycles of hold, the
+idle test, the select switch and the clear of the fail bits) and the
+two-cycle read pipeline at the end add about ten, which the interface
+specification rounds up to a bound of 2,600 cycles. That is 13 percent of
+the 20,000-cycle limit, or 2.9 us at 900 MHz. Running all 20 macros at once
+is the worst case for macro power, and it matches the IR assumption of 3 mW
+per macro accessed every cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``apb_pclk``
+     - held by case analysis
+   * - ``func``
+     - 1.111 ns
+     - 10 ns, asynchronous
+     - ``test_mode`` 0, ``test_scan_en`` 0, collar select functional
+   * - ``bist``
+     - 1.111 ns
+     - 10 ns, asynchronous
+     - ``test_mode`` 0, ``test_scan_en`` 0, collar select free
+   * - ``shift``
+     - 10 ns
+     - 10 ns, in phase with ``clk``
+     - ``test_mode`` 1, ``test_scan_en`` 1
+   * - ``capture``
+     - 10 ns
+     - 10 ns, in phase with ``clk``
+     - ``test_mode`` 1, ``test_scan_en`` 0
+
+Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in every
+mode. The collar select comes from one kept register in ``crs_mbist``. Func
+holds it at functional, and bist leaves it free, so the switch itself, the
+BIST paths and the functional paths are all timed at 900 MHz.
+
+In func and bist the only crossings are the APB request and acknowledge
+handshake and the resets, each through a ``crs_sync``. They are bounded by a
+maximum delay of one core period, ignoring clock latency, with hold cut, and
+the clocks are not put in groups. The scan connection from the last
+``apb_pclk`` flop through the lockup latch into the ``clk`` domain carries
+data only in shift, so it is a false path in func, bist and capture, with
+that reason beside it in the constraints.
+
+Capture times the paths that only test mode opens, such as the memory bypass
+into the capture flops, for setup and hold. Each capture cycle pulses one
+clock domain only, as the scan description states, so the crossings keep the
+same bound as in func and bist instead of a same-edge relation between the
+two 10 ns clocks.
+
+``rst_n`` and ``apb_presetn`` are asserted asynchronously and released
+through a ``crs_reset_sync`` in their own domain, which ``test_mode``
+bypasses. Every other flop has a synchronous reset or none, so every other
+flop can be a scan flop. A core reset alone empties the core and holds every
+port of the core side idle. An APB reset alone leaves the core running. The
+outcome of each reset at the ports, including an APB access that meets a
+core reset, is specified in Kembs-CRS interface, section Resets.
+
+Scan
+----
+
+Every flop except the reset synchronizers' is an ``SDFHx*`` scan flop. These
+have a QN output only, so a chain inverts at every stage. Synthesis maps
+flops to ``DFFHQN*``, and the flow swaps them for scan flops after the
+floorplan and stitches the chains by location after global placement.
+
+There are 16 chains, from ``test_scan_in[i]`` to ``test_scan_out[i]``. The
+scan ports stand in the RTL from the start, with the outputs tied low until
+stitching. The ``apb_pclk`` flops head chain 0, followed by a ``crs_lockup``
+latch before its first ``clk`` flop. ``test_scan_en`` gets its own buffer
+tree.
+
+The chain length follows from the flop count, which is an estimate until the
+first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - estimated flops
+   * - draw intake (port register of 129) and side table (128 x 23)
+     - 3,110
+   * - survivor and segment intake (port registers and write buffers)
+     - 360
+   * - scoreboard (48 entries of about 47 bits) and window fill
+     - 2,300
+   * - replay and pair buffer (6 x 128 data bits)
+     - 990
+   * - segment walk buffer (8 x 64)
+     - 540
+   * - compress and expansion (two stages each)
+     - 1,260
+   * - output beat and skid buffer (2 x 514)
+     - 1,030
+   * - credits, APB side and registers
+     - 430
+   * - collar input registers (1,414), fail bits and BIST engine
+     - 1,510
+   * - total
+     - 11,530
+
+That gives 11,530 / 16 = 721 flops a chain. The chains are balanced within
+10 percent, meaning the longest is at most 10 percent longer than the
+shortest. We stitch to within 4 percent of the mean (692 to 750 flops), which
+keeps the ratio at 1.08. Chain 0 carries about 85 ``apb_pclk`` flops ahead
+of its lockup latch. One load takes 721 shift cycles, or 7.2 us at 100 MHz.
+
+Each chain is kept to one region, a slice of the middle band with the
+channels that open onto it, so no chain crosses a macro row. Scan wiring and
+the collars share the channels, and stitching by region keeps them out of
+each other's way.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized so that standard-cell plus macro area comes to 56 percent
+of the core area, with a 2:1 outline, wider than tall. The macro area comes
+from the LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um\ :sup:`2`)
+     - count
+     - total (um\ :sup:`2`)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 702.24
+     - 16
+     - 11,235.84
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 361.15
+     - 2
+     - 722.30
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - 351.12
+     - 2
+     - 702.24
+   * - all macros
+     -
+     -
+     - 20
+     - 12,660.38
+
+The standard-cell area is an estimate until the first synthesis. We take the
+11,530 flops above as ``SDFHx1`` (0.3645 um\ :sup:`2`), which gives
+4,203 um\ :sup:`2`, and the other 39,470 of the 51,000 cells at a mean of
+0.090 um\ :sup:`2` (a mix of two-input gates at 0.058, AOI and OAI cells at
+0.073 to 0.087, multiplexing and XOR cells at 0.131, and repair buffers at
+0.073 to 0.117), which gives 3,552 um\ :sup:`2`. That is about
+7,750 um\ :sup:`2` of standard cells.
+
+The core then needs (7,750 + 12,660) / 0.56, about 36,450 um\ :sup:`2`. At
+2:1 the height is the square root of 36,450 / 2, or 135.0 um, and the width
+270.0 um. Both fall on the placement grid, 500 rows of 0.27 um and 5,000
+sites of 0.054 um, and give 20,410 / 36,450 = 56.0 percent. Every
+1,000 um\ :sup:`2` that synthesis adds to the cell area grows the core by
+1,786 um\ :sup:`2`, about 3.3 um in height and 6.6 um in width. At RTL
+freeze the core is sized again from the synthesized area and then fixed.
+
+Macro rows
+~~~~~~~~~~
+
+The macros stand in two rows, flush with the north and south core edges. The
+pins of every macro are on one long side (the west side in R0), so the banks
+go in facing pairs, one MY and one R0, whose pins look into a common 12 um
+vertical channel that holds both collars. Between pairs the pinless backs
+stand 2 um apart.
+
+The banks form four columns from west to east. Column ``k`` holds four
+consecutive banks, a facing pair in the north row (banks ``4k`` and
+``4k + 1``) over a facing pair in the south row (banks ``4k + 2`` and
+``4k + 3``), so both words of a read come from one column or its neighbour.
+East of the banks, the north row ends with the segment pair and the south
+row with the two descriptor macros, stacked one above the other (21.6 um
+each, 43.2 um in all). Both descriptor macros are in R0 and face west into a
+channel of their own against the back of the last bank pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - length
+   * - north
+     - 4 x (16.72 + 12 + 16.72) + 4 x 2 + (8.36 + 12 + 8.36) = 218.48 um
+   * - south
+     - 4 x (16.72 + 12 + 16.72) + 3 x 2 + (12 + 16.72) = 216.48 um
+
+Both rows start 24.0 um from the west core edge. The north row ends at
+242.48 um, which leaves an east column of 27.52 um. The middle band between
+the rows is 135.0 - 42.0 - 42.0 = 51.0 um high, and 49.8 um in front of the
+descriptor stack.
+
+A channel is wide enough for its wiring and logic. A bank pair brings at most
+2 x 138 = 276 signal nets into its channel (each macro's 64 read bits, 64
+write bits, 8 address bits and two enables), and they leave it vertically
+into the middle band. Across 12 um, M3, M5 and M7 offer 333 + 250 + 187 = 770
+vertical tracks, so the channel is under 40 percent full before power. After
+a 1 um row halo on each side, 10 um of rows remain, or 420 um\ :sup:`2` per
+channel, and two collars of about 74 flops and their multiplexers and
+comparators take about 90 um\ :sup:`2` of it. The rest is kept for hold
+buffers and a possible crossbar stage (see Risks). Rows this short beside
+macros are known to be skipped by the standard tap insertion, so the
+floorplan must place the channel taps itself, and the floorplan check counts
+them. The 2 um gaps between backs are too narrow for useful rows and are
+blocked for placement.
+
+Bands and columns
+~~~~~~~~~~~~~~~~~
+
+* Middle band. The survivor write path comes in from the west, the read
+  crossbar sits near the middle, and the compress and lanes lie east of it.
+  The densest vertical cut is just west of the crossbar, where the read data
+  of eight banks (512 nets), the write bus and the addresses cross it. Over
+  51 um, M4 and M6 offer 1,062 + 796 = 1,858 horizontal tracks, so that cut
+  is about a third full.
+* West column. Draw, survivor and segment intake behind the west pins. In
+  the south-west corner, the APB slave, the registers and the BIST engine.
+* East column. The lanes and the output register behind the 514 east pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - draw (130), survivors (92), segments (73), credits (24)
+     - 319
+   * - east
+     - attribute fetch
+     - 514
+   * - south
+     - APB (83) in the west part, ``clk`` and ``rst_n`` near the middle,
+       test (34) east of them
+     - 119
+
+Pins on the west and east edges use M4 and M6. The 514 east pins, alternated
+over the two layers along 135 um, stand about 0.5 um apart on each layer,
+ten M4 tracks or eight M6 tracks. The south pins use M5 and M7. The 83 APB
+pins stand along the 22 um of the south edge below the west column, about
+0.5 um apart on each layer. ``clk`` and ``rst_n`` sit in front of the third
+south channel (141.6 um from the west core edge) and the 34 test pins in
+front of the fourth, so these reach the middle band through a channel
+without crossing a macro.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2, and straps on M5 and M6 over the logic and the
+channels. The macros block M1 to M4 and carry their supply as horizontal M4
+stripes inside their outline, so M5 straps cross every macro and join its M4
+stripes. Via stacks go up through M7, which is otherwise left to signals, to
+a mesh on M8 and M9, and the block's supply pins are on M9. Signals use M1 to
+M7 only. The specification's IR limit is 3 percent on each rail, with 3 mW
+for every macro accessed every cycle (60 mW for the 20 macros), and
+sign-off checks it.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flops, the clock tree and most logic are LVT. SLVT goes only on paths that
+need it, at most 35 percent of cells, and RVT wherever slack allows.
+
+Timing budgets
+--------------
+
+The period is 1,111 ps. Setup uncertainty takes 33 ps, and sign-off applies
+a 5 percent derate to cells and nets, which we apply below to everything but
+the macro access (already derated). Setup of an LVT scan flop at SS is
+counted as 30 ps and its clock-to-output as about 68 ps.
+
+Read path
+~~~~~~~~~
+
+The read path starts at the macro clock, which is at least 60 ps ahead of the
+pair buffer flops, so it has 1,111 + 60 - 33 = 1,138 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - macro access, derated
+     - 240
+   * - bypass multiplexer, 35 ps derated
+     - 37
+   * - wire of up to 150 um to the crossbar, 150 ps derated
+     - 158
+   * - 16-to-1 crossbar, 200 ps derated
+     - 210
+   * - setup
+     - 30
+   * - clock derate on the unshared clock branches (estimate)
+     - 10
+   * - total
+     - 685 of 1,138
+
+That leaves about 450 ps of margin, all of it resting on the typical macro
+view and the estimated wire.
+
+Macro inputs
+~~~~~~~~~~~~
+
+At the macro inputs the early macro clock works against setup and for hold.
+For setup the collar flop has 1,111 - 33 - 80 = 998 ps at the largest advance
+and needs about 150 ps (clock-to-output into a 5 fF pin, a short wire in the
+channel and the 55 ps macro setup).
+
+Hold is checked at the fast corner. The LVT ``SDFHx1`` switches in about
+42 ps at FF into a macro pin, or 40 ps after the early derate, and the wire
+adds about 1 ps. The macro needs 55 ps of hold, the uncertainty is 8 ps, and
+the clock derates take 6 to 10 ps. With the early macro clock the slack is
+60 + 40 + 1 - 55 - 8 - 10 = 28 ps at the smallest advance and 48 ps at the
+largest. Without it, the slack would be -32 ps on each of the 1,414 macro
+input pins.
+
+Retire selection
+~~~~~~~~~~~~~~~~
+
+Retire selection has (1,111 - 33 - 68 - 30) / 1.05 = 933 ps of logic. At
+about 40 ps a level for simple LVT gates at SS with a fanout of four, that is
+23 levels, enough for the rotating find-first over 48 entries, the 48-to-1
+multiplexer and the head update. It is fixed to one cycle.
+
+Ports
+~~~~~
+
+Every input is registered at its port and every output comes from a flop.
+All ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, and the
+budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside (ps)
+     - left inside (ps)
+     - after derate (ps)
+   * - draw inputs
+     - 555
+     - 1,111 - 555 - 33 - 30 = 493
+     - 470
+   * - ``draw_ready``
+     - 555
+     - 1,111 - 555 - 33 = 523
+     - 498
+   * - survivor and segment inputs
+     - 445
+     - 1,111 - 445 - 33 - 30 = 603
+     - 574
+   * - prepass readies and credits
+     - 445
+     - 1,111 - 445 - 33 = 633
+     - 603
+   * - ``af_ready``
+     - 500
+     - 1,111 - 500 - 33 - 30 = 548
+     - 522
+   * - ``af_valid``, ``af_data``
+     - 500
+     - 1,111 - 500 - 33 = 578
+     - 550
+   * - APB inputs
+     - 4,000
+     - 10,000 - 4,000 - 33 - 30 = 5,937
+     - 5,654
+   * - APB outputs
+     - 4,000
+     - 10,000 - 4,000 - 33 = 5,967
+     - 5,683
+
+Output budgets include the register's own clock-to-output, about 115 ps at
+SS into the 10 fF load. Ports not in the table, and every port in shift and
+capture, get 40 percent of their clock's period outside.
+
+Verification
+------------
+
+* A reference model in Python, written from this specification and the
+  interface specification.
+* Two Murphi models of the prepass protocol at the smallest size at which
+  requests collide, one of the messages and one of the scoreboard cycle by
+  cycle. Each counterexample becomes a testbench run.
+* A self-checking testbench written from the specification, at most 12 runs
+  and 40 s in all. Its workload run prints ``FIGURE prims_per_cycle``
+  (surviving primitives over the cycles from the first to the last beat of
+  its sustained phase, with ``af_ready`` high, at least 3.9) and
+  ``FIGURE culled_prims_per_cycle`` (primitives passed across a fully culled
+  stretch of at least 256 words inside one instance of a draw whose
+  ``prim_count`` is a multiple of 64, at least 127).
+* Sign-off at level ``kembs_crs`` in the modes func, bist, shift and capture,
+  on clocks ``clk`` and ``apb_pclk``, at the SS, TT and FF corners.
+* Our own scripts for the scan shift simulation through every chain, the
+  BIST simulation with one stuck bit per macro (20 runs, each flagging
+  exactly its macro), a four-state reset simulation, the Vt mix, the
+  utilization, chain balance and the floorplan rules.
+
+Risks
+-----
+
+* Retire selection at 64 entries in one cycle. If it misses, the window is
+  built as two halves with a precomputed next head, not pipelined.
+* Read buses from 16 banks spread over 220 um, with the collar multiplexers
+  on them. The estimate leaves about 450 ps. A registered first crossbar
+  level in the channels would keep the throughput, thanks to the sixth pair
+  buffer entry, but would add a cycle to the nine-cycle bound, which has no
+  spare. That change would need a cycle saved elsewhere and a new review.
+* Hold at the macro inputs rests on the early macro clock. If the tree
+  cannot hold the advance, hold buffers go into the channels, which are sized
+  for them.
+* Scan stitching, collar logic and channel taps share the channels. Chains
+  are stitched by region to keep them apart.
