@@ -285,7 +285,14 @@ have been written.
 The draw port holds back a marker, with ``draw_ready`` low, while accepting it
 would put the epoch 255 or more ahead of the stamp of the oldest draw not yet
 retired. Descriptors behind that marker wait too. With no draw outstanding a
-marker is always accepted. This keeps the 8-bit compare from aliasing.
+marker is always accepted. This keeps the 8-bit compare from aliasing. The
+front end must pass a marker on to the prepass no earlier than the cycle in
+which our draw port accepts it; otherwise the prepass could run ahead of the
+hold-back and alias anyway.
+
+Survivor words of a draw can arrive before its descriptor. The block then
+keeps the epoch of the draw's first word and whether any later word carried
+another, and compares with the stamp once the descriptor is in.
 
 Completion and retire order
 ---------------------------
@@ -418,8 +425,8 @@ Registers
 
 The APB port has no wait state of its own. ``apb_pready`` rises after a few
 cycles of each clock, because every register but ``ID`` lives in the core
-domain and is reached through a request and acknowledge handshake. Reads of
-an unmapped address, and any access to a core register while the core is in
+domain and is reached through a request and acknowledge handshake. Reads and
+writes of an unmapped address, and any access to a core register while the core is in
 reset, end with ``apb_pslverr`` high and ``apb_prdata`` zero, and a write then
 has no effect. Writes to read-only registers are ignored without an error.
 
@@ -552,6 +559,9 @@ Requests that meet
      - the read goes first; the write waits
    * - a segment write and a segment walk read in one cycle
      - the read goes first; the write waits
+   * - a word for a draw whose descriptor has not arrived
+     - counted for that draw, and its epoch compared once the descriptor is
+       in; this is normal operation
    * - two words to one ring address
      - a protocol error that the block cannot see. The later write wins, the
        draw counts both words and can complete early; its primitives are then
