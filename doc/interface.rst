@@ -231,9 +231,9 @@ and rounded up to a multiple of 64 above that. Verdict ``v = i * stride + p``
 belongs to primitive ``p`` of instance ``i``, and sits in bit ``v mod 64`` of
 word ``v / 64`` of the draw. Bits with ``p >= prim_count`` are zero.
 
-A draw takes ``max(1, ceil(inst_count * stride / 64))`` words. Every draw
-therefore has at least one word, and an empty draw has exactly one word,
-which the prepass sends as zero. This is how a completed draw proves that the
+A draw that is not empty takes ``ceil(inst_count * stride / 64)`` words. An
+empty draw takes exactly one word, which the prepass sends as zero, whatever
+its other count is. Every draw therefore has at least one word. This is how a completed draw proves that the
 prepass has started it, so that its tag never returns before it was taken.
 
 The prepass allocates the words of each draw contiguously in the 4,096-word
