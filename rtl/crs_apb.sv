@@ -2,6 +2,8 @@
 // during a core reset are answered here. Every other access is passed to
 // crs_regs with a four-phase request and acknowledge handshake, and the
 // request is raised only once the acknowledge of the previous one has fallen.
+// An access is taken at its setup phase, or in its access phase when that
+// phase has not been answered yet, which covers a setup lost in an APB reset.
 module crs_apb (
   input  logic        apb_pclk,
   input  logic        rst,
@@ -46,6 +48,8 @@ module crs_apb (
   logic        core_run_n;
   logic        core_in_reset;
   logic        setup;
+  logic        served;
+  logic        start;
   logic        is_id;
   logic        is_core;
   state_t      state;
@@ -79,8 +83,20 @@ module crs_apb (
     .q   (ack_sync)
   );
 
-  // Address decode
+  // Access start
   assign setup = sel_q && !enable_q;
+  assign start = setup || (sel_q && !served);
+
+  always_ff @(posedge apb_pclk) begin
+    if (rst)
+      served <= 1'b0;
+    else if (respond)
+      served <= 1'b1;
+    else if (!sel_q || !enable_q)
+      served <= 1'b0;
+  end
+
+  // Address decode
   assign is_id = word_q == 10'd0;
 
   always_comb begin
@@ -99,10 +115,10 @@ module crs_apb (
     respond_data = 32'd0;
     case (state)
       IDLE: begin
-        if (setup && is_id) begin
+        if (start && is_id) begin
           respond = 1'b1;
           respond_data = write_q ? 32'd0 : ID_VALUE;
-        end else if (setup && (!is_core || core_in_reset)) begin
+        end else if (start && (!is_core || core_in_reset)) begin
           respond = 1'b1;
           respond_error = 1'b1;
         end
@@ -135,7 +151,7 @@ module crs_apb (
     end else begin
       case (state)
         IDLE: begin
-          if (setup && is_core && !core_in_reset)
+          if (start && is_core && !core_in_reset)
             state <= PENDING;
         end
         PENDING: begin
