@@ -34,7 +34,7 @@ module crs_mbist_collar #(
   logic                  ce_q;
   logic                  we_q;
   logic [ADDR_WIDTH-1:0] addr_q;
-  logic [WIDTH-1:0]      wdata_q;
+  logic [WIDTH-1:0]      wdata_n_q;
   logic                  macro_ce;
   logic                  macro_we;
   logic [WIDTH-1:0]      macro_rdata;
@@ -69,15 +69,17 @@ module crs_mbist_collar #(
       ce_q <= func_ce;
   end
 
+  // The write data is held inverted, so that the scan flop's inverting output
+  // drives the macro pin without an inverter of its own.
   always_ff @(posedge clk) begin
     if (bist_sel) begin
       we_q <= bist_we;
       addr_q <= bist_addr[ADDR_WIDTH-1:0];
-      wdata_q <= {WIDTH{bist_data}};
+      wdata_n_q <= ~{WIDTH{bist_data}};
     end else begin
       we_q <= func_we;
       addr_q <= func_addr;
-      wdata_q <= func_wdata;
+      wdata_n_q <= ~func_wdata;
     end
   end
 
@@ -92,7 +94,7 @@ module crs_mbist_collar #(
       .ce    (macro_ce),
       .we    (macro_we),
       .addr  (addr_q),
-      .wdata (wdata_q),
+      .wdata (~wdata_n_q),
       .rdata (macro_rdata)
     );
   end else if (DEPTH == 128) begin : ram
@@ -101,7 +103,7 @@ module crs_mbist_collar #(
       .ce    (macro_ce),
       .we    (macro_we),
       .addr  (addr_q),
-      .wdata (wdata_q),
+      .wdata (~wdata_n_q),
       .rdata (macro_rdata)
     );
   end else begin : ram
@@ -110,13 +112,13 @@ module crs_mbist_collar #(
       .ce    (macro_ce),
       .we    (macro_we),
       .addr  (addr_q),
-      .wdata (wdata_q),
+      .wdata (~wdata_n_q),
       .rdata (macro_rdata)
     );
   end
 
   // Test-mode bypass
-  assign func_rdata = test_mode ? wdata_q : macro_rdata;
+  assign func_rdata = test_mode ? ~wdata_n_q : macro_rdata;
 
   // Sticky compare
   assign mismatch = bist_expect ? !(&func_rdata) : |func_rdata;
