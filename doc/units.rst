@@ -137,6 +137,12 @@ Scoreboard to expansion
    * - ``issue_word_count``
      - 13
      - words, 1 to 4,096
+   * - ``issue_nonzero_words``
+     - 13
+     - words with at least one set bit, counted at the bank write like the
+       written words. The expansion counts the non-zero words it takes in,
+       so the last set bit of the final one is known to be the draw's last
+       primitive without looking further ahead
    * - ``issue_replay``
      - 1
      - replay in full: the ring is not read, every verdict is taken as 1

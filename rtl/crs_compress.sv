@@ -1,11 +1,12 @@
 // Survivor compress: picks up to four surviving primitives a cycle from a
 // 256-bit window made of the remainder of the current pair and the pair at
-// the head of the pair buffer. Saturating nibble counts, a prefix over the 64
-// nibbles and a per-bit compare find the first four survivors and clear them,
-// and the window moves on by one pair whenever the current pair is used up,
-// so a zero pair passes in one cycle. A group whose draw may still end
-// without another survivor waits in the group register until that is known,
-// so that the draw's last primitive carries its flag.
+// the head of the pair buffer. Saturating nibble counts and a prefix over the
+// 64 nibbles clear the first four survivors, and the window moves on by one
+// pair whenever the current pair is used up, so a zero pair passes in one
+// cycle. The survivors taken are registered with their chunk ranks, and the
+// second stage finds each lane's position and decodes it. The draw's count of
+// non-zero words tells, as soon as its final non-zero word is in the window,
+// which group holds the draw's last primitive.
 module crs_compress (
   input  logic               clk,
   input  logic               rst,
@@ -29,6 +30,7 @@ module crs_compress (
   input  logic [15:0]        info_first_inst,
   input  logic [31:0]        info_index_base,
   input  logic [11:0]        info_draw_id,
+  input  logic [12:0]        info_nonzero_words,
   output logic               info_pop,
 
   // decoded beat to the lanes
@@ -107,7 +109,8 @@ module crs_compress (
   logic [15:0]  current_inst1;
   logic [11:0]  current_word0;
   logic [11:0]  current_word1;
-  logic         current_emitted;
+  logic         last_sent;
+  logic [12:0]  left;
 
   logic [2:0]   draw_shift;
   logic [1:0]   draw_topology;
@@ -125,8 +128,10 @@ module crs_compress (
 
   assign take_head  = current_valid ? (pair_valid & ~current_last) : pair_valid;
   assign start_draw = ~current_valid & pair_valid & pair_first;
-  // current_bits is cleared whenever the window has no current pair
-  assign window     = {take_head ? pair_bits : 128'd0, current_bits};
+  // current_bits is cleared whenever the window has no current pair. The head
+  // enters ungated, and take_head only selects at the last prefix level and
+  // the totals, to keep its fan-out off the front of the prefix.
+  assign window     = {pair_bits, current_bits};
 
   // Nibble counts and prefix
 
@@ -142,12 +147,14 @@ module crs_compress (
     end
   end
 
-  // Sklansky prefix over the nibbles
+  // Sklansky prefix within each half, then the halves joined
+  logic [63:0][3:0] joined;
+
   always_comb begin
     logic [63:0][3:0] work;
     logic [63:0][3:0] next;
     work = count;
-    for (int level = 0; level < 6; level++) begin
+    for (int level = 0; level < 5; level++) begin
       for (int n = 0; n < 64; n++) begin
         if (((n >> level) & 1) == 1)
           next[n] = count_add(work[((n >> (level + 1)) << (level + 1)) + (1 << level) - 1], work[n]);
@@ -156,9 +163,11 @@ module crs_compress (
       end
       work = next;
     end
+    for (int n = 0; n < 64; n++)
+      joined[n] = (n < 32) ? work[n] : count_add(work[31], work[n]);
     for (int n = 0; n < 64; n++) begin
-      upto[n]  = work[n];
-      prior[n] = (n == 0) ? 4'd0 : work[(n == 0) ? 0 : n - 1];
+      upto[n]  = (n < 32 || take_head) ? joined[n] : work[31];
+      prior[n] = (n == 0) ? 4'd0 : joined[(n == 0) ? 0 : n - 1];
     end
   end
 
@@ -198,62 +207,66 @@ module crs_compress (
       end
     end
     low_total    = low_tree[0];
-    high_total   = high_tree[0];
+    high_total   = take_head ? high_tree[0] : 5'd0;
     window_many  = low_total[4] | high_total[4] | (low_total[3] & high_total[0]) |
                    (low_total[2] & high_total[1]) | (low_total[1] & high_total[2]) |
                    (low_total[0] & high_total[3]);
   end
 
-  // Lane positions
+  // Survivors taken this cycle, and the survivor count ahead of each 16-bit chunk
 
-  logic [3:0]       group_lanes;
-  logic [3:0][7:0]  group_position;
+  logic [255:0]     taken;
+  logic [15:0][3:0] chunk_prior;
+
+  // Head bits taken without take_head are never picked, because the chunk
+  // counts ahead of them do not rise.
+  assign taken = window & ~remain;
 
   always_comb begin
-    group_lanes = upto[63];
-    for (int k = 0; k < 4; k++) begin
-      group_position[k] = 8'd0;
-      for (int n = 0; n < 64; n++) begin
-        logic [1:0] rank;
-        logic       here;
-        here = upto[n][k] & ~prior[n][k];
-        case (prior[n][2:0])
-          3'b001:  rank = 2'(k - 1);
-          3'b011:  rank = 2'(k - 2);
-          3'b111:  rank = 2'(k - 3);
-          default: rank = 2'(k);
-        endcase
-        if (here)
-          group_position[k] = group_position[k] | {6'(n), nibble_pick(nibble[n], rank)};
-      end
-    end
+    chunk_prior[0] = 4'd0;
+    for (int c = 1; c < 16; c++)
+      chunk_prior[c] = upto[4 * c - 1];
   end
 
   // Window move and draw end
 
-  logic advance;
-  logic more_left;
-  logic draw_end;
-  logic group_has;
-  logic group_token;
-  logic emitted_before;
-  logic stage_enable;
+  logic        advance;
+  logic        draw_end;
+  logic        group_has;
+  logic        group_token;
+  logic        group_load;
+  logic        group_last_now;
+  logic        last_sent_before;
+  logic        stage_enable;
+  logic [12:0] left_now;
+  logic [1:0]  head_nonzero;
+  logic        rest_in_window;
 
-  assign advance        = ~current_valid | ~low_total[4];
-  assign more_left      = ~advance | window_many;
-  assign draw_end       = advance & ~window_many &
-                          ((current_valid & current_last) | (take_head & pair_last));
-  assign group_has      = group_lanes[0];
-  assign emitted_before = start_draw ? 1'b0 : current_emitted;
-  assign group_token    = draw_end & ~group_has & ~emitted_before;
+  assign advance   = ~current_valid | ~low_total[4];
+  assign draw_end  = advance & ~window_many &
+                     ((current_valid & current_last) | (take_head & pair_last));
+  assign group_has = upto[63][0];
+
+  // Non-zero words of the draw not yet in the current pair, and whether the
+  // window already holds every one of them.
+  assign left_now         = start_draw ? info_nonzero_words : left;
+  assign last_sent_before = start_draw ? 1'b0 : last_sent;
+  assign head_nonzero     = 2'(|pair_bits[63:0]) + 2'(|pair_bits[127:64]);
+  assign rest_in_window   = take_head ? (left_now == 13'(head_nonzero)) : (left_now == 13'd0);
+
+  // A draw that ends without its count reached still sends a last flag, on a
+  // token without lanes if it must, so that its end is never lost.
+  assign group_last_now = draw_end | (rest_in_window & ~window_many);
+  assign group_token    = draw_end & ~group_has & ~last_sent_before;
+  assign group_load     = (group_has | draw_end) & ~last_sent_before;
 
   // Group register
 
   logic              group_valid;
-  logic              group_known;
   logic              group_last;
-  logic [3:0]        group_lanes_q;
-  logic [3:0][7:0]   group_position_q;
+  logic [3:0]        group_lanes;
+  logic [255:0]      group_taken;
+  logic [15:0][3:0]  group_prior;
   logic [3:0][15:0]  group_inst_q;
   logic [3:0][11:0]  group_word_q;
   logic [2:0]        group_shift;
@@ -265,27 +278,29 @@ module crs_compress (
   logic [11:0]       group_draw_id;
 
   logic decode_ready;
-  logic group_leave;
-  logic group_leave_last;
 
-  assign stage_enable     = ~group_valid | decode_ready;
-  assign group_leave      = group_valid & decode_ready & (group_known | group_has | draw_end);
-  assign group_leave_last = group_known ? group_last : (draw_end & ~group_has);
+  assign stage_enable = ~group_valid | decode_ready;
 
   assign pair_pop = stage_enable & take_head & advance;
   assign info_pop = stage_enable & start_draw;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      current_valid   <= 1'b0;
-      current_emitted <= 1'b0;
+      current_valid <= 1'b0;
+      last_sent     <= 1'b0;
     end else if (stage_enable) begin
       if (advance) begin
         current_valid <= take_head & ~draw_end;
       end
-      if (start_draw | group_has) begin
-        current_emitted <= group_has;
+      if (start_draw | group_load) begin
+        last_sent <= group_load & group_last_now;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_enable & advance & take_head) begin
+      left <= left_now - 13'(head_nonzero);
     end
   end
 
@@ -295,7 +310,7 @@ module crs_compress (
     end else if (stage_enable) begin
       if (~advance)
         current_bits <= remain[127:0];
-      else if (take_head & ~draw_end)
+      else if (take_head)
         current_bits <= remain[255:128];
       else
         current_bits <= 128'd0;
@@ -327,20 +342,18 @@ module crs_compress (
     if (rst) begin
       group_valid <= 1'b0;
     end else if (stage_enable) begin
-      if (group_has | group_token) begin
-        group_valid <= 1'b1;
-      end else if (group_leave) begin
-        group_valid <= 1'b0;
-      end
+      group_valid <= group_load;
     end
   end
 
+  // The group data loads whenever the stage moves, to keep the late group
+  // decision off the enables of its flops; group_valid qualifies it.
   always_ff @(posedge clk) begin
-    if (stage_enable & (group_has | group_token)) begin
-      group_known      <= draw_end | more_left;
-      group_last       <= draw_end;
-      group_lanes_q    <= group_lanes;
-      group_position_q <= group_position;
+    if (stage_enable) begin
+      group_last       <= group_last_now;
+      group_lanes      <= group_token ? 4'd0 : upto[63];
+      group_taken      <= taken;
+      group_prior      <= chunk_prior;
       group_inst_q     <= {pair_inst1, pair_inst0, current_inst1, current_inst0};
       group_word_q     <= {pair_word1, pair_word0, current_word1, current_word0};
       group_shift      <= start_draw ? info_shift      : draw_shift;
@@ -350,6 +363,60 @@ module crs_compress (
       group_first_inst <= start_draw ? info_first_inst : draw_first_inst;
       group_index_base <= start_draw ? info_index_base : draw_index_base;
       group_draw_id    <= start_draw ? info_draw_id    : draw_draw_id;
+    end
+  end
+
+  // Lane positions: the chunk that holds each lane, then the lane's bit in it
+
+  function automatic logic [3:0] chunk_pick(input logic [15:0] bits, input logic [1:0] rank);
+    logic [3:0][3:0] nibbles;
+    logic [3:0][3:0] lower;
+    logic [3:0][3:0] through;
+    logic [3:0]      position;
+    for (int n = 0; n < 4; n++)
+      nibbles[n] = nibble_count(bits[4 * n +: 4]);
+    lower[0]  = 4'd0;
+    lower[1]  = nibbles[0];
+    lower[2]  = count_add(nibbles[0], nibbles[1]);
+    lower[3]  = count_add(lower[2], nibbles[2]);
+    position = 4'd0;
+    for (int n = 0; n < 4; n++) begin
+      logic [1:0] inner;
+      through[n] = count_add(lower[n], nibbles[n]);
+      case (lower[n][2:0])
+        3'b001:  inner = rank - 2'd1;
+        3'b011:  inner = rank - 2'd2;
+        3'b111:  inner = rank - 2'd3;
+        default: inner = rank;
+      endcase
+      if (~lower[n][rank] & through[n][rank])
+        position = position | {2'(n), nibble_pick(bits[4 * n +: 4], inner)};
+    end
+    return position;
+  endfunction
+
+  logic [3:0][7:0] lane_position;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] bits;
+      logic [1:0]  rank;
+      logic [3:0]  chunk;
+      bits  = 16'd0;
+      rank  = 2'd0;
+      chunk = 4'd0;
+      for (int c = 0; c < 16; c++) begin
+        logic [3:0] after;
+        logic [1:0] prior_count;
+        after = (c == 15) ? group_lanes : group_prior[(c == 15) ? 15 : c + 1];
+        prior_count = 2'(group_prior[c][0]) + 2'(group_prior[c][1]) + 2'(group_prior[c][2]);
+        if (~group_prior[c][k] & after[k]) begin
+          bits  = bits | group_taken[16 * c +: 16];
+          rank  = rank | 2'(2'(k) - prior_count);
+          chunk = chunk | 4'(c);
+        end
+      end
+      lane_position[k] = {chunk, chunk_pick(bits, rank)};
     end
   end
 
@@ -363,8 +430,8 @@ module crs_compress (
       logic [1:0]  word;
       logic [5:0]  bit_index;
       logic [5:0]  low_mask;
-      word        = group_position_q[k][7:6];
-      bit_index   = group_position_q[k][5:0];
+      word        = lane_position[k][7:6];
+      bit_index   = lane_position[k][5:0];
       low_mask    = 6'(7'(1 << group_shift) - 7'd1);
       decode_inst[k] = group_inst_q[word] | 16'(bit_index >> group_shift);
       decode_prim[k] = {group_word_q[word], bit_index & low_mask};
@@ -377,14 +444,14 @@ module crs_compress (
     if (rst) begin
       beat_valid <= 1'b0;
     end else if (decode_ready) begin
-      beat_valid <= group_leave;
+      beat_valid <= group_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_leave) begin
-      beat_lanes      <= group_lanes_q;
-      beat_last       <= group_leave_last;
+    if (group_valid & decode_ready) begin
+      beat_lanes      <= group_lanes;
+      beat_last       <= group_last;
       beat_inst       <= decode_inst;
       beat_prim       <= decode_prim;
       beat_topology   <= group_topology;

@@ -4,6 +4,8 @@
 // free entry, and the next draw is accepted as soon as every read of the
 // current one has gone out. A draw that replays in full reads no mask word:
 // its pairs are made at landing from the primitive and instance counts.
+// The buffer head is a register of its own, so the compress reads it
+// straight from flops.
 module crs_replay (
   input  logic         clk,
   input  logic         rst,
@@ -17,6 +19,7 @@ module crs_replay (
   input  logic [6:0]   issue_queue_index,
   input  logic [11:0]  issue_word_base,
   input  logic [12:0]  issue_word_count,
+  input  logic [12:0]  issue_nonzero_words,
   input  logic         issue_replay,
   input  logic [7:0]   issue_seg_base,
   input  logic [8:0]   issue_seg_count,
@@ -63,6 +66,7 @@ module crs_replay (
   output logic [15:0]  info_first_inst,
   output logic [31:0]  info_index_base,
   output logic [11:0]  info_draw_id,
+  output logic [12:0]  info_nonzero_words,
   input  logic         info_pop,
 
   // end of a draw at the output stage
@@ -144,6 +148,7 @@ module crs_replay (
   logic [1:0] desc_valid;
   logic [1:0] desc_replay;
   logic [1:0] desc_segmented;
+  logic [1:0][12:0] desc_nonzero;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,62 +167,80 @@ module crs_replay (
     stage_half     <= {stage_half[0], left_now == 13'd1};
     desc_replay    <= {desc_replay[0], issue_replay};
     desc_segmented <= {desc_segmented[0], issue_seg_count != 9'd0};
+    // a replaying draw makes every word non-zero
+    desc_nonzero   <= {desc_nonzero[0], issue_replay ? issue_word_count : issue_nonzero_words};
   end
 
   // Descriptor at landing
 
   logic [19:0] prim_held;
-  logic [15:0] inst_held;
+  logic [5:0]  inst_held;
   logic [19:0] prim_count;
-  logic [15:0] inst_count;
+  logic [5:0]  inst_count;
 
   assign prim_count = desc_valid[1] ? desc_rd_data[22:3]  : prim_held;
-  assign inst_count = desc_valid[1] ? desc_rd_data[38:23] : inst_held;
+  assign inst_count = desc_valid[1] ? desc_rd_data[28:23] : inst_held;
 
   always_ff @(posedge clk) begin
     if (desc_valid[1]) begin
       prim_held <= desc_rd_data[22:3];
-      inst_held <= desc_rd_data[38:23];
+      inst_held <= desc_rd_data[28:23];
     end
   end
 
-  // Stride: a power of two up to 64 bits, a multiple of 64 above
-  function automatic logic [2:0] stride_shift(input logic [19:0] count);
-    if (count > 20'd32)
-      return 3'd6;
-    else if (count > 20'd16)
-      return 3'd5;
-    else if (count > 20'd8)
-      return 3'd4;
-    else if (count > 20'd4)
-      return 3'd3;
-    else if (count > 20'd2)
-      return 3'd2;
-    else if (count > 20'd1)
-      return 3'd1;
-    else
-      return 3'd0;
-  endfunction
-
+  // Stride: a power of two up to 64 bits, a multiple of 64 above. Below 64
+  // bits the mask of a primitive's place in its stride is the count less
+  // one, smeared to the right, which keeps the fresh descriptor off adders.
   logic        wide;
+  logic        two_words;
+  logic [5:0]  count_less;
+  logic [5:0]  stride_mask;
+  logic [2:0]  narrow_shift;
   logic [2:0]  shift;
   logic [15:0] per_word;
-  logic [11:0] last_word;
 
-  assign wide      = prim_count > 20'd64;
-  assign shift     = stride_shift(prim_count);
-  assign per_word  = 16'd64 >> shift;
-  assign last_word = 12'((prim_count - 20'd1) >> 6);
+  assign wide       = (|prim_count[19:7]) | (prim_count[6] & (|prim_count[5:0]));
+  assign two_words  = ~(|prim_count[19:8]) & ~(prim_count[7] & (|prim_count[6:0]));
+  assign count_less = 6'(prim_count[6:0] - 7'd1);
+
+  always_comb begin
+    stride_mask = count_less;
+    for (int distance = 1; distance < 6; distance++)
+      stride_mask = stride_mask | (count_less >> distance);
+  end
+
+  // The wide case is applied last, off the pattern and tail logic.
+  assign narrow_shift[2] = stride_mask[3];
+  assign narrow_shift[1] = stride_mask[5] | (stride_mask[1] & ~stride_mask[3]);
+  assign narrow_shift[0] = (stride_mask[4] & ~stride_mask[5]) | (stride_mask[2] & ~stride_mask[3]) |
+                           (stride_mask[0] & ~stride_mask[1]);
+  assign shift           = wide ? 3'd6 : narrow_shift;
+  assign per_word        = 16'd64 >> narrow_shift;
 
   // Later pairs step from the held descriptor, to keep the fresh descriptor
   // off the tag adders.
   logic        held_wide;
   logic [15:0] held_per_word;
   logic [11:0] held_last_word;
+  logic [5:0]  held_less;
+  logic [5:0]  held_mask;
 
   assign held_wide      = prim_held > 20'd64;
-  assign held_per_word  = 16'd64 >> stride_shift(prim_held);
+  assign held_less      = 6'(prim_held[6:0] - 7'd1);
   assign held_last_word = 12'((prim_held - 20'd1) >> 6);
+
+  always_comb begin
+    held_mask = held_less;
+    for (int distance = 1; distance < 6; distance++)
+      held_mask = held_mask | (held_less >> distance);
+  end
+
+  always_comb begin
+    held_per_word = 16'd64;
+    for (int b = 0; b < 6; b++)
+      if (held_mask[b])
+        held_per_word = held_per_word >> 1;
+  end
 
   // Word tags
 
@@ -273,81 +296,89 @@ module crs_replay (
   logic [63:0] instance_tail;
   logic [63:0] stride_tail;
   logic [5:0]  tail_bits;
+  logic        tail0;
+  logic        tail1;
   logic [63:0] made0;
   logic [63:0] made1;
 
   always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      logic [5:0] position;
-      position = 6'(b) & 6'(7'(1 << shift) - 7'd1);
-      stride_pattern[b] = {14'd0, position} < prim_count;
-    end
+    for (int b = 0; b < 64; b++)
+      stride_pattern[b] = (6'(b) & stride_mask) <= count_less;
   end
 
-  assign tail_bits     = 6'(inst_count << shift);
+  assign tail_bits     = inst_count << narrow_shift;
   assign instance_tail = (tail_bits == 6'd0) ? '1 : thermometer({1'b0, tail_bits});
   assign stride_tail   = (prim_count[5:0] == 6'd0) ? '1 : thermometer({1'b0, prim_count[5:0]});
 
+  // The first pair of a wide draw holds words 0 and 1, and word 1 ends the
+  // stride only below 129 primitives.
+  assign tail0 = ~stage_first[1] & (next_word0 == held_last_word);
+  assign tail1 = stage_first[1] ? two_words : (next_word1 == held_last_word);
+
   // The draw's final word is word 0 of a half pair, else word 1 of its last pair.
-  assign made0 = wide ? ((next_word0 == last_word) ? stride_tail : '1)
+  assign made0 = wide ? (tail0 ? stride_tail : '1)
                       : (stride_pattern & ((stage_last[1] & stage_half[1]) ? instance_tail : '1));
-  assign made1 = wide ? ((next_word1 == last_word) ? stride_tail : '1)
+  assign made1 = wide ? (tail1 ? stride_tail : '1)
                       : (stride_pattern & (stage_last[1] ? instance_tail : '1));
 
-  // Pair buffer
+  // Pair buffer: the head register and five entries behind it
 
-  logic [PAIRS-1:0][127:0] entry_bits;
-  logic [PAIRS-1:0]        entry_first;
-  logic [PAIRS-1:0]        entry_last;
-  logic [PAIRS-1:0][15:0]  entry_inst0;
-  logic [PAIRS-1:0][15:0]  entry_inst1;
-  logic [PAIRS-1:0][11:0]  entry_word0;
-  logic [PAIRS-1:0][11:0]  entry_word1;
-  logic [2:0]              write_ptr;
-  logic [2:0]              read_ptr;
-  logic [2:0]              held;
-  logic [63:0]             land0;
-  logic [63:0]             land1;
+  localparam int QUEUED    = PAIRS - 1;
+  localparam int PAIR_BITS = 186;
 
-  assign land0 = stage_virtual[1] ? made0 : mask_rd_data0;
-  assign land1 = stage_half[1] ? 64'd0 : (stage_virtual[1] ? made1 : mask_rd_data1);
+  logic [QUEUED-1:0][PAIR_BITS-1:0] entry;
+  logic [PAIR_BITS-1:0]             landing;
+  logic [PAIR_BITS-1:0]             head;
+  logic                             head_valid;
+  logic [2:0]                       write_ptr;
+  logic [2:0]                       read_ptr;
+  logic [2:0]                       queued;
+  logic [2:0]                       reserved_next;
+  logic                             land_head;
+  logic                             refill;
+  logic                             queue_push;
+  logic [63:0]                      land0;
+  logic [63:0]                      land1;
+
+  assign land0   = stage_virtual[1] ? made0 : mask_rd_data0;
+  assign land1   = stage_half[1] ? 64'd0 : (stage_virtual[1] ? made1 : mask_rd_data1);
+  assign landing = {land1, land0, stage_first[1], stage_last[1], next_inst0, next_inst1, next_word0, next_word1};
+
+  assign refill    = pair_pop & (queued != 3'd0);
+  assign land_head  = stage_valid[1] & (queued == 3'd0) & (~head_valid | pair_pop);
+  assign queue_push = stage_valid[1] & ~land_head;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      entry_bits[write_ptr]  <= {land1, land0};
-      entry_first[write_ptr] <= stage_first[1];
-      entry_last[write_ptr]  <= stage_last[1];
-      entry_inst0[write_ptr] <= next_inst0;
-      entry_inst1[write_ptr] <= next_inst1;
-      entry_word0[write_ptr] <= next_word0;
-      entry_word1[write_ptr] <= next_word1;
-    end
+    if (queue_push)
+      entry[write_ptr] <= landing;
+    if (refill)
+      head <= entry[read_ptr];
+    else if (land_head)
+      head <= landing;
   end
+
+  assign reserved_next = reserved + 3'(read_go) - 3'(pair_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= 3'd0;
-      read_ptr  <= 3'd0;
-      held      <= 3'd0;
-      reserved  <= 3'd0;
+      head_valid <= 1'b0;
+      write_ptr  <= 3'd0;
+      read_ptr   <= 3'd0;
+      queued     <= 3'd0;
+      reserved   <= 3'd0;
     end else begin
-      if (stage_valid[1])
-        write_ptr <= (write_ptr == 3'(PAIRS - 1)) ? 3'd0 : write_ptr + 3'd1;
-      if (pair_pop)
-        read_ptr <= (read_ptr == 3'(PAIRS - 1)) ? 3'd0 : read_ptr + 3'd1;
-      held     <= held + 3'(stage_valid[1]) - 3'(pair_pop);
-      reserved <= reserved + 3'(read_go) - 3'(pair_pop);
+      head_valid <= refill | land_head | (head_valid & ~pair_pop);
+      if (queue_push)
+        write_ptr <= (write_ptr == 3'(QUEUED - 1)) ? 3'd0 : write_ptr + 3'd1;
+      if (refill)
+        read_ptr <= (read_ptr == 3'(QUEUED - 1)) ? 3'd0 : read_ptr + 3'd1;
+      queued   <= queued + 3'(queue_push) - 3'(refill);
+      reserved <= reserved_next;
     end
   end
 
-  assign pair_valid = held != 3'd0;
-  assign pair_bits  = entry_bits[read_ptr];
-  assign pair_first = entry_first[read_ptr];
-  assign pair_last  = entry_last[read_ptr];
-  assign pair_inst0 = entry_inst0[read_ptr];
-  assign pair_inst1 = entry_inst1[read_ptr];
-  assign pair_word0 = entry_word0[read_ptr];
-  assign pair_word1 = entry_word1[read_ptr];
+  assign pair_valid = head_valid;
+  assign {pair_bits, pair_first, pair_last, pair_inst0, pair_inst1, pair_word0, pair_word1} = head;
 
   assign landed_words = (stage_valid[1] & ~stage_virtual[1]) ? (stage_half[1] ? 2'd1 : 2'd2) : 2'd0;
 
@@ -360,6 +391,7 @@ module crs_replay (
   logic [INFOS-1:0][15:0] info_first_inst_q;
   logic [INFOS-1:0][31:0] info_index_base_q;
   logic [INFOS-1:0][11:0] info_draw_id_q;
+  logic [INFOS-1:0][12:0] info_nonzero_q;
   logic [1:0]             info_write;
   logic [1:0]             info_read;
   logic [2:0]             info_reserved;
@@ -375,6 +407,7 @@ module crs_replay (
       info_first_inst_q[info_write] <= desc_rd_data[54:39];
       info_index_base_q[info_write] <= desc_rd_data[86:55];
       info_draw_id_q[info_write]    <= desc_rd_data[98:87];
+      info_nonzero_q[info_write]    <= desc_nonzero[1];
     end
   end
 
@@ -385,6 +418,7 @@ module crs_replay (
   assign info_first_inst = info_first_inst_q[info_read];
   assign info_index_base = info_index_base_q[info_read];
   assign info_draw_id    = info_draw_id_q[info_read];
+  assign info_nonzero_words = info_nonzero_q[info_read];
 
   assign info_reserved_next = info_reserved + 3'(issue_fire) - 3'(info_pop);
 

@@ -47,6 +47,7 @@ module crs_scoreboard #(
   output logic [6:0]        issue_queue_index,
   output logic [11:0]       issue_word_base,
   output logic [12:0]       issue_word_count,
+  output logic [12:0]       issue_nonzero_words,
   output logic              issue_replay,
   output logic [7:0]        issue_seg_base,
   output logic [8:0]        issue_seg_count,
@@ -85,6 +86,7 @@ module crs_scoreboard #(
   logic [WINDOW-1:0] can_skip;
   logic [WINDOW-1:0] can_issue;
   logic [13:0]       owed        [WINDOW];
+  logic [12:0]       nonzero_words [WINDOW];
   logic [12:0]       expected    [WINDOW];
   logic [7:0]        epoch       [WINDOW];
   logic [8:0]        seg_count   [WINDOW];
@@ -174,6 +176,7 @@ module crs_scoreboard #(
   logic [6:0]  select_queue_index;
   logic [11:0] select_word_base;
   logic [12:0] select_word_count;
+  logic [12:0] select_nonzero_words;
   logic        select_replay;
   logic [7:0]  select_seg_base;
   logic [8:0]  select_seg_count;
@@ -183,6 +186,7 @@ module crs_scoreboard #(
     select_queue_index = '0;
     select_word_base   = '0;
     select_word_count  = '0;
+    select_nonzero_words = '0;
     select_replay      = 1'b0;
     select_seg_base    = '0;
     select_seg_count   = '0;
@@ -192,6 +196,7 @@ module crs_scoreboard #(
         select_queue_index = select_queue_index | queue_index[i];
         select_word_base   = select_word_base | word_base[i];
         select_word_count  = select_word_count | expected[i];
+        select_nonzero_words = select_nonzero_words | nonzero_words[i];
         select_replay      = select_replay | mismatch[i];
         select_seg_base    = select_seg_base | seg_base[i];
         select_seg_count   = select_seg_count | (segmented[i] ? seg_count[i] : 9'd0);
@@ -213,6 +218,7 @@ module crs_scoreboard #(
       issue_queue_index <= select_queue_index;
       issue_word_base   <= select_word_base;
       issue_word_count  <= select_word_count;
+      issue_nonzero_words <= select_nonzero_words;
       issue_replay      <= select_replay;
       issue_seg_base    <= select_seg_base;
       issue_seg_count   <= select_seg_count;
@@ -293,6 +299,7 @@ module crs_scoreboard #(
     logic        complete_next;
     logic        needs_next;
     logic [13:0] owed_less;
+    logic [12:0] nonzero_more;
     logic [8:0]  seg_count_more;
     logic        owed_two;
 
@@ -303,6 +310,7 @@ module crs_scoreboard #(
     // Word and record writes are late in the cycle, so they only select between sums made ahead.
     assign owed_less      = owed[i] - 14'd1;
     assign seg_count_more = seg_count[i] + 9'd1;
+    assign nonzero_more   = nonzero_words[i] + 13'd1;
     assign owed_two       = owed[i] == 14'd2;
     assign owed_next      = fill_hit ? fill_owed : (word_hit ? owed_less : owed[i]);
     assign seg_count_next = seg_hit ? seg_count_more : seg_count[i];
@@ -335,6 +343,7 @@ module crs_scoreboard #(
         can_issue[i]  <= 1'b0;
         owed[i]       <= '0;
         seg_count[i]  <= '0;
+        nonzero_words[i] <= '0;
       end else begin
         filled[i]     <= filled_next;
         retired[i]    <= retired_next;
@@ -349,6 +358,9 @@ module crs_scoreboard #(
         can_issue[i]  <= complete_next & needs_next & ~retired_next;
         owed[i]       <= owed_next;
         seg_count[i]  <= seg_count_next;
+        if (word_hit & word_nonzero) begin
+          nonzero_words[i] <= nonzero_more;
+        end
       end
     end
 

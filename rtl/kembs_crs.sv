@@ -387,6 +387,7 @@ module kembs_crs #(
   logic [6:0]  issue_queue_index;
   logic [11:0] issue_word_base;
   logic [12:0] issue_word_count;
+  logic [12:0] issue_nonzero_words;
   logic        issue_replay;
   logic [7:0]  issue_seg_base;
   logic [8:0]  issue_seg_count;
@@ -428,6 +429,7 @@ module kembs_crs #(
     .issue_queue_index (issue_queue_index),
     .issue_word_base   (issue_word_base),
     .issue_word_count  (issue_word_count),
+    .issue_nonzero_words (issue_nonzero_words),
     .issue_replay      (issue_replay),
     .issue_seg_base    (issue_seg_base),
     .issue_seg_count   (issue_seg_count),
@@ -500,6 +502,7 @@ module kembs_crs #(
   logic [15:0]        info_first_inst;
   logic [31:0]        info_index_base;
   logic [11:0]        info_draw_id;
+  logic [12:0]        info_nonzero_words;
   logic               info_pop;
   logic               draw_finished;
   logic               replay_idle;
@@ -513,6 +516,7 @@ module kembs_crs #(
     .issue_queue_index (issue_queue_index),
     .issue_word_base   (issue_word_base),
     .issue_word_count  (issue_word_count),
+    .issue_nonzero_words (issue_nonzero_words),
     .issue_replay      (issue_replay),
     .issue_seg_base    (issue_seg_base),
     .issue_seg_count   (issue_seg_count),
@@ -545,6 +549,7 @@ module kembs_crs #(
     .info_first_inst   (info_first_inst),
     .info_index_base   (info_index_base),
     .info_draw_id      (info_draw_id),
+    .info_nonzero_words (info_nonzero_words),
     .info_pop          (info_pop),
     .draw_finished     (draw_finished),
     .replay_idle       (replay_idle)
@@ -609,6 +614,7 @@ module kembs_crs #(
     .info_first_inst (info_first_inst),
     .info_index_base (info_index_base),
     .info_draw_id    (info_draw_id),
+    .info_nonzero_words (info_nonzero_words),
     .info_pop        (info_pop),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),

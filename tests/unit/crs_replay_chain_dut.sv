@@ -7,6 +7,7 @@ module crs_replay_chain_dut (
   input  logic [6:0]   issue_queue_index,
   input  logic [11:0]  issue_word_base,
   input  logic [12:0]  issue_word_count,
+  input  logic [12:0]  issue_nonzero_words,
   input  logic         issue_replay,
   input  logic [7:0]   issue_seg_base,
   input  logic [8:0]   issue_seg_count,
@@ -52,6 +53,7 @@ module crs_replay_chain_dut (
   logic [15:0]       info_first_inst;
   logic [31:0]       info_index_base;
   logic [11:0]       info_draw_id;
+  logic [12:0]       info_nonzero_words;
   logic              info_pop;
   logic              draw_finished;
   logic              replay_idle;

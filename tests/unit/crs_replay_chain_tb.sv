@@ -13,6 +13,7 @@ module crs_replay_chain_tb;
   logic [6:0]  issue_queue_index;
   logic [11:0] issue_word_base;
   logic [12:0] issue_word_count;
+  logic [12:0] issue_nonzero_words;
   logic        issue_replay;
   logic [7:0]  issue_seg_base;
   logic [8:0]  issue_seg_count;
@@ -83,6 +84,8 @@ module crs_replay_chain_tb;
     int unsigned seg_base;
     int unsigned seg_count;
     int unsigned queue_index;
+    int unsigned nonzero_words;
+    bit          timed;
   } draw_t;
 
   typedef struct {
@@ -105,6 +108,7 @@ module crs_replay_chain_tb;
   longint unsigned first_beat = 0;
   longint unsigned last_beat = 0;
   int unsigned ready_percent = 100;
+  bit          culled_middle = 1'b0;
 
   function automatic int unsigned stride_of(int unsigned prims);
     int unsigned stride;
@@ -168,7 +172,7 @@ module crs_replay_chain_tb;
       for (int b = 0; b < 64; b++) begin
         int unsigned v;
         v = w * 64 + b;
-        if ((v % d.stride) < prims && (v / d.stride) < instances)
+        if ((v % d.stride) < prims && (v / d.stride) < instances && (!culled_middle || w == 0 || w == d.words - 1))
           word[b] = ($urandom_range(0, 99) < density);
       end
       mask_mem[(d.word_base + w) % 4096] = word;
@@ -217,6 +221,30 @@ module crs_replay_chain_tb;
       end
       if (lanes.size() != 0)
         lanes[lanes.size() - 1][113] = 1'b1;
+      d.timed = 1'b1;
+      if (topology != 0) begin
+        // the first beat waits for the records of all its lanes
+        int unsigned last_record;
+        int unsigned lanes_found;
+        last_record = 0;
+        lanes_found = 0;
+        for (int i = 0; i < instances && lanes_found < 4; i++) begin
+          for (int p = 0; p < prims && lanes_found < 4; p++) begin
+            int unsigned v;
+            v = i * d.stride + p;
+            if (replay || mask_mem[(d.word_base + v / 64) % 4096][v % 64]) begin
+              int unsigned record;
+              record = 0;
+              while (record + 1 < starts.size() && starts[record + 1] <= p)
+                record++;
+              if (record > last_record)
+                last_record = record;
+              lanes_found++;
+            end
+          end
+        end
+        d.timed = last_record < 3 || (last_record == 3 && starts.size() == 4);
+      end
       foreach (lanes[n])
         expected.push_back(lanes[n]);
     end
@@ -234,10 +262,15 @@ module crs_replay_chain_tb;
     while (draws.size() != 0) begin
       draw_t d;
       d = draws.pop_front();
+      d.nonzero_words = 0;
+      for (int w = 0; w < d.words; w++)
+        d.nonzero_words += (mask_mem[(d.word_base + w) % 4096] != 64'd0);
+      timed_queue.push_back(d.timed);
       issue_valid       <= 1'b1;
       issue_queue_index <= 7'(d.queue_index);
       issue_word_base   <= 12'(d.word_base);
       issue_word_count  <= 13'(d.words);
+      issue_nonzero_words <= 13'(d.nonzero_words);
       issue_replay      <= d.replay;
       issue_seg_base    <= 8'(d.seg_base);
       issue_seg_count   <= 9'(d.seg_count);
@@ -303,6 +336,50 @@ module crs_replay_chain_tb;
       if (!af_data[112]) begin
         $display("ERROR cycle %0d beat without lane 0", cycle);
         errors++;
+      end
+    end
+  end
+
+  // Latency: a draw issued into an empty expansion, with af_ready high, has
+  // its first beat loaded into the output register at most eight edges after
+  // its issue register was loaded (nine edges counted from edge 1). The issue
+  // register here is the bench's own issue_valid, so a draw counts only when
+  // it was taken at the first edge it was offered.
+  bit              timed_queue[$];
+  bit              issue_offered = 1'b0;
+  bit              latency_armed = 1'b0;
+  longint unsigned latency_start = 0;
+  int unsigned     issues_taken = 0;
+  int unsigned     latency_checked = 0;
+  int unsigned     latency_worst = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (issue_valid && issue_ready) begin
+        bit timed;
+        timed = timed_queue.pop_front();
+        if (!issue_offered && timed && issues_taken == done_seen && !af_valid && !draw_done) begin
+          latency_armed = 1'b1;
+          latency_start = cycle;
+        end
+        issues_taken++;
+        issue_offered = 1'b0;
+      end else begin
+        issue_offered = issue_valid;
+      end
+      if (!af_ready)
+        latency_armed = 1'b0;
+      if (latency_armed && af_valid) begin
+        int unsigned edges;
+        edges = int'(cycle - latency_start);
+        latency_checked++;
+        if (edges > latency_worst)
+          latency_worst = edges;
+        if (edges > 8) begin
+          $display("ERROR cycle %0d first beat loaded %0d edges after the issue register", cycle, edges);
+          errors++;
+        end
+        latency_armed = 1'b0;
       end
     end
   end
@@ -429,8 +506,7 @@ module crs_replay_chain_tb;
                           32'(draws[0].index_base + 3 * (64 * 302 - 1) + 2),
                           32'(draws[0].index_base + 3 * (64 * 302 - 1) + 1),
                           32'(draws[0].index_base + 3 * (64 * 302 - 1))});
-      // The first beat waits for the draw's end to be known, so the stretch
-      // is timed from the issue to the last beat, less the idle latency.
+      // The stretch is timed from the issue to the last beat, less the idle latency.
       start = cycle;
       issue_all();
       drain(200000);
@@ -441,8 +517,13 @@ module crs_replay_chain_tb;
       int unsigned worst;
       worst = 0;
       ready_percent = 100;
-      for (int n = 0; n < 6; n++) begin
-        make_draw(n % 3, 40, 1, 100, n == 5, 4);
+      for (int n = 0; n < 12; n++) begin
+        // lists, strips and fans, replaying draws, and first survivors ahead of a long culled stretch
+        culled_middle = n >= 6;
+        if (n < 6)
+          make_draw(n % 3, 40, 1, 100, n == 5, 4);
+        else
+          make_draw(n % 3, 64 * 40, 1, 10, n == 11, 700);
         first_beat = 0;
         issue_seen = 0;
         issue_all();
@@ -451,14 +532,21 @@ module crs_replay_chain_tb;
           worst = first_beat - issue_seen + 1;
       end
       check_end("latency");
+      culled_middle = 1'b0;
       $display("FIGURE latency_edges %0d", worst);
+      $display("FIGURE latency_edges_after_issue %0d", latency_worst);
+      if (latency_checked < 12) begin
+        $display("ERROR latency checked on %0d draws only", latency_checked);
+        errors++;
+      end
       if (worst > 9) begin
         $display("ERROR latency %0d edges", worst);
         errors++;
       end
     end
 
-    $display("%s: %0d primitives, %0d errors", test, prims_seen, errors);
+    $display("%s: %0d primitives, %0d errors, latency checked on %0d draws, worst %0d edges",
+             test, prims_seen, errors, latency_checked, latency_worst);
     if (errors == 0)
       $display("1 passed, 0 failed");
     else

@@ -73,6 +73,7 @@ module crs_scoreboard_tb;
   logic [6:0]        issue_queue_index;
   logic [11:0]       issue_word_base;
   logic [12:0]       issue_word_count;
+  logic [12:0]       issue_nonzero_words;
   logic              issue_replay;
   logic [7:0]        issue_seg_base;
   logic [8:0]        issue_seg_count;
@@ -127,7 +128,8 @@ module crs_scoreboard_tb;
     .seg_closed(seg_closed),
     .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_tag(issue_tag),
     .issue_queue_index(issue_queue_index), .issue_word_base(issue_word_base),
-    .issue_word_count(issue_word_count), .issue_replay(issue_replay),
+    .issue_word_count(issue_word_count), .issue_nonzero_words(issue_nonzero_words),
+    .issue_replay(issue_replay),
     .issue_seg_base(issue_seg_base), .issue_seg_count(issue_seg_count),
     .walk_tag(walk_tag), .walk_retired(walk_retired), .walk_expanded(walk_expanded),
     .walk_replay(walk_replay), .walk_words(walk_words), .walk_segs(walk_segs),
@@ -413,6 +415,12 @@ module crs_scoreboard_tb;
           $error("draw %0d issued with tag %0d queue %0d base %0d words %0d replay %0d segs %0d at %0d",
                  draw, issue_tag, issue_queue_index, issue_word_base, issue_word_count, issue_replay,
                  issue_seg_count, issue_seg_base);
+          errors++;
+        end
+        // the model sends at most one non-zero word a draw, its last
+        if (issue_nonzero_words != 13'(nonzero_of[draw])) begin
+          $error("draw %0d issued with %0d non-zero words, expected %0d",
+                 draw, issue_nonzero_words, nonzero_of[draw]);
           errors++;
         end
         issue_list.push_back(draw);
