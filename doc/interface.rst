@@ -416,9 +416,13 @@ segments hold four primitives or more on average.
 A complete draw that becomes the retire head at one clock edge has its first
 primitive loaded into the output register, with ``af_valid`` high, at most
 nine edges later, provided ``af_ready`` is high and no other draw is in the
-expansion. For a strip or fan this holds when the segment record of its first
-survivor is among the first four records of the draw. Each further record
-before it adds one cycle.
+expansion. Seen from the ports of an idle block, four more edges come first
+(the port register, the write buffer, the bank write and the scoreboard's
+completion flag), so the first primitive is at ``af_data`` at most 13 edges
+after the edge that accepts the last of the draw's descriptor, words and
+records. For a strip or fan the bound holds when the first four survivors
+lie in the first three records of the draw. Each record further on adds one
+cycle, because each lane waits until its record has been fetched.
 
 Registers
 ---------
