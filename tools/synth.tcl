@@ -1,0 +1,43 @@
+# gatesyn script: kembs_crs at the slow corner
+#   gatesyn tools/synth.tcl (settings come from tools/tools.mk through the environment)
+
+set out_dir $::env(SYNTH_DIR)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+file mkdir $out_dir
+
+set_thread_count $::env(THREADS)
+
+# Slow corner, LVT first so that it sets the units; the macros' views come last
+# because they are in ns and pF.
+foreach vt {LVT RVT SLVT} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]
+}
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Flops stay LVT, DFFHQx4 has no scan twin, scan flops and clock gates come
+# only from the layout's swap and the RTL's own instances.
+set_dont_use {DFFHQx4_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFL* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Registers pair by name with the RTL, for the sign-off's register check.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_slang -top $::env(SYNTH_TOP) {*}$::env(SYNTH_PARAMETERS) {*}$::env(SYNTH_SOURCES)
+link_design $::env(SYNTH_TOP)
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Clock gates are instantiated by the RTL; keep them even where always enabled.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+synthesize -stages $out_dir/stages -words $out_dir/words.v
+
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_checks -path_count 20 > $out_dir/checks.txt
+report_wns > $out_dir/wns.txt
+report_tns > $out_dir/tns.txt
+write_netlist $out_dir/kembs_crs.v
