@@ -1,0 +1,23 @@
+# Timing repair after global placement, at the slow corner
+
+source flow/load.tcl
+source flow/settings/repair.tcl
+
+load_stage place
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format end > $build_dir/repair/setup_ends.txt
+report_checks -path_delay max -group_path_count 10 -fields {capacitance slew fanout} > $build_dir/repair/setup_paths.txt
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $build_dir/repair/kembs_crs.odb
+write_def $build_dir/repair/kembs_crs.def
+write_verilog $build_dir/repair/kembs_crs.v

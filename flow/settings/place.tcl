@@ -1,0 +1,3 @@
+# Global placement
+
+set place_density 0.65
