@@ -175,7 +175,7 @@ Parameters
 ----------
 
 ``WINDOW`` is the number of draws in flight between the retire head and the
-newest draw. It is 48 unless the plan says otherwise. Tags are 6 bits wide
+newest draw. It is 32, as the plan sets it at the first synthesis. Tags are 6 bits wide
 whatever ``WINDOW`` is. The descriptor queue holds 128 descriptors, the mask
 ring 4,096 words and the segment store 256 records.
 

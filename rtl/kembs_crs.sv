@@ -1,6 +1,6 @@
 // Kembs-CRS cull-result replay sequencer
 module kembs_crs #(
-  parameter int WINDOW = 48
+  parameter int WINDOW = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
