@@ -60,7 +60,7 @@ Main sizes
      - size
      - held in
    * - in-flight window (``WINDOW``)
-     - 48 draws, accepted from 32 to 64
+     - 32 draws (planned at 48, accepted from 32 to 64)
      - flops
    * - descriptor queue
      - 128 descriptors of 128 bits
@@ -108,87 +108,114 @@ Window size
 
 ``WINDOW`` is the sizing parameter of the block. It is set at the first
 synthesis, within 32 to 64, to bring the placed cell count (fill, tap and
-decap cells aside) nearest 51,000. It changes mainly the scoreboard, at about
-167 cells an entry before scan, the clock tree and repair (8,000 cells for 48
-entries), so the accepted range moves the placed count by 3,000 to 3,600
-cells either way. The tag stays 6 bits wide whatever ``WINDOW`` is, and the
-queue, ring and segment store do not change.
+decap cells aside) nearest 51,000. It changes mainly the scoreboard and the
+side table. Before synthesis we estimated 167 cells an entry; the first
+synthesis measured about 385 (60,560 cells at 32 entries against 66,724 at
+48), so every setting in the range lies above 51,000 and ``WINDOW`` is 32.
+The tag stays 6 bits wide whatever ``WINDOW`` is, and the queue, ring and
+segment store do not change.
 
 Units
 -----
+
 
 .. list-table::
    :header-rows: 1
 
    * - module
      - job
-     - estimated cells at ``WINDOW`` = 48
+     - cells estimated before synthesis
+     - registers at the first synthesis
    * - ``crs_draw_intake``
      - draw port, epoch counter, stamping, marker hold-back, error checks
      - 800
+     - 349
    * - ``crs_desc_queue``
      - the two 128x64 macros, one access a cycle, expansion read ahead of
        intake write
      - 900
+     - 152
    * - ``crs_desc_side``
-     - side table, written at intake
+     - side table, a queue in flops written at intake
      - 4,200
+     - 2,299
    * - ``crs_window_fill``
      - moves queued draws from the side table into free window slots
        without reading the macros
      - 600
+     - 32
    * - ``crs_surv_intake``
      - survivor port and write buffer, which waits on a bank conflict
      - 800
+     - 184
    * - ``crs_mask_store``
-     - the 16 banks and the read crossbar, one write and two reads a cycle
+     - the 16 banks, their collars and the read crossbar, one write and two
+       reads a cycle
      - 4,500
+     - 1,220
    * - ``crs_seg_intake``, ``crs_seg_store``
      - segment port and ring
      - 900
+     - 240
    * - ``crs_scoreboard``
-     - ``WINDOW`` entries of expected and written words, epochs and flags,
-       and the retire selection
+     - ``WINDOW`` entries of expected, written and non-zero words, epochs
+       and flags, and the retire selection
      - 8,000
+     - 3,233
    * - ``crs_replay``
-     - reads the descriptor and word pairs of the issued draw into the
-       six-entry pair buffer, and replays in full
+     - reads the descriptor and word pairs of the issued draw into the six-
+       entry pair buffer, and replays in full
      - 2,300
+     - 1,613
    * - ``crs_seg_walk``
-     - fetches the records of a strip or fan draw from the moment it
-       completes, into an eight-record buffer
+     - fetches the records of strip and fan draws into an eight-record
+       buffer
      - 1,200
+     - 579
    * - ``crs_compress``
-     - up to four surviving primitives a cycle from a window over the current
-       and next pair
+     - up to four surviving primitives a cycle from a window over the
+       current and next pair
      - 4,000
+     - 978
    * - ``crs_expand``, ``crs_expand_lane`` (4)
      - offsets for lists, strips and fans, and instance IDs
      - 6,000
+     - 1,086
    * - ``crs_output``
      - 512-bit beat with a skid buffer
      - 2,000
+     - 1,038
    * - ``crs_credit``
      - credit beats
      - 300
+     - 63
    * - ``crs_apb`` (apb_pclk), ``crs_regs`` (clk)
      - APB slave, request and acknowledge handshake, control, status and
        counters
      - 1,500
+     - 237
    * - ``crs_mbist``, ``crs_mbist_collar`` (20)
-     - march engine and collars
+     - march engine, and the collars (counted with their stores)
      - 5,000
+     - 37
    * - wrappers
      - ``crs_sram_256x64``, ``crs_sram_128x64``, ``crs_sram_256x32``,
        ``crs_clock_gate``, ``crs_sync``, ``crs_reset_sync``, ``crs_lockup``
      -
+     -
 
-The column of cells is an estimate until the first synthesis, whose counts
-replace it. It sums to about 43,000 cells before scan, the clock tree and
-repair. The scan swap exchanges flops one for one and adds only the lockup
-latch and the scan enable tree. Clock tree and repair buffers are expected to
-add 15 to 35 percent, which gives 49,000 to 58,000 placed cells and brackets
-the 51,000 target. ``WINDOW`` then brings the count to the target.
+The estimates sum to about 43,000 cells before scan, the clock tree and
+repair, for WINDOW = 48. The first synthesis, at WINDOW = 32, gave 60,204
+cells with 13,344 registers (register counts by unit above, from the
+register names of the flat netlist; the combinational cells are not
+attributed to units). The placed and repaired design has 65,562 cells, taps
+aside. About 15,700 of them are inverters: every flop of the kit has an
+inverting output only, and synthesis keeps each register's polarity so that
+the equivalence and register checks can pair it with the RTL, so a reader of
+a register's true value needs an inverter. The scoreboard costs about 385
+cells an entry, so WINDOW = 48 gave 66,724 cells at synthesis. WINDOW is
+therefore 32, the end of the accepted range nearest the 51,000 estimate, and
+the block stays about 29% over it (see the README for the open item).
 
 Retire selection is the hardest unit and is written first. In one cycle it
 looks from the head across the window, retires every complete draw ahead of
