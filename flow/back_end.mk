@@ -1,0 +1,58 @@
+# Back end: clock tree, global and detailed routing, fill and GDS, included
+# by the Makefile after its own stages.
+
+BACK_END_COMMON := $(FLOW_COMMON) flow/corners.tcl
+ROUTE_THREADS := $(or $(ROUTE_THREADS),$(THREADS))
+PYTHON_EXE ?= python3
+
+.PHONY: cts global_route detail_route finish gds clean-back-end
+
+# clock tree, and repair at SS and FF
+$(BUILD_DIR)/cts/inputs.sha256: FORCE $(BUILD_DIR)/repair/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/repair/kembs_crs.odb $(CONSTRAINTS) $(BACK_END_COMMON) flow/cts.tcl flow/settings/cts.tcl)
+
+$(BUILD_DIR)/cts/kembs_crs.odb: $(BUILD_DIR)/cts/inputs.sha256
+	$(call run_layout,cts,cts.tcl)
+
+cts: $(BUILD_DIR)/cts/kembs_crs.odb
+
+# global route
+$(BUILD_DIR)/global_route/inputs.sha256: FORCE $(BUILD_DIR)/cts/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/cts/kembs_crs.odb $(CONSTRAINTS) $(BACK_END_COMMON) flow/global_route.tcl flow/settings/route.tcl)
+
+$(BUILD_DIR)/global_route/kembs_crs.odb: $(BUILD_DIR)/global_route/inputs.sha256
+	$(call run_layout,global_route,global_route.tcl)
+
+global_route: $(BUILD_DIR)/global_route/kembs_crs.odb
+
+# detailed route, the one stage that may take more threads
+$(BUILD_DIR)/detail_route/inputs.sha256: FORCE $(BUILD_DIR)/global_route/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/global_route/kembs_crs.odb $(CONSTRAINTS) $(BACK_END_COMMON) flow/detail_route.tcl flow/settings/route.tcl)
+
+$(BUILD_DIR)/detail_route/kembs_crs.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/detail_route/kembs_crs.odb: $(BUILD_DIR)/detail_route/inputs.sha256
+	$(call run_layout,detail_route,detail_route.tcl)
+
+detail_route: $(BUILD_DIR)/detail_route/kembs_crs.odb
+
+# fill, final DEF and netlist
+$(BUILD_DIR)/final/inputs.sha256: FORCE $(BUILD_DIR)/detail_route/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/detail_route/kembs_crs.odb $(CONSTRAINTS) $(BACK_END_COMMON) flow/finish.tcl flow/settings/route.tcl)
+
+$(BUILD_DIR)/final/kembs_crs.odb: $(BUILD_DIR)/final/inputs.sha256
+	$(call run_layout,final,finish.tcl)
+
+finish: $(BUILD_DIR)/final/kembs_crs.odb
+
+# GDS from the final DEF
+$(BUILD_DIR)/final/gds.sha256: FORCE $(BUILD_DIR)/final/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/final/kembs_crs.def flow/gds.py)
+
+$(BUILD_DIR)/final/kembs_crs.gds: $(BUILD_DIR)/final/gds.sha256
+	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final/kembs_crs.def $@ > $(BUILD_DIR)/final/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/final/gds.log
+
+gds: $(BUILD_DIR)/final/kembs_crs.gds
+
+clean-back-end:
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/final

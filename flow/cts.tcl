@@ -1,0 +1,146 @@
+# Clock trees, memory clock branches, then setup and hold repair at SS and FF
+
+source flow/corners.tcl
+source flow/settings/cts.tcl
+
+load_corners repair
+read_sdc $sdc_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The platform's clock wire values are those of a thin layer. The tree is
+# routed on M4 to M7, so it is sized with M5's.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# memories on a net of their own, behind a root buffer at the clock port
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories [$inst getName]
+  }
+}
+set memories [lsort -dictionary $memories]
+make_instance memory_clock_root [get_lib_cells */$clock_root_buffer]
+make_net memory_clock
+connect_pin memory_clock [get_pins memory_clock_root/Y]
+foreach memory $memories {
+  disconnect_pin clk [get_pins $memory/clk]
+  connect_pin memory_clock [get_pins $memory/clk]
+}
+connect_pin clk [get_pins memory_clock_root/A]
+set port_box [[[$block findBTerm clk] getBPins] getBBox]
+set root [$block findInst memory_clock_root]
+$root setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + $dbu}]
+$root setPlacementStatus PLACED
+
+# The memory tree is built first, and the register tree then leaves it as
+# it stands.
+clock_tree_synthesis -clk_nets memory_clock -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_sink_slew $clock_max_sink_slew
+
+# register trees of clk and apb_pclk
+clock_tree_synthesis -clk_nets {clk apb_pclk} -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+
+# The tree builder hangs the memory root on the register tree's root. The
+# memory tree is fed from the port instead, without the root buffer, which
+# gives the memories their lead.
+set memory_tops [get_pins -of_objects [get_nets memory_clock] -filter "direction == input"]
+disconnect_pin [get_full_name [get_nets -of_objects [get_pins memory_clock_root/A]]] [get_pins memory_clock_root/A]
+foreach pin $memory_tops {
+  disconnect_pin memory_clock $pin
+  connect_pin clk $pin
+}
+delete_instance [get_cells memory_clock_root]
+delete_net [get_nets memory_clock]
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# trim the leads by the size of each memory's leaf buffer
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  dict for {memory lead} [memory_leads $memories SS] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $memory/clk]] -filter "direction == output"]
+    set cell [get_property [get_lib_cells -of_objects [$driver instance]] name]
+    if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $cell -> base flavor]} continue
+    set size [lsearch -exact $memory_driver_sizes $base]
+    if {$size < 0} continue
+    if {$lead < $macro_lead - $memory_lead_tolerance && $size < [llength $memory_driver_sizes] - 1} {
+      incr size
+    } elseif {$lead > $macro_lead + $memory_lead_tolerance && $size > 0} {
+      incr size -1
+    } else {
+      continue
+    }
+    set resized [lindex $memory_driver_sizes $size]_$flavor
+    puts "$memory: lead [format %.1f $lead] ps, leaf buffer now $resized"
+    replace_cell [$driver instance] [get_lib_cells */$resized]
+    incr changed
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The repair below must leave the memory tree as it is.
+set memory_tree [lmap pin $memory_tops {$pin instance}]
+set nets [lmap cell $memory_tree {get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]}]
+while {[llength $nets]} {
+  set next {}
+  foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+    set cell [$pin instance]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      lappend memory_tree $cell
+      lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  set nets $next
+}
+set_dont_touch $memory_tree
+
+# Port budgets follow the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency
+report_clock_skew
+foreach corner {SS FF} {
+  dict for {memory lead} [memory_leads $memories $corner] {
+    puts "memory lead $corner $memory [format %.1f $lead]"
+  }
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# repair
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 20 -format end > $build_dir/cts/setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end > $build_dir/cts/hold_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {capacitance slew fanout} > $build_dir/cts/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {capacitance slew fanout} > $build_dir/cts/hold_paths.txt
+report_clock_skew
+foreach corner {SS FF} {
+  dict for {memory lead} [memory_leads $memories $corner] {
+    puts "memory lead $corner $memory [format %.1f $lead]"
+  }
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_db $build_dir/cts/kembs_crs.odb
+write_def $build_dir/cts/kembs_crs.def
+write_verilog $build_dir/cts/kembs_crs.v

@@ -1,0 +1,16 @@
+# Clock tree and the repair behind it
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_sink_slew 60
+set clock_wire_layer M5
+
+# memory clocks 60 to 80 ps ahead of their collar registers, at SS
+set macro_lead 70
+set memory_lead_tolerance 8
+set memory_driver_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+
+set setup_margin 0
+set hold_margin 10
+set max_utilization 80
