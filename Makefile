@@ -12,7 +12,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl
 
-.PHONY: all synth floorplan pdn swap place place-checked repair picture check-floorplan timing-modes clean
+.PHONY: all synth floorplan pdn swap place place-checked repair picture check-floorplan timing-modes ci clean
 all: repair place-checked
 
 # A stage runs again when the content of its inputs changes, or WINDOW given
@@ -113,10 +113,12 @@ check-floorplan: $(BUILD_DIR)/$(STAGE)/kembs_crs.odb
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/$(STAGE)/kembs_crs.def
 
 picture: $(BUILD_DIR)/$(STAGE)/kembs_crs.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$(STAGE)/kembs_crs.def \
-	  PICTURE_PNG=$(BUILD_DIR)/$(STAGE)/kembs_crs.png \
-	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD_DIR)/$(STAGE)/picture.log 2>&1
-	@echo $(BUILD_DIR)/$(STAGE)/kembs_crs.png
+	python3 scripts/layout_picture.py $(BUILD_DIR)/$(STAGE)/kembs_crs.def $(BUILD_DIR)/$(STAGE)/kembs_crs.png
+
+# landing checks, each run even when an earlier one fails
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/swap $(BUILD_DIR)/place $(BUILD_DIR)/repair
+include flow/back_end.mk

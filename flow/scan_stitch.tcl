@@ -146,6 +146,28 @@ proc output_net {inst} {
   return $net
 }
 
+# Global placement buffers the tied scan outputs. Once the chains drive the
+# ports, these buffers and a tie cell that nothing else reads are removed.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|TIE)} [[$driver getMaster] getName]]} return
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # stitch
 set index 0
 foreach chain $chains {
@@ -168,6 +190,9 @@ foreach chain $chains {
     set previous [output_net $inst]
   }
   if {[llength $head]} {
+    lassign [location [lindex $head end]] lockup_x lockup_y
+    $lockup setLocation $lockup_x $lockup_y
+    $lockup setPlacementStatus PLACED
     [$lockup findITerm D] disconnect
     [$lockup findITerm D] connect $previous
     [$lockup findITerm Q] disconnect
@@ -180,18 +205,12 @@ foreach chain $chains {
     set previous [output_net $inst]
   }
 
-  # The RTL ties the scan outputs low; the tie cell goes with its net.
+  # The RTL ties the scan outputs low.
   set scan_out [$block findBTerm "test_scan_out\[$index\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set drivers [lmap iterm [$tied getITerms] {$iterm getInst}]
-    if {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $drivers 0]
-      odb::dbNet_destroy $tied
-    }
-  }
+  remove_unloaded $tied
   puts "scan chain $index: [expr {[llength $head] + [llength $body]}] flops[expr {[llength $head] ? ", [llength $head] on apb_pclk ahead of the lockup latch" : ""}]"
   incr index
 }

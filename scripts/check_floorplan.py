@@ -282,17 +282,26 @@ def main():
     return 0
 
 
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
+
+
 def check_chains(components, pins, nets, macros, core):
     scan_flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    flops = {name for name, (master, _) in components.items() if master.startswith(("SDFH", "DFF"))}
     latches = {name for name, (master, _) in components.items() if master.startswith("DLLx1")}
     by_pin = {}
     pin_net = {}
+    driver = {}
     for net, connections in nets.items():
         for inst, pin in connections:
             by_pin[(inst, pin)] = net
             if inst == "PIN":
-                pin_net[pin] = net
-    buffers = {name for name, (master, _) in components.items() if master.startswith(("BUF", "INV", "HB"))}
+                pin_net[pin.replace("\\", "")] = net
+                driver.setdefault(net, ("PIN", pin.replace("\\", "")))
+            elif pin in OUTPUT_PINS:
+                driver[net] = (inst, pin)
+    buffers = {name for name, (master, _) in components.items() if master.startswith(("BUF", "INV", "HB", "CKINV"))}
+    gates = {name for name, (master, _) in components.items() if master.startswith("ICG")}
     readers = defaultdict(list)
     through = defaultdict(list)
     for net, connections in nets.items():
@@ -309,16 +318,33 @@ def check_chains(components, pins, nets, macros, core):
             found.extend(next_net for next_net in through[item] if next_net not in found)
         return found
 
+    # the net's source behind buffers, inverters and clock gates
+    def source(net):
+        for _ in range(64):
+            inst, pin = driver.get(net, (None, None))
+            if inst in buffers:
+                net = by_pin.get((inst, "A"))
+            elif inst in gates:
+                net = by_pin.get((inst, "CLK"))
+            else:
+                return inst, pin
+        return None, None
+
+    def clock_of(inst):
+        origin, pin = source(by_pin.get((inst, "CLK")))
+        return pin if origin == "PIN" else None
+
     south_band = max((o[3] for _, o, _ in macros.values() if o[1] - core[1] < EDGE_TOLERANCE), default=core[1])
     north_band = min((o[1] for _, o, _ in macros.values() if core[3] - o[3] < EDGE_TOLERANCE), default=core[3])
+    scan_ins = [name for name in pins if re.sub(r"\\?\[.*", "", name) == "test_scan_in"]
+    if len(scan_ins) != CHAIN_COUNT:
+        fail("%d scan inputs, expected %d chains" % (len(scan_ins), CHAIN_COUNT))
     seen = set()
     lengths = []
-    lockup_chains = 0
+    lockup_chains = []
     for index in range(CHAIN_COUNT):
-        start = "test_scan_in[%d]" % index
-        end = "test_scan_out[%d]" % index
-        net = pin_net.get(start) or pin_net.get(start.replace("[", "\\[").replace("]", "\\]"))
-        end_net = pin_net.get(end) or pin_net.get(end.replace("[", "\\[").replace("]", "\\]"))
+        net = pin_net.get("test_scan_in[%d]" % index)
+        end_net = pin_net.get("test_scan_out[%d]" % index)
         if net is None or end_net is None:
             fail("chain %d: scan ports not found" % index)
             continue
@@ -339,17 +365,19 @@ def check_chains(components, pins, nets, macros, core):
                 fail("chain %d: %s drives nothing" % (index, inst))
                 break
         else:
-            flops = [inst for inst in chain if inst in scan_flops]
-            lengths.append(len(flops))
-            lockups = [position for position, inst in enumerate(chain) if inst in latches]
-            if lockups:
-                lockup_chains += 1
-                head = chain[:lockups[0]]
-                clocks = {by_pin.get((inst, "CLK")) for inst in head} | {by_pin.get((chain[lockups[0]], "CLK"))}
-                if len(clocks) != 1 or not head:
-                    fail("chain %d: the flops ahead of the lockup latch are not all on one clock" % index)
+            chain_flops = [inst for inst in chain if inst in scan_flops]
+            lengths.append(len(chain_flops))
+            check_lockup(index, chain, latches, clock_of, lockup_chains)
+
+            # A synchronizer's first stage must not drive a scan output.
+            if chain_flops:
+                last = chain_flops[-1]
+                origin, _ = source(by_pin.get((last, "D")))
+                if origin in flops and clock_of(origin) != clock_of(last):
+                    fail("chain %d ends on %s, which captures from the %s domain" % (index, last, clock_of(origin)))
+
             bands = set()
-            for inst in flops:
+            for inst in chain_flops:
                 location = components[inst][1]
                 if location and location[1] >= north_band:
                     bands.add("north")
@@ -357,15 +385,47 @@ def check_chains(components, pins, nets, macros, core):
                     bands.add("south")
             if len(bands) > 1:
                 fail("chain %d runs through both macro rows" % index)
-    if lockup_chains != 1:
-        fail("%d chains hold a lockup latch, expected 1" % lockup_chains)
+    print("scan chains: %d complete of %d" % (len(lengths), CHAIN_COUNT))
+    if len(lengths) != CHAIN_COUNT:
+        fail("%d complete scan chains, expected %d" % (len(lengths), CHAIN_COUNT))
+
+    # every APB flop heads the one chain with the lockup latch
+    if len(lockup_chains) != 1:
+        fail("%d chains hold a lockup latch, expected 1" % len(lockup_chains))
+    apb_flops = {inst for inst in scan_flops if clock_of(inst) == "apb_pclk"}
+    heads = set().union(*(set(head) for head in lockup_chains)) if lockup_chains else set()
+    if apb_flops - heads:
+        fail("%d apb_pclk scan flops are not ahead of the lockup latch, such as %s" % (len(apb_flops - heads), sorted(apb_flops - heads)[0]))
+
     missing = scan_flops - seen
     if missing:
         fail("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))
     if lengths:
-        print("scan chains: %d, %d to %d flops" % (len(lengths), min(lengths), max(lengths)))
+        print("scan chain lengths: %d to %d flops" % (min(lengths), max(lengths)))
         if max(lengths) > (1 + CHAIN_BALANCE) * min(lengths):
             fail("chain lengths %d to %d are not within %.0f%%" % (min(lengths), max(lengths), 100 * CHAIN_BALANCE))
+
+
+def check_lockup(index, chain, latches, clock_of, lockup_chains):
+    positions = [position for position, inst in enumerate(chain) if inst in latches]
+    if not positions:
+        return
+    if len(positions) > 1:
+        fail("chain %d holds %d lockup latches" % (index, len(positions)))
+    position = positions[0]
+    head = chain[:position]
+    tail = chain[position + 1:]
+    lockup_chains.append(head)
+    if not head:
+        fail("chain %d: no apb_pclk flop ahead of the lockup latch" % index)
+    wrong = [inst for inst in head if clock_of(inst) != "apb_pclk"]
+    if wrong:
+        fail("chain %d: %d flops ahead of the lockup latch are not on apb_pclk, such as %s" % (index, len(wrong), wrong[0]))
+    if clock_of(chain[position]) != "apb_pclk":
+        fail("chain %d: the lockup latch is clocked by %s, not apb_pclk" % (index, clock_of(chain[position])))
+    wrong = [inst for inst in tail if clock_of(inst) != "clk"]
+    if wrong:
+        fail("chain %d: %d flops behind the lockup latch are not on clk, such as %s" % (index, len(wrong), wrong[0]))
 
 
 if __name__ == "__main__":
