@@ -2,6 +2,7 @@
 
 from dataclasses import dataclass, field
 
+WINDOW = 32
 RING_WORDS = 4096
 SEG_RECORDS = 256
 QUEUE_DEPTH = 128
@@ -249,7 +250,7 @@ class CrsModel:
     returns for it across its beats.
     """
 
-    def __init__(self, window=48):
+    def __init__(self, window=WINDOW):
         self.window = window
         self.reset()
 
@@ -371,7 +372,7 @@ class CrsModel:
         return self.output
 
 
-def run(items, words, records, window=48):
+def run(items, words, records, window=WINDOW):
     """Whole scenario: draw-port values, then (tag, offset, data, epoch) words and
     (tag, prim, index, last) records, all accepted; returns the model."""
     model = CrsModel(window)

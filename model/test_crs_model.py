@@ -31,14 +31,14 @@ def scenario(draws, masks, segments=None, stale=(), markers_before=None):
             epoch = stamps[number]
             if number in stale and w == len(mask) - 1:
                 epoch = (epoch + 7) % 256
-            words.append((number % 48, (base + w) % m.RING_WORDS, data, epoch))
+            words.append((number % m.WINDOW, (base + w) % m.RING_WORDS, data, epoch))
         base += draw.words
 
     records = []
     for number, draw in enumerate(draws):
         for j, (prim, index) in enumerate(segments.get(number, [])):
             last = j == len(segments[number]) - 1
-            records.append((number % 48, prim, index, last))
+            records.append((number % m.WINDOW, prim, index, last))
     return m.run(items, words, records)
 
 
@@ -174,6 +174,18 @@ def test_protocol_errors():
     assert model.error == m.ERROR_TOPOLOGY | m.ERROR_OVERSIZED | m.ERROR_SURPLUS_RECORD | m.ERROR_SURPLUS_WORD
     assert [p.index0 for p in model.output] == [30, 33]
     assert model.draws[1].words == m.RING_WORDS
+
+
+def test_surplus_records():
+    model = m.CrsModel()
+    model.draw_port(m.Draw(topology=m.STRIP, prim_count=300, inst_count=1).encode())
+    model.survivor(0, 0, 1, 0)
+    for prim in range(m.SEG_RECORDS + 1):
+        model.segment(0, prim, 10 * prim, prim == m.SEG_RECORDS)
+    model.retire()
+    assert model.error == m.ERROR_SURPLUS_RECORD
+    assert not model.draws[0].complete
+    assert model.output == []
 
 
 def test_words_before_descriptor():

@@ -179,6 +179,7 @@ package crs_tb_pkg;
     int unsigned d_mask_start [MAX_DRAWS];
     int unsigned d_seg_start [MAX_DRAWS];
     int unsigned d_seg_count [MAX_DRAWS];
+    int unsigned d_extra_records [MAX_DRAWS];
     longint unsigned d_ring_start [MAX_DRAWS];
     longint unsigned d_stamp [MAX_DRAWS];
     bit d_oversized [MAX_DRAWS];
@@ -213,6 +214,7 @@ package crs_tb_pkg;
     // generation knobs
     int unsigned seg_length;
     int unsigned stale_pct;
+    int unsigned reserved_pct;
 
     function bit draw_empty(int unsigned d);
       return d_prims[d] == 0 || d_insts[d] == 0;
@@ -352,6 +354,7 @@ package crs_tb_pkg;
       // segments
       d_seg_start[d] = records_used;
       d_seg_count[d] = 0;
+      d_extra_records[d] = 0;
       if ((topology == STRIP || topology == FAN) && !draw_empty(d)) begin
         start = 0;
         while (start < prims) begin
@@ -438,6 +441,8 @@ package crs_tb_pkg;
       int unsigned density;
       bit stale;
       topology = 2'(random.roll(3));
+      if (random.roll(100) < reserved_pct)
+        topology = RESERVED_TOPOLOGY;
       prims = pick_prims();
       insts = 1 + random.roll(prims > 64 ? 3 : 12);
       if (random.roll(20) == 0) begin
@@ -488,6 +493,14 @@ package crs_tb_pkg;
                        d_first_inst[d] + 16'(instance_number), v == d_last_v[d], d_replay[d], d_draw_id[d]);
     endfunction
 
+
+    function int unsigned reserved_draws();
+      int unsigned count;
+      count = 0;
+      for (int unsigned d = 0; d < draw_total; d++)
+        count += d_topology[d] == RESERVED_TOPOLOGY;
+      return count;
+    endfunction
 
     function int unsigned replays_owed();
       int unsigned count;
@@ -550,6 +563,7 @@ package crs_tb_pkg;
       random = new(seed, 1);
       seg_length = 0;
       stale_pct = 0;
+      reserved_pct = 0;
       clear();
     endfunction
 

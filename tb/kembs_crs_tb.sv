@@ -216,6 +216,7 @@ module kembs_crs_tb;
   logic [89:0] inject_words [$];
   logic [70:0] inject_records [$];
   longint unsigned credit_beats;
+  int unsigned credit_largest;
 
   task automatic present_word(int entry);
     int unsigned d;
@@ -255,6 +256,8 @@ module kembs_crs_tb;
     if (pp_credit_words > RING_WORDS || pp_credit_segs > SEG_RECORDS)
       fail($sformatf("credit beat out of range: %0d words, %0d records", pp_credit_words, pp_credit_segs));
     credit_beats++;
+    if (pp_credit_words > credit_largest)
+      credit_largest = pp_credit_words;
 
     words_returned += pp_credit_words;
     if (words_returned > words_spent)
@@ -274,9 +277,12 @@ module kembs_crs_tb;
         fail($sformatf("tag credit for draw %0d, which the prepass has not started", k));
       if (!traffic.draw_complete(k))
         fail($sformatf("tag credit of draw %0d back before the draw was complete: %s", k, progress(k)));
-      if (pp_credit_segs != traffic.d_seg_count[k])
+      // the specification leaves open whether a dropped record's credit comes back
+      if (pp_credit_segs < traffic.d_seg_count[k]
+          || pp_credit_segs > traffic.d_seg_count[k] + traffic.d_extra_records[k])
         fail($sformatf("draw %0d returned %0d segment credits with its tag, expected %0d", k,
                        pp_credit_segs, traffic.d_seg_count[k]));
+      segs_spent += pp_credit_segs - traffic.d_seg_count[k];
       tags_returned++;
     end else if (pp_credit_segs != 0) begin
       fail($sformatf("%0d segment credits without a tag", pp_credit_segs));
@@ -388,6 +394,7 @@ module kembs_crs_tb;
   // attribute fetch: back-pressure and the primitive stream check
 
   int unsigned af_ready_pct;
+  int unsigned af_hold_cycles;
   int af_full_after_draw;
   int unsigned exp_draw;
   longint exp_v;
@@ -490,7 +497,12 @@ module kembs_crs_tb;
       af_held = af_data;
       if (af_valid === 1'b1 && !af_ready)
         stalls_seen++;
-      af_ready <= sink_random.roll(100) < af_ready_pct;
+      if (af_hold_cycles > 0) begin
+        af_hold_cycles--;
+        af_ready <= 1'b0;
+      end else begin
+        af_ready <= sink_random.roll(100) < af_ready_pct;
+      end
     end
   end
 
@@ -504,6 +516,7 @@ module kembs_crs_tb;
   int unsigned held_run;
   int unsigned last_held_run;
   int unsigned draw_low_run;
+  longint unsigned surv_waits = 0;
 
   always @(posedge clk) begin : monitors
     if (!rst_n) begin
@@ -538,6 +551,9 @@ module kembs_crs_tb;
         held_run = 0;
       end
 
+      if (pp_surv_valid && pp_surv_ready === 1'b0 && held_run == 0)
+        surv_waits++;
+
       if (draw_ready === 1'b0) begin
         draw_low_run++;
       end else begin
@@ -549,10 +565,15 @@ module kembs_crs_tb;
   // ---------------------------------------------------------------------------
   // APB master
 
+  longint unsigned apb_setups = 0;
+  longint unsigned apb_setup_cycle = 0;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error);
     int unsigned waited;
     @(posedge apb_pclk);
+    apb_setups++;
+    apb_setup_cycle = cycle;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -585,6 +606,19 @@ module kembs_crs_tb;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
   endtask
+
+  // no access completes during an APB reset; its flops clear at the first edge inside it
+  int unsigned apb_reset_edges = 0;
+
+  always @(posedge apb_pclk) begin : apb_reset_monitor
+    if (!apb_presetn) begin
+      if (apb_reset_edges >= 1 && apb_pready !== 1'b0)
+        fail("apb_pready is not low during the APB reset");
+      apb_reset_edges++;
+    end else begin
+      apb_reset_edges = 0;
+    end
+  end
 
   // every access runs in one process, so its handshake is built once
   bit apb_request = 1'b0;
@@ -677,6 +711,8 @@ module kembs_crs_tb;
     replays_seen = 0;
     culled_draw = -1;
     af_full_after_draw = -1;
+    af_hold_cycles = 0;
+    credit_largest = 0;
     for (int n = 0; n < PHASES; n++) begin
       phase_first[n] = 0;
       phase_last[n] = 0;
