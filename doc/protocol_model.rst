@@ -289,11 +289,12 @@ case at full size.
        words, ring words 1 to 3) fill the ring. When draw 0's read lands all
        four words are releasable, the distance reads as zero, no credit
        goes back and the prepass waits forever (deadlock). At full size
-       this is a beat of 4,096 words.
+       all 4,096 words are owed at once.
      - Pointers and distance carry 13 bits. Bench: a one-word surviving
-       draw followed by a culled draw of 4,095 words and a third draw. One
-       beat must carry ``pp_credit_words`` = 4,096 and the third draw must
-       complete.
+       draw followed by a culled draw of 4,095 words and a third draw. All
+       4,096 credits must come back (the block returns them in two beats,
+       1 and 4,095) and the third draw must complete; a culled draw of the
+       whole ring must come back in one beat of 4,096.
    * - 8
      - reads issued without a free pair entry
      - With the compress stalled, a one-word and a three-word surviving draw
