@@ -6,8 +6,8 @@ requirements and the plan. They worked concrete cases through it and
 reported only faults they could show, each with its failing case. DR-01 to
 DR-14 are their findings. DR-15 to DR-18 come from a second reading of the
 revised plan under the same rules. Every finding held, and the plan now
-carries each fix. None of the tests and runs named below has been made yet,
-so each is marked planned.
+carries each fix. The last column gives the run that covers each and its
+outcome on the design as it stands; a run not yet made is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +28,9 @@ so each is marked planned.
      - Word credits go back strictly in ring order, behind a release pointer
        that passes only words whose read data has landed. Skipped and
        replayed draws are released when the pointer reaches them.
-     - Pipeline model, no word overwritten before its read (planned). Bench
-       run with a slow dense draw followed by culled and replayed draws on a
-       full ring, the prepass model writing as soon as credits allow
-       (planned).
+     - Pipeline model, no word overwritten before its read: passes.
+       Bench run ``ring`` (dense draw held, culled and replayed draws
+       behind it, prepass reusing credits at once): passes.
    * - DR-02
      - A zero pair passes in one cycle, so pair n+1 is requested before the
        compress has seen pair n. A pair of 128 survivors stays 32 cycles,
@@ -40,8 +39,8 @@ so each is marked planned.
      - high
      - A pair buffer between the crossbar and the compress, with reads
        issued only into free entries (six entries since DR-18).
-     - Culled-skip figure of the workload run, and a bench run with dense
-       pairs followed by a long culled stretch (planned).
+     - Bench run ``pairs`` (dense pairs, then 400 culled words):
+       passes. Workload culled figure 128.0 a cycle.
    * - DR-03
      - ``draw_ready`` is still high from the cycle before the memory test
        start is seen. A descriptor taken then reaches the queue through a
@@ -49,9 +48,8 @@ so each is marked planned.
      - high
      - Drop every ready first, test for idle, and only then switch the
        collar select, or refuse (start sequence refined by DR-15).
-     - Bench run that writes the start while draws and survivor words
-       arrive, checking either a refused start with nothing lost or a test
-       on an idle block (planned).
+     - Bench run ``memtest``: a start with traffic arriving is either
+       refused with nothing lost or runs on an idle block; passes.
    * - DR-04
      - The queue macros are exactly 128 bits wide, so the epoch stamp has no
        room. Intake write, window fill read and expansion read on one port
@@ -61,8 +59,7 @@ so each is marked planned.
      - A side table in flops, written at intake, holds epoch, expected words
        and topology. Window fill never reads the macros, which leaves two
        accesses per draw. The small-draw limit is stated.
-     - Bench run of back-to-back small draws with epoch markers between
-       them, checking stamps and the stated rate (planned).
+     - Bench run ``small``: stamps checked, 1.97 cycles a draw.
    * - DR-05
      - A 12-primitive draw of 300 instances used 300 words for 3,600
        verdicts, and a culled stretch of it skipped 24 primitives a cycle.
@@ -70,8 +67,8 @@ so each is marked planned.
      - Each instance takes a power-of-two stride up to 64 and a multiple of
        64 above. At least half of every stride is used, so culled skipping
        is at least 64 a cycle.
-     - Bench draws of 1, 12, 33, 64 and 200 primitives with many instances,
-       checked against the reference model (planned).
+     - Bench run ``strides`` (1, 12, 33, 64 and 200 primitives, many
+       instances) against the reference rules: passes.
    * - DR-06
      - A compress working on one pair at a time takes max(1, ceil(n / 4))
        cycles for a pair of n survivors. With random survivors that gives
@@ -79,8 +76,8 @@ so each is marked planned.
      - medium
      - The compress works on a window over the current and next pair and
        fills groups across pair and instance boundaries within a draw.
-     - Workload ``prims_per_cycle`` at 10, 25 and 50 percent survivors, each
-       at least 3.9 (planned).
+     - Workload run: 3.979 primitives a cycle over a sustained phase
+       at 10, 25 and 50% survivors.
    * - DR-07
      - A strip of two-triangle segments needs two records per four
        primitives and runs at two a cycle. A strip whose first survivor lies
@@ -89,8 +86,9 @@ so each is marked planned.
      - ``crs_seg_walk`` fetches records from the moment a strip or fan
        completes into an eight-record buffer. Both the rate limit and the
        latency condition are specified.
-     - Bench strips and fans with segments of 1, 2 and 16 primitives,
-       checked for order and offsets, and a latency measurement (planned).
+     - Bench run ``segments`` (1-, 2- and 16-primitive segments):
+       passes, latency 13 edges from the ports against a bound of 13.
+       Unit chain bench: nine edges from the issue register.
    * - DR-08
      - A core reset of 12 ns. An APB write raised at 2 ns is carried out at
        17 ns, after the core leaves reset, and then answered with
@@ -100,23 +98,24 @@ so each is marked planned.
      - The core reset enters the APB domain through a synchronizer that
        asserts asynchronously, and after its reset the core acts on a
        request only once it has seen it low.
-     - Bench runs with a core reset alone in mid-traffic and an APB write
-       during it, and an access in the first cycle after each reset ends
-       (planned).
+     - Bench run ``resets`` (each reset alone in mid-traffic, a write
+       during the core reset, an access in the first cycle after
+       each): passes.
    * - DR-09
      - Func and bist both held the collar select by case analysis, so its
        fan-out to 1,400 collar multiplexers across the die was timed only at
        10 ns in shift.
      - medium
      - Bist leaves the select free, so the switch is timed at 900 MHz.
-     - Sign-off timing in bist mode (planned).
+     - Sign-off slack in bist mode on the first routed layout: setup
+       and hold pass at SS, TT and FF.
    * - DR-10
      - The BIST comparator tapped ``rd_out`` ahead of the bypass
        multiplexer, so in scan capture it saw an unknown macro output.
      - medium
      - The comparator sits after the bypass.
-     - Scan shift simulation, and a structural check that every comparator
-       input is reachable from a scan flop in test mode (planned).
+     - Scan shift simulation and the structural check (planned, not
+       yet run).
    * - DR-11
      - The macros carry their supplies as M4 stripes inside their outlines,
        and the straps ran only over the logic and channels, leaving all 20
@@ -124,31 +123,37 @@ so each is marked planned.
      - medium
      - M5 straps cross every macro, join its M4 stripes and are stacked up
        to the M8 and M9 mesh.
-     - Check for unconnected supplies after the floorplan, and the sign-off
-       grid and IR checks (planned).
+     - Supply check after the power grid stage: passes in CI. Sign-off
+       grid and IR (planned, not yet run).
    * - DR-12
      - The scan connection from an ``apb_pclk`` flop through the lockup
        latch to a ``clk`` flop was timed in func and bist across
        asynchronous clocks, and failed.
      - low
-     - A false path through the lockup latch in every mode but shift, with
-       its reason.
-     - Sign-off timing and exception checks in every mode (planned).
+     - The lockup path is bounded like the other crossings (one core
+       period, hold cut), with its reason beside it.
+     - Sign-off constrained and exceptions checks, early run in CI:
+       pass. The fix changed: a full false path removes the crossing
+       bound that the sign-off requires, so the lockup path keeps the
+       one-period crossing bound instead.
    * - DR-13
      - Markers take no queue entry, so 256 markers between a draw's culling
        and its stamp make the 8-bit epochs equal and skip a needed replay.
      - low
      - The intake holds back a marker that would put the epoch 255 ahead of
        the oldest unretired draw.
-     - Message model property, and a bench run with a long marker burst
-       (planned).
+     - Message model property: passes. Bench run ``epochs`` (300
+       markers behind an outstanding draw, stale draw replays):
+       passes.
    * - DR-14
      - Hold at the macro inputs is positive only through the collar flop's
        clock-to-output, and clock derates take 6 to 10 ps of it.
      - low
      - The macro clock is 60 to 80 ps ahead of the collars, set at clock
        tree synthesis, and the margin is read at the fast corner.
-     - Hold slack at FF in every mode in the first full pass (planned).
+     - First routed layout: macros clocked 57 to 78 ps ahead of their
+       collar registers at SS (one below 60), hold at FF met in func
+       and bist by sign-off slack.
    * - DR-15
      - A memory test start during traffic hangs the block with every ready
        low. A marker is held back until draw A completes, while A's last
@@ -159,7 +164,8 @@ so each is marked planned.
      - After dropping the readies, wait four cycles, then test for idle,
        counting an occupied port register or write buffer as busy, and
        refuse if the block is not idle.
-     - Bench run of a memory test start under traffic (planned).
+     - Bench run ``memtest``: starts with a held marker and with a
+       full queue are refused, with no hang; passes.
    * - DR-16
      - Twenty zero-instance draws retire while the prepass stalls and return
        tag credits that the prepass has not taken yet. Its tag counter wraps
@@ -168,8 +174,8 @@ so each is marked planned.
      - Every draw takes at least one mask word, and an empty draw sends one
        zero word. Completion then proves that the prepass started the draw.
        Empty draws never replay.
-     - Bench run with empty draws while the prepass stalls, and the message
-       model (planned).
+     - Bench run ``empty`` (empty draws while the prepass stalls):
+       passes. Message model: passes.
    * - DR-17
      - Scan capture was timed in no mode. The memory bypass paths into
        capture flops, and the path from the APB request flop into the core
@@ -178,12 +184,14 @@ so each is marked planned.
      - A capture mode (``test_mode`` 1, ``test_scan_en`` 0, 10 ns clocks)
        timed for setup and hold. The scan description states that each
        capture pulses one clock domain.
-     - Sign-off timing in capture mode (planned).
+     - Capture mode constrained and timed at every stage. Sign-off
+       holds its clock to the functional period, because the locked
+       limits give clk 10 ns only for shift: listed as pending.
    * - DR-18
      - Four pair buffer entries cannot cover the read latency at full rate.
        Alternating pairs of 2 and 6 survivors give 3.2 primitives a cycle,
        and a registered crossbar would cut culled skipping to 102 a cycle.
      - medium
      - Six entries.
-     - The alternating 2-and-6 pattern in the throughput runs, and the
-       culled-skip figure (planned).
+     - Bench run ``pairs`` with the 2-and-6 pattern: 3.966 a cycle.
+       Workload culled figure 128.0.
