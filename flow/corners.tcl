@@ -86,3 +86,111 @@ proc report_corner_slacks {} {
     }
   }
 }
+
+# Functional and shift modes, each at SS and FF. In shift clk and apb_pclk run
+# in phase, so the crossing that the functional constraints cut for hold is
+# timed, and repaired, there.
+proc load_modes {} {
+  global sdc_file slow_libs fast_libs
+  read_sdc -mode func $sdc_file
+  read_sdc -mode shift constraints/shift.sdc
+  define_scene shift_SS -mode shift -liberty $slow_libs
+  define_scene shift_FF -mode shift -liberty $fast_libs
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set_propagated_clock [all_clocks]
+}
+
+# The tree builder may pick faster buffers than the plan's LVT, so every
+# clock buffer is set back to its LVT twin, except those named in keep.
+proc clock_buffers_to_lvt {keep} {
+  set swapped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getName] in $keep} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^((BUF|INV|CKINV)[^_]*_ASAP7_75t)_(R|SL)$} $master -> base]} continue
+      set cell [get_cells [$inst getName]]
+      set dont_touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $cell [get_lib_cells */${base}_L]
+      $inst setDoNotTouch $dont_touch
+      incr swapped
+    }
+  }
+  puts "clock buffers set to LVT: $swapped"
+}
+
+# Size each memory's leaf buffer until its clock leads the collar registers
+# by macro_lead within the tolerance at SS. A memory that would go back to a
+# size it had keeps the one of the two whose lead is nearer the aim.
+proc trim_memory_leads {memories parasitics} {
+  global macro_lead memory_lead_tolerance memory_driver_sizes
+  set tried {}
+  set settled {}
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    set raised {}
+    dict for {memory lead} [memory_leads $memories SS] {
+      if {$memory in $settled} continue
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $memory/clk]] -filter "direction == output"]
+      set inst [[ord::get_db_block] findInst [get_full_name [$driver instance]]]
+      set cell [get_property [get_lib_cells -of_objects [$driver instance]] name]
+      if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $cell -> base flavor]} continue
+      set size [lsearch -exact $memory_driver_sizes $base]
+      if {$size < 0} continue
+      set largest [expr {[llength $memory_driver_sizes] - 1}]
+
+      # A leaf at its largest size leaves the rest to the buffer above it,
+      # which its neighbours share, so their trim starts again.
+      if {$lead < $macro_lead - $memory_lead_tolerance && $size == $largest} {
+        set input [get_pins -of_objects [$driver instance] -filter "direction == input"]
+        set parent [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        if {[llength $parent] != 1 || [$parent instance] in $raised} continue
+        set parent_cell [get_property [get_lib_cells -of_objects [$parent instance]] name]
+        if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $parent_cell -> parent_base parent_flavor]} continue
+        set parent_size [lsearch -exact $memory_driver_sizes $parent_base]
+        if {$parent_size < 0 || $parent_size == $largest} continue
+        set resized [lindex $memory_driver_sizes [expr {$parent_size + 1}]]_$parent_flavor
+        puts "$memory: lead [format %.1f $lead] ps, buffer above its leaf now $resized"
+        set parent_inst [[ord::get_db_block] findInst [get_full_name [$parent instance]]]
+        set dont_touch [$parent_inst isDoNotTouch]
+        $parent_inst setDoNotTouch 0
+        replace_cell [$parent instance] [get_lib_cells */$resized]
+        $parent_inst setDoNotTouch $dont_touch
+        lappend raised [$parent instance]
+        set tried {}
+        set settled {}
+        incr changed
+        continue
+      }
+      dict set tried $memory $size $lead
+      set next $size
+      if {$lead < $macro_lead - $memory_lead_tolerance && $size < [llength $memory_driver_sizes] - 1} {
+        incr next
+      } elseif {$lead > $macro_lead + $memory_lead_tolerance && $size > 0} {
+        incr next -1
+      }
+      if {$next == $size} continue
+      if {[dict exists $tried $memory $next]} {
+        lappend settled $memory
+        set other [dict get $tried $memory $next]
+        if {abs($other - $macro_lead) >= abs($lead - $macro_lead)} continue
+      }
+      set resized [lindex $memory_driver_sizes $next]_$flavor
+      puts "$memory: lead [format %.1f $lead] ps, leaf buffer now $resized"
+      set dont_touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [$driver instance] [get_lib_cells */$resized]
+      $inst setDoNotTouch $dont_touch
+      incr changed
+    }
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics $parasitics
+  }
+}

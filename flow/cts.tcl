@@ -58,33 +58,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# trim the leads by the size of each memory's leaf buffer
-for {set round 0} {$round < 3} {incr round} {
-  set changed 0
-  dict for {memory lead} [memory_leads $memories SS] {
-    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $memory/clk]] -filter "direction == output"]
-    set cell [get_property [get_lib_cells -of_objects [$driver instance]] name]
-    if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $cell -> base flavor]} continue
-    set size [lsearch -exact $memory_driver_sizes $base]
-    if {$size < 0} continue
-    if {$lead < $macro_lead - $memory_lead_tolerance && $size < [llength $memory_driver_sizes] - 1} {
-      incr size
-    } elseif {$lead > $macro_lead + $memory_lead_tolerance && $size > 0} {
-      incr size -1
-    } else {
-      continue
-    }
-    set resized [lindex $memory_driver_sizes $size]_$flavor
-    puts "$memory: lead [format %.1f $lead] ps, leaf buffer now $resized"
-    replace_cell [$driver instance] [get_lib_cells */$resized]
-    incr changed
-  }
-  if {!$changed} break
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# The repair below must leave the memory tree as it is.
+# memory tree
 set memory_tree [lmap pin $memory_tops {$pin instance}]
 set nets [lmap cell $memory_tree {get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]}]
 while {[llength $nets]} {
@@ -98,12 +72,20 @@ while {[llength $nets]} {
   }
   set nets $next
 }
+
+# LVT register trees, then the memory leads. The memory branch keeps the
+# builder's faster buffers, because in LVT its largest leaf buffers left 12
+# of the 20 leads under 60 ps.
+clock_buffers_to_lvt [lmap cell $memory_tree {get_full_name $cell}]
+estimate_parasitics -placement
+trim_memory_leads $memories -placement
+
+# The repair below must leave the memory tree as it is.
 set_dont_touch $memory_tree
 
 # Port budgets follow the built tree.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+load_modes
 estimate_parasitics -placement
 
 report_clock_latency
@@ -124,6 +106,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement
 estimate_parasitics -placement
+trim_memory_leads $memories -placement
 
 report_checks -path_delay max -group_path_count 20 -format end > $build_dir/cts/setup_ends.txt
 report_checks -path_delay min -group_path_count 20 -format end > $build_dir/cts/hold_ends.txt

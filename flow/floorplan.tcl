@@ -67,10 +67,12 @@ place_macro -macro_name [lindex $segments 0] -location [list $segment_x $north_y
 place_macro -macro_name [lindex $segments 1] -location [list [expr {$segment_x + $segment_width + $channel_width}] $north_y] -orientation R0
 
 # Descriptor halves stacked at the east end of the south row. Both face west
-# into a channel of their own, next to the back of the last bank pair.
+# into a channel of their own, next to the back of the last bank pair. The
+# upper one's lowest pin is 0.048 um above its edge, which the router cannot
+# reach when the two abut, so a gap is kept between them.
 set descriptor_x [expr {$core_left + $west_column + 4 * $pair_pitch - $back_gap + $channel_width}]
 place_macro -macro_name [lindex $descriptors 0] -location [list $descriptor_x $core_bottom] -orientation R0
-place_macro -macro_name [lindex $descriptors 1] -location [list $descriptor_x [expr {$core_bottom + $descriptor_height}]] -orientation R0
+place_macro -macro_name [lindex $descriptors 1] -location [list $descriptor_x [expr {$core_bottom + $descriptor_height + $descriptor_gap}]] -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

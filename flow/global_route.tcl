@@ -14,8 +14,7 @@ global_route -congestion_report_file $build_dir/global_route/congestion.rpt -ver
 
 # The port budgets' reference register is picked again on the routed wires.
 estimate_parasitics -global_routing
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+load_modes
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
@@ -37,6 +36,15 @@ report_checks -path_delay min -group_path_count 20 -format end > $build_dir/glob
 report_checks -path_delay max -group_path_count 5 -fields {capacitance slew fanout} > $build_dir/global_route/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -fields {capacitance slew fanout} > $build_dir/global_route/hold_paths.txt
 report_clock_skew
+set memories [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getName
+}]]
+foreach corner {SS FF} {
+  dict for {memory lead} [memory_leads $memories $corner] {
+    puts "memory lead $corner $memory [format %.1f $lead]"
+  }
+}
 report_corner_slacks
 report_worst_slack -max
 report_tns -max

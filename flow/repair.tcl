@@ -5,6 +5,26 @@ source flow/settings/repair.tcl
 
 load_stage place
 
+# A buffer on every port, clock ports aside, so the block's pins see one
+# known cell and the inside logic is kept off the board's wires.
+buffer_ports -inputs -outputs -max_utilization $max_utilization
+
+# The timing repairs would otherwise take some port buffers out, or trade
+# them for inverters, so they are kept as placed.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "port buffers kept: $kept"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization

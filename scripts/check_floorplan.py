@@ -19,6 +19,9 @@ UTILIZATION_RANGE = (0.45, 0.70)
 ASPECT_RANGE = (1.9, 2.1)
 CHANNEL_RANGE = (10.0, 14.0)
 EDGE_TOLERANCE = 0.1
+# The stacked descriptor macros need a gap, because the upper one's lowest pin
+# lies 0.048 um above its edge and cannot be reached from an abutting pair.
+DESCRIPTOR_GAP_MIN = 1.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 POWER_LAYERS = {"M8", "M9"}
@@ -155,6 +158,7 @@ def main():
         if found != count:
             fail("%d macros of %s, expected %d" % (found, master, count))
 
+    descriptor_gap = float(settings["descriptor_gap"])
     names = sorted(macros)
     for index, name in enumerate(names):
         master, outline, orient = macros[name]
@@ -165,7 +169,8 @@ def main():
         flush_south = abs(outline[1] - core[1]) <= EDGE_TOLERANCE
         flush_north = abs(outline[3] - core[3]) <= EDGE_TOLERANCE
         stacked = master == DESCRIPTOR and any(
-            abs(outline[1] - other[1][3]) < 1e-6 and abs(outline[0] - other[1][0]) < 1e-6
+            DESCRIPTOR_GAP_MIN <= outline[1] - other[1][3] <= descriptor_gap + EDGE_TOLERANCE
+            and abs(outline[0] - other[1][0]) < 1e-6
             for other_name, other in macros.items() if other[0] == DESCRIPTOR and other_name != name)
         if not (flush_south or flush_north or stacked):
             fail("macro %s is not flush with the north or south core edge" % name)

@@ -6,10 +6,12 @@ set clock_max_skew 20
 set clock_max_sink_slew 60
 set clock_wire_layer M5
 
-# memory clocks 60 to 80 ps ahead of their collar registers, at SS
-set macro_lead 70
-set memory_lead_tolerance 8
-set memory_driver_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+# Memory clocks 60 to 80 ps ahead of their collar registers at SS. The leads
+# are set on placement estimates and fall by up to 12 ps on the extracted
+# wires, so the aim sits above the middle of the window.
+set macro_lead 76
+set memory_lead_tolerance 3
+set memory_driver_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 
 set setup_margin 0
 set hold_margin 10

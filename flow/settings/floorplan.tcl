@@ -10,6 +10,7 @@ set channel_width 12.0
 set back_gap 2.0
 set west_column 24.0
 set macro_halo 1.0
+set descriptor_gap 2.16
 
 # pins: horizontal layers on the west and east edges, vertical on the south
 set pin_layers_horizontal {M4 M6}
