@@ -83,6 +83,24 @@ Open, each with its cause:
   chain, IR drop, DRC and LVS, the hand-off views (LEF, Liberty, SPEF) and
   RTL freeze with the final outline.
 
+## Known weaknesses
+
+- Six mutants survive the bench (the bars are met: 26 of 30 and 18 of 20).
+  A reserved-topology draw written to the queue as a fan, a replay
+  in-flight counter bit, a side-table full threshold, a segment-store chip
+  enable stuck on, the draw intake's idle flag and one entry's epoch flag
+  are not seen by any run.
+- The Python reference model and the bench's SystemVerilog mirror of it are
+  not compared on a shared set of vectors.
+- Segment credits of records dropped as protocol errors are not returned
+  when the record arrives after its draw's descriptor; the specification
+  does not say which is right, and the bench accepts both.
+- The bench ran on the placed netlist once (all 12 runs pass, in a 52-minute
+  build), not on the routed one, and the equivalence proof covers the
+  repaired netlist only.
+- The memory clock leads moved by several picoseconds between layout runs,
+  so the 60 to 80 ps window is not guaranteed for a changed placement.
+
 ## Building and testing
 
 The test command, run by CI on every landing, is
