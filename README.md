@@ -95,7 +95,8 @@ Open, each with its cause:
 - Segment credits of records dropped as protocol errors are not returned
   when the record arrives after its draw's descriptor; the specification
   does not say which is right, and the bench accepts both.
-- The bench ran on the placed netlist once (all 12 runs pass, in a 52-minute
+- The bench ran once on a placed netlist from before the last change to the
+  scan stitch (all 12 runs pass, in a 52-minute
   build), not on the routed one, and the equivalence proof covers the
   repaired netlist only.
 - The memory clock leads moved by several picoseconds between layout runs,
