@@ -1,8 +1,9 @@
 # Floorplan: outline, macro rows and pins
 
-# Core of 5,200 sites by 520 rows (280.8 x 140.4 um), 2:1
-set core_sites 5200
-set core_rows 520
+# Core of 5,340 sites by 534 rows (288.36 x 144.18 um), 2:1, sized at RTL
+# freeze for 56% utilization of the routed design
+set core_sites 5340
+set core_rows 534
 set core_margin 1.08
 
 # macro rows
