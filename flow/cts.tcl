@@ -54,6 +54,28 @@ foreach pin $memory_tops {
 }
 delete_instance [get_cells memory_clock_root]
 delete_net [get_nets memory_clock]
+
+# With every memory leaf at its largest buffer, a third of the leads still
+# ended under 60 ps on the extracted wires. So the register trees start one
+# buffer after the port, and the trim below brings the leads back down
+# where they pass the window.
+set register_tops {}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+  if {$pin ni $memory_tops} {
+    lappend register_tops $pin
+  }
+}
+make_instance register_clock_delay [get_lib_cells */$register_delay_buffer]
+make_net register_clock
+connect_pin register_clock [get_pins register_clock_delay/Y]
+foreach pin $register_tops {
+  disconnect_pin clk $pin
+  connect_pin register_clock $pin
+}
+connect_pin clk [get_pins register_clock_delay/A]
+set delay_buffer [$block findInst register_clock_delay]
+$delay_buffer setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + $dbu}]
+$delay_buffer setPlacementStatus PLACED
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

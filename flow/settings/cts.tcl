@@ -2,6 +2,7 @@
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set register_delay_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_sink_slew 60
 set clock_wire_layer M5
