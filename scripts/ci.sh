@@ -59,7 +59,7 @@ step() {
 ci_start=$(date +%s)
 
 # The function checks need no layout, so they run beside the flow.
-run function signoff run signoff/kembs_crs.toml --only lock,design,bench,mutants -j 4 --out "$build/signoff/ci_function" &
+run function signoff run signoff/kembs_crs.toml --only lock,design,bench,mutants,coverage -j 4 --out "$build/signoff/ci_function" &
 function_checks=$!
 
 step reference_model python3 model/test_crs_model.py
