@@ -439,8 +439,10 @@ handshake and the resets, each through a ``crs_sync``. They are bounded by a
 maximum delay of one core period, ignoring clock latency, with hold cut, and
 the clocks are not put in groups. The scan connection from the last
 ``apb_pclk`` flop through the lockup latch into the ``clk`` domain carries
-data only in shift, so it is a false path in func, bist and capture, with
-that reason beside it in the constraints.
+data only in shift. In func, bist and capture it keeps the same one-period
+bound as the other crossings, with that reason beside it in the
+constraints, because a full false path would leave a crossing without a
+bound, which the sign-off does not accept.
 
 Capture times the paths that only test mode opens, such as the memory bypass
 into the capture flops, for setup and hold. Each capture cycle pulses one
@@ -449,9 +451,10 @@ same bound as in func and bist instead of a same-edge relation between the
 two 10 ns clocks.
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released
-through a ``crs_reset_sync`` in their own domain, which ``test_mode``
-bypasses. Every other flop has a synchronous reset or none, so every other
-flop can be a scan flop. A core reset alone empties the core and holds every
+through a ``crs_reset_sync`` in their own domain, and the core reset enters
+the APB domain through a third one. ``test_mode`` bypasses all three. Every
+other flop has a synchronous reset or none, so every other flop can be a
+scan flop. A core reset alone empties the core and holds every
 port of the core side idle. An APB reset alone leaves the core running. The
 outcome of each reset at the ports, including an APB access that meets a
 core reset, is specified in Kembs-CRS interface, section Resets.
@@ -504,6 +507,14 @@ That gives 11,530 / 16 = 721 flops a chain. The chains are balanced within
 shortest. We stitch to within 4 percent of the mean (692 to 750 flops), which
 keeps the ratio at 1.08. Chain 0 carries about 85 ``apb_pclk`` flops ahead
 of its lockup latch. One load takes 721 shift cycles, or 7.2 us at 100 MHz.
+
+The routed design of run ``freeze_route`` has 13,338 scan flops in chains of
+833 and 834, so a load takes 834 shift cycles (8.3 us). Chain 0 starts with
+57 ``apb_pclk`` flops and the lockup latch. The six stages of the three reset
+synchronizers are the only flops outside the chains. ``make scan-shift``
+writes the order of every chain, with each flop's clock and inversion
+parity, to ``build/scan/chains.txt``, which is handed over as the scan chain
+description.
 
 Each chain is kept to one region, a slice of the middle band with the
 channels that open onto it, so no chain crosses a macro row. Scan wiring and
@@ -562,8 +573,29 @@ The core then needs (7,750 + 12,660) / 0.56, about 36,450 um\ :sup:`2`. At
 270.0 um. Both fall on the placement grid, 500 rows of 0.27 um and 5,000
 sites of 0.054 um, and give 20,410 / 36,450 = 56.0 percent. Every
 1,000 um\ :sup:`2` that synthesis adds to the cell area grows the core by
-1,786 um\ :sup:`2`, about 3.3 um in height and 6.6 um in width. At RTL
-freeze the core is sized again from the synthesized area and then fixed.
+1,786 um\ :sup:`2`, about 3.3 um in height and 6.6 um in width.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis and the layout brought more cells than estimated, so the first
+layouts used a core of 280.8 x 140.4 um. The routed design on that core
+(run ``first_route``) had 10,555 um\ :sup:`2` of standard cells, taps
+included and fill left out, and the macros' 12,660 um\ :sup:`2`, or 23,215
+um\ :sup:`2` in all, which filled 58.9 percent of it. At RTL freeze the core
+is sized for 56 percent of that area:
+
+* core area 23,215 / 0.56 = 41,456 um\ :sup:`2`
+* at 2:1, height the square root of 41,456 / 2 = 143.97 um, width 287.9 um
+* on the placement grid, 534 rows of 0.27 um (144.18 um) by 5,340 sites of
+  0.054 um (288.36 um), which is 41,576 um\ :sup:`2`. An even row count
+  keeps the same rail at the bottom and top of the core.
+* die, with the 1.08 um margin on every side, 290.52 x 146.34 um, or
+  42,515 um\ :sup:`2`
+
+This outline is fixed from RTL freeze on, and the die area is a goal of the
+sign-off configuration. The first routed design on it (run
+``freeze_route``) fills 56.05 percent of the core.
 
 Macro rows
 ~~~~~~~~~~
@@ -594,9 +626,11 @@ channel of their own against the back of the last bank pair.
      - 4 x (16.72 + 12 + 16.72) + 3 x 2 + (12 + 16.72) = 216.48 um
 
 Both rows start 24.0 um from the west core edge. The north row ends at
-242.48 um, which leaves an east column of 27.52 um. The middle band between
-the rows is 135.0 - 42.0 - 42.0 = 51.0 um high, and 49.8 um in front of the
-descriptor stack.
+242.48 um, which on the frozen core leaves an east column of 45.88 um. The
+middle band between the rows is 144.18 - 42.0 - 42.0 = 60.2 um high, and
+56.8 um in front of the descriptor stack, whose halves stand 2.16 um apart
+(eight rows) because the upper one's lowest pin lies 0.048 um above its
+edge.
 
 A channel is wide enough for its wiring and logic. A bank pair brings at most
 2 x 138 = 276 signal nets into its channel (each macro's 64 read bits, 64
@@ -619,8 +653,8 @@ Bands and columns
   crossbar sits near the middle, and the compress and lanes lie east of it.
   The densest vertical cut is just west of the crossbar, where the read data
   of eight banks (512 nets), the write bus and the addresses cross it. Over
-  51 um, M4 and M6 offer 1,062 + 796 = 1,858 horizontal tracks, so that cut
-  is about a third full.
+  60 um, M4 and M6 offer 1,254 + 940 = 2,194 horizontal tracks, so that cut
+  is under a third full.
 * West column. Draw, survivor and segment intake behind the west pins. In
   the south-west corner, the APB slave, the registers and the BIST engine.
 * East column. The lanes and the output register behind the 514 east pins.
@@ -646,8 +680,8 @@ Pins
      - 119
 
 Pins on the west and east edges use M4 and M6. The 514 east pins, alternated
-over the two layers along 135 um, stand about 0.5 um apart on each layer,
-ten M4 tracks or eight M6 tracks. The south pins use M5 and M7. The 83 APB
+over the two layers along 144 um, stand about 0.56 um apart on each layer,
+eleven M4 tracks or eight M6 tracks. The south pins use M5 and M7. The 83 APB
 pins stand along the 22 um of the south edge below the west column, about
 0.5 um apart on each layer. ``clk`` and ``rst_n`` sit in front of the third
 south channel (141.6 um from the west core edge) and the 34 test pins in
