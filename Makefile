@@ -9,7 +9,8 @@ include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# views.sdc serves only the timing models, and flow/views.mk hashes it itself
+CONSTRAINTS := $(sort $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc)))
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl
 
 .PHONY: all synth floorplan pdn swap place place-checked repair picture check-floorplan timing-modes ci clean
@@ -122,3 +123,4 @@ ci:
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/swap $(BUILD_DIR)/place $(BUILD_DIR)/repair
 include flow/back_end.mk
+-include flow/views.mk

@@ -1,0 +1,42 @@
+# Hand-off views of the final database, included by the Makefile.
+# VIEWS_SOURCE may name a copy of the final folder in place of the flow's own.
+
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEWS_SOURCE ?= $(BUILD_DIR)/final
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/kembs_crs,.lef _func.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v .spef .gds)
+
+.PHONY: views clean-views
+
+# One layout session for each view, its log in views_work/VIEW.
+define view_session
+	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/views_work/$(1)
+	@start=$$(date +%s); \
+	VIEW=$(1) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/views_work/$(1)/log.txt 2>&1 || { tail -20 $(BUILD_DIR)/views_work/$(1)/log.txt; exit 1; }; \
+	echo "views $(1) $$(( $$(date +%s) - start )) s" > $(BUILD_DIR)/views_work/$(1)/time.txt
+	@if grep -E 'STA-036[0-9]|STA-0473' $(BUILD_DIR)/views_work/$(1)/log.txt; then echo "views $(1): constraint matches nothing"; exit 1; fi
+	@cat $(BUILD_DIR)/views_work/$(1)/time.txt
+endef
+
+$(VIEWS_DIR)/inputs.sha256: FORCE $(VIEWS_SOURCE)/kembs_crs.odb
+	$(call inputs_hash,$(VIEWS_SOURCE)/kembs_crs.odb $(VIEWS_SOURCE)/kembs_crs.spef $(sort $(CONSTRAINTS) constraints/views.sdc) flow/settings/common.tcl flow/views.tcl)
+
+$(VIEWS_DIR)/kembs_crs.lef $(VIEWS_DIR)/kembs_crs_func.sdc &: $(VIEWS_DIR)/inputs.sha256
+	$(call view_session,abstract)
+
+$(VIEWS_DIR)/kembs_crs_%.lib: $(VIEWS_DIR)/inputs.sha256
+	$(call view_session,$*)
+
+# netlist without fill, parasitics and layout, copied so that the set stays whole
+$(VIEWS_DIR)/kembs_crs.v $(VIEWS_DIR)/kembs_crs.spef: $(VIEWS_DIR)/inputs.sha256
+	cp $(VIEWS_SOURCE)/$(@F) $@
+
+$(VIEWS_DIR)/kembs_crs.gds: $(VIEWS_SOURCE)/kembs_crs.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(VIEWS_SOURCE)/kembs_crs.def
+
+clean-views:
+	rm -rf $(VIEWS_DIR) $(BUILD_DIR)/views_work/SS $(BUILD_DIR)/views_work/TT $(BUILD_DIR)/views_work/FF $(BUILD_DIR)/views_work/abstract
