@@ -13,7 +13,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc)))
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl
 
-.PHONY: all synth floorplan pdn swap place place-checked repair picture check-floorplan timing-modes ci clean
+.PHONY: all synth floorplan pdn swap place place-checked repair picture check-floorplan timing-modes ci signoff clean
 all: repair place-checked
 
 # A stage runs again when the content of its inputs changes, or WINDOW given
@@ -120,7 +120,12 @@ picture: $(BUILD_DIR)/$(STAGE)/kembs_crs.odb
 ci:
 	scripts/ci.sh
 
+# release: layout to GDS and views, the whole sign-off and the own checks
+signoff:
+	scripts/signoff.sh
+
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/swap $(BUILD_DIR)/place $(BUILD_DIR)/repair
 include flow/back_end.mk
 -include flow/views.mk
+include tests/scan/reach.mk

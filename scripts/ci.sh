@@ -69,6 +69,8 @@ step flow make repair
 step equivalence make equivalence EQUIVALENCE_STAGE=repair
 step early signoff run signoff/kembs_crs.toml --early "$build/repair/kembs_crs.def" -j 4
 step floorplan_rules make check-floorplan STAGE=repair
+step scan_shift make scan-shift SCAN_NETLIST="$build/repair/kembs_crs.v"
+step comparator_reach make comparator-reach REACH_NETLIST="$build/repair/kembs_crs.v"
 
 wait "$function_checks"
 report function
