@@ -18,7 +18,7 @@ cts: $(BUILD_DIR)/cts/kembs_crs.odb
 
 # global route
 $(BUILD_DIR)/global_route/inputs.sha256: FORCE $(BUILD_DIR)/cts/kembs_crs.odb
-	$(call inputs_hash,$(BUILD_DIR)/cts/kembs_crs.odb $(CONSTRAINTS) $(BACK_END_COMMON) flow/global_route.tcl flow/settings/route.tcl)
+	$(call inputs_hash,$(BUILD_DIR)/cts/kembs_crs.odb $(CONSTRAINTS) $(BACK_END_COMMON) flow/global_route.tcl flow/settings/cts.tcl flow/settings/route.tcl)
 
 $(BUILD_DIR)/global_route/kembs_crs.odb: $(BUILD_DIR)/global_route/inputs.sha256
 	$(call run_layout,global_route,global_route.tcl)

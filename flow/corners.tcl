@@ -125,11 +125,97 @@ proc clock_buffers_to_lvt {keep} {
   puts "clock buffers set to LVT: $swapped"
 }
 
+# median of the memory leads at SS
+proc median_memory_lead {memories} {
+  set leads [lsort -real [dict values [memory_leads $memories SS]]]
+  return [lindex $leads [expr {[llength $leads] / 2}]]
+}
+
+# Delay the whole register branch by one buffer after the port, in the size
+# whose median lead is nearest the aim, or not at all if none is nearer.
+proc delay_register_branch {tops memories x y} {
+  global macro_lead clock_delay_buffers
+  set name register_clock_delay
+  set none [expr {abs([median_memory_lead $memories] - $macro_lead)}]
+  make_instance $name [get_lib_cells */[lindex $clock_delay_buffers 0]]
+  make_net $name
+  connect_pin $name [get_pins $name/Y]
+  foreach pin $tops {
+    disconnect_pin clk $pin
+    connect_pin $name $pin
+  }
+  connect_pin clk [get_pins $name/A]
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+
+  set best ""
+  set best_error $none
+  foreach size $clock_delay_buffers {
+    replace_cell [get_cells $name] [get_lib_cells */$size]
+    estimate_parasitics -placement
+    set lead [median_memory_lead $memories]
+    puts "$name $size: median lead [format %.1f $lead] ps"
+    if {abs($lead - $macro_lead) < $best_error} {
+      set best $size
+      set best_error [expr {abs($lead - $macro_lead)}]
+    }
+  }
+
+  if {$best eq ""} {
+    foreach pin $tops {
+      disconnect_pin $name $pin
+      connect_pin clk $pin
+    }
+    disconnect_pin clk [get_pins $name/A]
+    delete_instance [get_cells $name]
+    delete_net [get_nets $name]
+    puts "$name: none"
+  } else {
+    replace_cell [get_cells $name] [get_lib_cells */$best]
+    $inst setDoNotTouch 1
+    puts "$name: $best"
+  }
+  estimate_parasitics -placement
+}
+
+# One buffer right at each memory's clock pin. A delay on the shared memory
+# branch took 30 to 50 ps, too much, and small leaf buffers on the long leaf
+# wires were estimated 10 to 16 ps off the extracted leads. The trim then
+# sizes these buffers, on a net of a few microns.
+proc delay_memory_pins {memories cell} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach memory $memories {
+    set pin [get_pins $memory/clk]
+    set leaf [get_nets -of_objects $pin]
+    set name memory_clock_delay_$index
+    make_instance $name [get_lib_cells */$cell]
+    make_net $name
+    disconnect_pin [get_full_name $leaf] $pin
+    connect_pin $name $pin
+    connect_pin $name [get_pins $name/Y]
+    connect_pin [get_full_name $leaf] [get_pins $name/A]
+    set box [[[$block findInst [get_full_name [$pin instance]]] findITerm clk] getBBox]
+    set inst [$block findInst $name]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts "memory clock pins behind a delay buffer: $index"
+}
+
 # Size each memory's leaf buffer until its clock leads the collar registers
 # by macro_lead within the tolerance at SS. A memory that would go back to a
 # size it had keeps the one of the two whose lead is nearer the aim.
-proc trim_memory_leads {memories parasitics} {
+proc trim_memory_leads {memories parasitics {aim ""} {tolerance ""}} {
   global macro_lead memory_lead_tolerance memory_driver_sizes
+  if {$aim eq ""} {
+    set aim $macro_lead
+  }
+  if {$tolerance eq ""} {
+    set tolerance $memory_lead_tolerance
+  }
   set tried {}
   set settled {}
   for {set round 0} {$round < 8} {incr round} {
@@ -147,7 +233,7 @@ proc trim_memory_leads {memories parasitics} {
 
       # A leaf at its largest size leaves the rest to the buffer above it,
       # which its neighbours share, so their trim starts again.
-      if {$lead < $macro_lead - $memory_lead_tolerance && $size == $largest} {
+      if {$lead < $aim - $tolerance && $size == $largest} {
         set input [get_pins -of_objects [$driver instance] -filter "direction == input"]
         set parent [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
         if {[llength $parent] != 1 || [$parent instance] in $raised} continue
@@ -170,16 +256,16 @@ proc trim_memory_leads {memories parasitics} {
       }
       dict set tried $memory $size $lead
       set next $size
-      if {$lead < $macro_lead - $memory_lead_tolerance && $size < [llength $memory_driver_sizes] - 1} {
+      if {$lead < $aim - $tolerance && $size < [llength $memory_driver_sizes] - 1} {
         incr next
-      } elseif {$lead > $macro_lead + $memory_lead_tolerance && $size > 0} {
+      } elseif {$lead > $aim + $tolerance && $size > 0} {
         incr next -1
       }
       if {$next == $size} continue
       if {[dict exists $tried $memory $next]} {
         lappend settled $memory
         set other [dict get $tried $memory $next]
-        if {abs($other - $macro_lead) >= abs($lead - $macro_lead)} continue
+        if {abs($other - $aim) >= abs($lead - $aim)} continue
       }
       set resized [lindex $memory_driver_sizes $next]_$flavor
       puts "$memory: lead [format %.1f $lead] ps, leaf buffer now $resized"

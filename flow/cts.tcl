@@ -55,27 +55,29 @@ foreach pin $memory_tops {
 delete_instance [get_cells memory_clock_root]
 delete_net [get_nets memory_clock]
 
-# With every memory leaf at its largest buffer, a third of the leads still
-# ended under 60 ps on the extracted wires. So the register trees start one
-# buffer after the port, and the trim below brings the leads back down
-# where they pass the window.
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The register trees come out 30 ps deeper or shallower from one placement
+# to the next, which is more than the leaf trim below can take up. So a lead
+# that is short gets the register branch delayed by one buffer after the
+# port, and one that is long gets a buffer at each memory clock pin.
 set register_tops {}
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   if {$pin ni $memory_tops} {
     lappend register_tops $pin
   }
 }
-make_instance register_clock_delay [get_lib_cells */$register_delay_buffer]
-make_net register_clock
-connect_pin register_clock [get_pins register_clock_delay/Y]
-foreach pin $register_tops {
-  disconnect_pin clk $pin
-  connect_pin register_clock $pin
+set delay_x [$port_box xMin]
+set delay_y [expr {[[$block getCoreArea] yMin] + $dbu}]
+set lead [median_memory_lead $memories]
+puts "median memory lead before the branch delay: [format %.1f $lead] ps"
+if {$lead < $macro_lead - $memory_lead_tolerance} {
+  delay_register_branch $register_tops $memories $delay_x $delay_y
+} elseif {$lead > $macro_lead + $memory_lead_tolerance} {
+  delay_memory_pins $memories $memory_pin_buffer
 }
-connect_pin clk [get_pins register_clock_delay/A]
-set delay_buffer [$block findInst register_clock_delay]
-$delay_buffer setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + $dbu}]
-$delay_buffer setPlacementStatus PLACED
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # Global route, then setup and hold repair on its parasitics at SS and FF
 
 source flow/corners.tcl
+source flow/settings/cts.tcl
 source flow/settings/route.tcl
 
 load_corners cts
@@ -26,6 +27,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# memory leads again, on the routed wires
+set memories [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getName
+}]]
+trim_memory_leads $memories -global_routing $macro_lead_routed $memory_lead_tolerance_routed
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/global_route/congestion_repaired.rpt
@@ -36,10 +45,6 @@ report_checks -path_delay min -group_path_count 20 -format end > $build_dir/glob
 report_checks -path_delay max -group_path_count 5 -fields {capacitance slew fanout} > $build_dir/global_route/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -fields {capacitance slew fanout} > $build_dir/global_route/hold_paths.txt
 report_clock_skew
-set memories [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  $inst getName
-}]]
 foreach corner {SS FF} {
   dict for {memory lead} [memory_leads $memories $corner] {
     puts "memory lead $corner $memory [format %.1f $lead]"

@@ -2,7 +2,6 @@
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set register_delay_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_sink_slew 60
 set clock_wire_layer M5
@@ -12,7 +11,17 @@ set clock_wire_layer M5
 # wires, so the aim sits above the middle of the window.
 set macro_lead 76
 set memory_lead_tolerance 3
+# Aim on the global routes. Since the M7 and M8 straps were doubled, the
+# extraction has put the leads 2 to 16 ps below the global-route estimate
+# (8 on average, most on the north row), so the aim sits 8 ps above the
+# middle of the window, with a closer tolerance.
+set macro_lead_routed 78
+set memory_lead_tolerance_routed 2
 set memory_driver_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+# one of these may delay the register branch, fastest first
+set clock_delay_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# first size of the buffers at the memory clock pins, before the trim
+set memory_pin_buffer BUFx4_ASAP7_75t_SL
 
 set setup_margin 0
 set hold_margin 10
