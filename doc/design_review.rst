@@ -7,7 +7,7 @@ reported only faults they could show, each with its failing case. DR-01 to
 DR-14 are their findings. DR-15 to DR-18 come from a second reading of the
 revised plan under the same rules. Every finding held, and the plan now
 carries each fix. The last column gives the run that covers each and its
-outcome on the design as it stands; a run not yet made is marked planned.
+outcome on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -107,15 +107,22 @@ outcome on the design as it stands; a run not yet made is marked planned.
        10 ns in shift.
      - medium
      - Bist leaves the select free, so the switch is timed at 900 MHz.
-     - Sign-off slack in bist mode on the first routed layout: setup
-       and hold pass at SS, TT and FF.
+     - Whole sign-off on the routed layout of the frozen outline (run
+       ``freeze_route``): setup and hold in bist pass at SS, TT and FF,
+       as in func, shift and capture (slack, 96 of 96 items).
    * - DR-10
      - The BIST comparator tapped ``rd_out`` ahead of the bypass
        multiplexer, so in scan capture it saw an unknown macro output.
      - medium
      - The comparator sits after the bypass.
-     - Scan shift simulation and the structural check (planned, not
-       yet run).
+     - Scan capture simulation on the routed netlist, 256 captures with
+       every macro output unknown: no unknown is captured. Structural
+       check (``make comparator-reach``): each of the 20 fail flops
+       depends on scan flops and inputs only, and no macro output
+       reaches a flop in capture. Both pass, and both fail on a netlist
+       with one bypass gate broken. Synthesis put 18 gates of the
+       descriptor collars' comparator ahead of the bypass, where test
+       mode cuts them off, so their faults cannot be seen in scan.
    * - DR-11
      - The macros carry their supplies as M4 stripes inside their outlines,
        and the straps ran only over the logic and channels, leaving all 20
@@ -124,7 +131,9 @@ outcome on the design as it stands; a run not yet made is marked planned.
      - M5 straps cross every macro, join its M4 stripes and are stacked up
        to the M8 and M9 mesh.
      - Supply check after the power grid stage: passes in CI. Sign-off
-       grid and IR (planned, not yet run).
+       grid passes (7 of 7, run ``freeze_route``). Static IR failed
+       there at 3.77% on VDD with M7 and M8 straps every 21.6 um, and
+       passes at 1.88% (VDD) and 1.86% (VSS) with them every 10.8 um.
    * - DR-12
      - The scan connection from an ``apb_pclk`` flop through the lockup
        latch to a ``clk`` flop was timed in func and bist across
@@ -132,10 +141,12 @@ outcome on the design as it stands; a run not yet made is marked planned.
      - low
      - The lockup path is bounded like the other crossings (one core
        period, hold cut), with its reason beside it.
-     - Sign-off constrained and exceptions checks, early run in CI:
-       pass. The fix changed: a full false path removes the crossing
-       bound that the sign-off requires, so the lockup path keeps the
-       one-period crossing bound instead.
+     - Early check in CI, and the whole sign-off on the routed layout
+       (run ``freeze_route``): exceptions (3 of 3) and constrained (33
+       of 33) pass in func, bist, shift and capture, and setup and hold
+       pass in each. The fix changed: a full false path removes the
+       crossing bound that the sign-off requires, so the lockup path
+       keeps the one-period crossing bound instead.
    * - DR-13
      - Markers take no queue entry, so 256 markers between a draw's culling
        and its stamp make the 8-bit epochs equal and skip a needed replay.
@@ -151,9 +162,11 @@ outcome on the design as it stands; a run not yet made is marked planned.
      - low
      - The macro clock is 60 to 80 ps ahead of the collars, set at clock
        tree synthesis, and the margin is read at the fast corner.
-     - First routed layout: macros clocked 57 to 78 ps ahead of their
-       collar registers at SS (one below 60), hold at FF met in func
-       and bist by sign-off slack.
+     - Routed layouts: the register trees' depth moved by about 30 ps
+       between placements, so a branch delay and a second trim on the
+       global routes now set the leads (runs ``freeze_route`` and
+       ``final_route``), which end at 62.9 to 74.5 ps at SS, extracted.
+       Hold at FF is met in every mode by sign-off slack.
    * - DR-15
      - A memory test start during traffic hangs the block with every ready
        low. A marker is held back until draw A completes, while A's last

@@ -198,6 +198,6 @@ specification describes in its sections Registers and Memory test. In short:
      - segment store, first primitive and index offset
        (``fakeram7_256x32``)
 
-The march takes 2,564 cycles of ``clk`` from the start write (run by
+The march takes 2,572 cycles of ``clk`` from the start write (run by
 ``tests/bist/run.py``). The memory contents are undefined afterwards, which
 the block tolerates because it writes every word before it reads it.
