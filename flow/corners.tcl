@@ -137,12 +137,14 @@ proc delay_register_branch {tops memories x y} {
   global macro_lead clock_delay_buffers
   set name register_clock_delay
   set none [expr {abs([median_memory_lead $memories] - $macro_lead)}]
+  # A net may not share its name with a cell in the written netlist.
+  set net ${name}_out
   make_instance $name [get_lib_cells */[lindex $clock_delay_buffers 0]]
-  make_net $name
-  connect_pin $name [get_pins $name/Y]
+  make_net $net
+  connect_pin $net [get_pins $name/Y]
   foreach pin $tops {
     disconnect_pin clk $pin
-    connect_pin $name $pin
+    connect_pin $net $pin
   }
   connect_pin clk [get_pins $name/A]
   set inst [[ord::get_db_block] findInst $name]
@@ -164,12 +166,12 @@ proc delay_register_branch {tops memories x y} {
 
   if {$best eq ""} {
     foreach pin $tops {
-      disconnect_pin $name $pin
+      disconnect_pin $net $pin
       connect_pin clk $pin
     }
     disconnect_pin clk [get_pins $name/A]
     delete_instance [get_cells $name]
-    delete_net [get_nets $name]
+    delete_net [get_nets $net]
     puts "$name: none"
   } else {
     replace_cell [get_cells $name] [get_lib_cells */$best]
@@ -191,10 +193,10 @@ proc delay_memory_pins {memories cell} {
     set leaf [get_nets -of_objects $pin]
     set name memory_clock_delay_$index
     make_instance $name [get_lib_cells */$cell]
-    make_net $name
+    make_net ${name}_out
     disconnect_pin [get_full_name $leaf] $pin
-    connect_pin $name $pin
-    connect_pin $name [get_pins $name/Y]
+    connect_pin ${name}_out $pin
+    connect_pin ${name}_out [get_pins $name/Y]
     connect_pin [get_full_name $leaf] [get_pins $name/A]
     set box [[[$block findInst [get_full_name [$pin instance]]] findITerm clk] getBBox]
     set inst [$block findInst $name]
