@@ -120,7 +120,7 @@ outcome on the design as it stands.
        check (``make comparator-reach``): each of the 20 fail flops
        depends on scan flops and inputs only, and no macro output
        reaches a flop in capture. Both pass, and both fail on a netlist
-       with one bypass gate broken. Synthesis put 18 gates of the
+       with one bypass gate broken. Synthesis and repair put about 20 gates of the
        descriptor collars' comparator ahead of the bypass, where test
        mode cuts them off, so their faults cannot be seen in scan.
    * - DR-11

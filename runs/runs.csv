@@ -1,3 +1,5 @@
 run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization_pct,area_um2
 trial_place,2424a47,timing repair after global placement,39.6,0,-23.5,0.099,not routed,66108,58.4,22951
 first_route,0d3729b,detailed route fill and GDS,26.7,0,8.9,0.099,0,68561,58.9,23216
+freeze_route,cc01ffb,detailed route fill GDS and whole sign-off,31.7,0,8.4,0.099,0,69724,56.05,23304
+final_route,d7c778b,detailed route fill GDS views and whole sign-off,39.7,0,7.0,0.099,0,70382,56.29,23401
