@@ -38,9 +38,10 @@ modes = ["func", "bist"]
 period_ns = 1.111
 uncertainty_ns = [0.008, 0.033]
 
+# scan shift and scan capture, both on the 100 MHz scan clock
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
@@ -106,3 +107,9 @@ min = 3.9
 [[goal]]
 figure = "bench_culled_prims_per_cycle"
 min = 127.0
+
+# outline fixed at RTL freeze: core 288.36 x 144.18 um for 56% utilization,
+# die 290.52 x 146.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 42515.0

@@ -45,12 +45,6 @@ ports = ["test_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
-# outline fixed at RTL freeze: core 288.36 x 144.18 um for 56% utilization,
-# die 290.52 x 146.34 um
-[[goal]]
-figure = "die_area_um2"
-max = 42515.0
-
 # structure
 [[allow]]
 what = "latch"
