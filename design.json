@@ -10,7 +10,6 @@
     "rtl/crs_draw_intake.sv",
     "rtl/crs_expand.sv",
     "rtl/crs_expand_lane.sv",
-    "rtl/crs_lockup.sv",
     "rtl/crs_mask_store.sv",
     "rtl/crs_mbist.sv",
     "rtl/crs_mbist_collar.sv",

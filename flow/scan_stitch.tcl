@@ -57,12 +57,8 @@ proc split_regions {items count} {
 # scan flops by clock domain
 set core_flops {}
 set apb_flops {}
-set lockup ""
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DLLx1_ASAP7_75t_* $master]} {
-    set lockup $inst
-  }
   if {![string match SDFH* $master]} continue
   if {[clock_root [[$inst findITerm CLK] getNet]] eq "apb_pclk"} {
     lappend apb_flops $inst
@@ -71,9 +67,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Synthesis drops a lockup latch whose output the RTL leaves open; then it is
-# made here, on the APB clock.
-if {$lockup eq "" && [llength $apb_flops]} {
+# The lockup latch exists only on the scan path, so it is made here, on the
+# APB clock, and not in the RTL.
+set lockup ""
+if {[llength $apb_flops]} {
   set lockup [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup]
   [$lockup findITerm CLK] connect [[$block findBTerm apb_pclk] getNet]
 }
