@@ -395,6 +395,21 @@ credits, one tag credit and segment credits together.
 * A draw's tag credit and its segment credits return together, in API
   order, when the draw's last primitive has left the expansion for the output
   stage, or when the draw retires without expansion.
+* Every segment record taken at the port returns exactly one segment credit,
+  counted in ``pp_credit_segs`` of the beat that returns its draw's tag
+  credit. This holds for a record that is stored and walked, one that is
+  stored for a list or empty draw and never walked, and one that is dropped
+  as a protocol error, whether it came before or after the draw's
+  descriptor. A dropped record takes no place in the segment store.
+
+A dropped record is counted for its draw only if it is taken at the port at
+least one cycle before ``pp_credit_valid`` rises for that draw's tag credit,
+because the draw's entry is released as that beat is formed. A record that
+waits behind a stalled segment write needs correspondingly more time. A later
+record counts for the next draw with the same tag, like a record that comes
+ahead of that draw's descriptor, and its credit returns with that draw's tag
+credit. For example, with ``WINDOW`` at 32, a late record for list draw 5
+returns with draw 37.
 
 Latency and throughput
 ----------------------
@@ -576,9 +591,20 @@ Requests that meet
        words, the word is dropped and ``ERROR`` bit 0 is set
    * - a word after its draw completed
      - dropped, ``ERROR`` bit 0 set; the draw is unaffected
-   * - more than 256 records for a draw, or a record for a list or empty
-       draw
-     - dropped, ``ERROR`` bit 1 set
+   * - more than 256 records for a draw, a record after the draw's last, or
+       a record for a list or empty draw
+     - dropped, ``ERROR`` bit 1 set, and the record's segment credit returns
+       with the draw's tag credit (see Credits). A record for a list or empty
+       draw that comes ahead of its descriptor is stored but never walked,
+       and ``ERROR`` bit 1 is set when the descriptor arrives
+   * - a record with a tag of ``WINDOW`` or more
+     - dropped, ``ERROR`` bit 1 set. No draw has that tag, so the record's
+       segment credit never returns
+   * - a record that comes as its draw's tag credit goes back
+     - counted for the next draw with that tag (see Credits). If that draw is
+       a list or empty draw, ``ERROR`` bit 1 is set when its descriptor
+       arrives. If it is a strip or fan, the record is taken as one of its
+       own and its primitives are undefined
    * - a descriptor whose mask would exceed 4,096 words
      - ``ERROR`` bit 2 set; the draw is queued with 4,096 words and its
        output is undefined

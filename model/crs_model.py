@@ -225,6 +225,7 @@ class DrawState:
     written: int = 0
     epochs: set = field(default_factory=set)
     segments: list = field(default_factory=list)
+    dropped: int = 0
     last_record: bool = False
 
     @property
@@ -308,6 +309,7 @@ class CrsModel:
             state.written = early.written
             state.epochs = early.epochs
             state.segments = early.segments
+            state.dropped = early.dropped
             state.last_record = early.last_record
         self.draws.append(state)
         return True
@@ -343,6 +345,7 @@ class CrsModel:
         refused = known and not state.draw.has_segments
         if refused or len(state.segments) >= SEG_RECORDS:
             self.error |= ERROR_SURPLUS_RECORD
+            state.dropped += 1
             return
         state.segments.append((prim & MASK32, index & MASK32))
         state.last_record = state.last_record or bool(last)
@@ -367,7 +370,8 @@ class CrsModel:
             self.primitives += len(stream)
             self.replays += int(replay)
             self.retired += 1
-            self.credits.append(Credit(words=state.words, tag=1, segments=len(state.segments)))
+            segments = len(state.segments) + state.dropped
+            self.credits.append(Credit(words=state.words, tag=1, segments=segments))
             self.head += 1
         return self.output
 

@@ -188,6 +188,36 @@ def test_surplus_records():
     assert model.output == []
 
 
+def test_dropped_record_credits():
+    # a record for a list draw, ahead of and after its descriptor, and one for an empty strip
+    model = m.CrsModel()
+    model.segment(0, 0, 0, True)
+    model.draw_port(m.Draw(topology=m.LIST, prim_count=1, inst_count=1).encode())
+    model.draw_port(m.Draw(topology=m.LIST, prim_count=1, inst_count=1).encode())
+    model.draw_port(m.Draw(topology=m.STRIP, prim_count=0, inst_count=4).encode())
+    model.segment(1, 0, 0, True)
+    model.segment(2, 0, 0, True)
+    model.segment(2, 5, 0, True)
+    for tag in range(3):
+        model.survivor(tag, tag, 0, 0)
+    model.retire()
+    assert model.error == m.ERROR_SURPLUS_RECORD
+    assert [(c.tag, c.segments) for c in model.credits] == [(1, 1), (1, 1), (1, 2)]
+
+
+def test_surplus_record_credit():
+    model = m.CrsModel()
+    model.draw_port(m.Draw(topology=m.STRIP, prim_count=300, inst_count=1).encode())
+    for w in range(5):
+        model.survivor(0, w, int(w == 0), 0)
+    for prim in range(m.SEG_RECORDS + 1):
+        model.segment(0, prim, 10 * prim, prim == m.SEG_RECORDS - 1)
+    model.retire()
+    assert model.error == m.ERROR_SURPLUS_RECORD
+    assert [p.index0 for p in model.output] == [0]
+    assert [(c.words, c.tag, c.segments) for c in model.credits] == [(5, 1, m.SEG_RECORDS + 1)]
+
+
 def test_words_before_descriptor():
     model = m.CrsModel()
     model.survivor(0, 0, 0b1, 0)

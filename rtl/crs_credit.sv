@@ -17,6 +17,10 @@ module crs_credit #(
   input  logic [1:0]  landed_words,
   input  logic        draw_done,
 
+  // dropped segment records
+  input  logic        drop_valid,
+  input  logic [5:0]  drop_tag,
+
   // scoreboard walk and release
   output logic [5:0]  walk_tag,
   input  logic        walk_retired,
@@ -52,6 +56,8 @@ module crs_credit #(
   logic [6:0]  done_pending;
   logic        pass;
   logic        return_words;
+  logic        walk_drop;
+  logic        free_drop;
 
   // Walk
   assign pass          = current_retired && (!current_expanded || done_pending != '0);
@@ -60,6 +66,10 @@ module crs_credit #(
   assign walk_tag      = pass ? position_next : position;
   assign free_valid    = pass;
   assign free_tag      = position;
+
+  // Drops meeting the walk
+  assign walk_drop = drop_valid && drop_tag == walk_tag;
+  assign free_drop = drop_valid && drop_tag == position;
 
   // The entry under the walk is read a cycle ahead, and only the walk frees it.
   always_ff @(posedge clk) begin
@@ -80,7 +90,7 @@ module crs_credit #(
     current_expanded <= walk_expanded;
     current_replay   <= walk_replay;
     current_words    <= walk_words;
-    current_segs     <= walk_segs;
+    current_segs     <= walk_segs + 9'(walk_drop);
   end
 
   // Credit beat
@@ -94,7 +104,7 @@ module crs_credit #(
       pp_credit_valid <= pass || landed_words != 2'd0;
       pp_credit_words <= 13'(landed_words) + (pass && return_words ? current_words : 13'd0);
       pp_credit_draw  <= pass;
-      pp_credit_segs  <= pass ? current_segs : 9'd0;
+      pp_credit_segs  <= pass ? current_segs + 9'(free_drop) : 9'd0;
     end
   end
 

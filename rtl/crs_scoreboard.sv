@@ -38,6 +38,7 @@ module crs_scoreboard #(
   input  logic [5:0]        seg_tag,
   input  logic [7:0]        seg_index,
   input  logic              seg_last,
+  input  logic              seg_drop,
   output logic [WINDOW-1:0] seg_closed,
 
   // issue to the expansion
@@ -90,6 +91,7 @@ module crs_scoreboard #(
   logic [12:0]       expected    [WINDOW];
   logic [7:0]        epoch       [WINDOW];
   logic [8:0]        seg_count   [WINDOW];
+  logic [8:0]        seg_dropped [WINDOW];
   logic [7:0]        seg_base    [WINDOW];
   logic [11:0]       word_base   [WINDOW];
   logic [6:0]        queue_index [WINDOW];
@@ -229,12 +231,14 @@ module crs_scoreboard #(
   logic [WINDOW-1:0] fill_select;
   logic [WINDOW-1:0] word_select;
   logic [WINDOW-1:0] seg_select;
+  logic [WINDOW-1:0] drop_select;
   logic [WINDOW-1:0] free_select;
 
   for (genvar i = 0; i < WINDOW; i++) begin : g_decode
     assign fill_select[i] = fill_valid && fill_tag == 6'(i);
     assign word_select[i] = word_valid && word_tag == 6'(i);
     assign seg_select[i]  = seg_valid && seg_tag == 6'(i);
+    assign drop_select[i] = seg_drop && seg_tag == 6'(i);
     assign free_select[i] = free_valid && free_tag == 6'(i);
   end
 
@@ -286,6 +290,7 @@ module crs_scoreboard #(
     logic        fill_hit;
     logic        word_hit;
     logic        seg_hit;
+    logic        drop_hit;
     logic [13:0] owed_next;
     logic [8:0]  seg_count_next;
     logic        filled_next;
@@ -301,15 +306,18 @@ module crs_scoreboard #(
     logic [13:0] owed_less;
     logic [12:0] nonzero_more;
     logic [8:0]  seg_count_more;
+    logic [8:0]  seg_dropped_more;
     logic        owed_two;
 
     assign fill_hit = fill_select[i];
     assign word_hit = word_select[i];
     assign seg_hit  = seg_select[i];
+    assign drop_hit = drop_select[i];
 
     // Word and record writes are late in the cycle, so they only select between sums made ahead.
     assign owed_less      = owed[i] - 14'd1;
     assign seg_count_more = seg_count[i] + 9'd1;
+    assign seg_dropped_more = seg_dropped[i] + 9'd1;
     assign nonzero_more   = nonzero_words[i] + 13'd1;
     assign owed_two       = owed[i] == 14'd2;
     assign owed_next      = fill_hit ? fill_owed : (word_hit ? owed_less : owed[i]);
@@ -343,6 +351,7 @@ module crs_scoreboard #(
         can_issue[i]  <= 1'b0;
         owed[i]       <= '0;
         seg_count[i]  <= '0;
+        seg_dropped[i] <= '0;
         nonzero_words[i] <= '0;
       end else begin
         filled[i]     <= filled_next;
@@ -358,6 +367,9 @@ module crs_scoreboard #(
         can_issue[i]  <= complete_next & needs_next & ~retired_next;
         owed[i]       <= owed_next;
         seg_count[i]  <= seg_count_next;
+        if (drop_hit) begin
+          seg_dropped[i] <= seg_dropped_more;
+        end
         if (word_hit & word_nonzero) begin
           nonzero_words[i] <= nonzero_more;
         end
@@ -387,22 +399,29 @@ module crs_scoreboard #(
   end
 
   // Walk read port
+  logic [8:0] walk_stored;
+  logic [8:0] walk_dropped;
+
   always_comb begin
     walk_retired  = 1'b0;
     walk_expanded = 1'b0;
     walk_replay   = 1'b0;
     walk_words    = '0;
-    walk_segs     = '0;
+    walk_stored   = '0;
+    walk_dropped  = '0;
     for (int i = 0; i < WINDOW; i++) begin
       if (walk_tag == 6'(i)) begin
         walk_retired  = walk_retired | retired[i];
         walk_expanded = walk_expanded | issued[i];
         walk_replay   = walk_replay | (mismatch[i] & ~empty[i]);
         walk_words    = walk_words | expected[i];
-        walk_segs     = walk_segs | seg_count[i];
+        walk_stored   = walk_stored | seg_count[i];
+        walk_dropped  = walk_dropped | seg_dropped[i];
       end
     end
   end
+
+  assign walk_segs = walk_stored + walk_dropped;
 
   // Oldest draw still to retire
   logic [WINDOW-1:0] head_onehot;

@@ -27,6 +27,7 @@ module crs_seg_intake #(
   output logic [5:0]        seg_tag,
   output logic [7:0]        seg_index,
   output logic              seg_last,
+  output logic              seg_drop,
 
   output logic              idle,
   output logic              surplus_error
@@ -95,6 +96,7 @@ module crs_seg_intake #(
   assign seg_valid = wr_valid && wr_ready;
   assign seg_index = write_index;
   assign seg_last  = port_data[70];
+  assign seg_drop  = port_valid && closed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -104,7 +106,7 @@ module crs_seg_intake #(
       if (seg_valid) begin
         write_index <= write_index + 8'd1;
       end
-      surplus_error <= port_valid && closed;
+      surplus_error <= seg_drop;
     end
   end
 

@@ -327,6 +327,7 @@ module kembs_crs #(
   logic [5:0]        seg_tag;
   logic [7:0]        seg_index;
   logic              seg_last;
+  logic              seg_drop;
   logic              seg_idle;
 
   crs_seg_intake #(
@@ -351,6 +352,7 @@ module kembs_crs #(
     .seg_tag       (seg_tag),
     .seg_index     (seg_index),
     .seg_last      (seg_last),
+    .seg_drop      (seg_drop),
     .idle          (seg_idle),
     .surplus_error (seg_surplus)
   );
@@ -422,6 +424,7 @@ module kembs_crs #(
     .seg_tag           (seg_tag),
     .seg_index         (seg_index),
     .seg_last          (seg_last),
+    .seg_drop          (seg_drop),
     .seg_closed        (seg_closed),
     .issue_valid       (issue_valid),
     .issue_ready       (issue_ready),
@@ -460,6 +463,8 @@ module kembs_crs #(
     .rst             (rst),
     .landed_words    (landed_words),
     .draw_done       (draw_done),
+    .drop_valid      (seg_drop),
+    .drop_tag        (seg_tag),
     .walk_tag        (walk_tag),
     .walk_retired    (walk_retired),
     .walk_expanded   (walk_expanded),
