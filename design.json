@@ -26,6 +26,7 @@
     "rtl/crs_sram_256x64.sv",
     "rtl/crs_surv_intake.sv",
     "rtl/crs_sync.sv",
+    "rtl/crs_test_bypass.sv",
     "rtl/crs_window_fill.sv",
     "rtl/kembs_crs.sv"
   ],

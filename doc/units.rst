@@ -27,7 +27,7 @@ Groups
      - ``crs_desc_queue``, ``crs_mask_store``, ``crs_seg_store``,
        ``crs_mbist``, ``crs_mbist_collar``, ``crs_sram_256x64``,
        ``crs_sram_128x64``, ``crs_sram_256x32``, ``crs_apb``, ``crs_regs``,
-       ``crs_clock_gate``, ``crs_sync``, ``crs_reset_sync``, ``crs_lockup``
+       ``crs_clock_gate``, ``crs_sync``, ``crs_reset_sync``
 
 Memory access timing
 --------------------
@@ -104,8 +104,9 @@ with one sticky fail bit.
      - 1
      - clear the sticky fail bits at the start of a test
 
-The collar compares after its test-mode bypass multiplexer, which passes the
-macro output whenever ``test_mode`` is 0. In test mode the bypass puts the
+The collar compares after its test-mode bypass multiplexer
+(``crs_test_bypass``), which passes the macro output whenever ``test_mode``
+is 0. In test mode the bypass puts the
 collar's write-data register in place of the macro output. With
 ``test_mode`` and ``test_scan_en`` both high, ``ce`` and ``we`` to the macro
 are held low.
@@ -248,6 +249,7 @@ Wrappers
    * - ``crs_reset_sync``
      - ``clk``, ``arst_n``, ``test_mode``, ``rst_n_out``
      - two flops with asynchronous reset; ``test_mode`` passes ``arst_n``
-   * - ``crs_lockup``
-     - ``clk``, ``d``, ``q``
-     - ``DLLx1_ASAP7_75t_R``, open while ``clk`` is low
+   * - ``crs_test_bypass``
+     - ``test_mode``, ``macro_rdata``, ``test_rdata``, ``rdata``
+     - one multiplexer per bit, ``test_rdata`` while ``test_mode`` is 1; the
+       only reader of the macro outputs, kept as it is by synthesis and layout

@@ -80,6 +80,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Macro read data must reach the test-mode bypass before any other cell, or
+# that cell is out of reach of scan. The read nets and the bypass cells are
+# kept from here on, so that no repair buffers the nets or rebuilds the cells
+# with the logic behind them.
+set read_nets 0
+set bypass_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    $net setDoNotTouch 1
+    incr read_nets
+    foreach reader [$net getITerms] {
+      set cell [$reader getInst]
+      if {$cell ne $inst} {
+        $cell setDoNotTouch 1
+        lappend bypass_cells [$cell getName]
+      }
+    }
+  }
+}
+if {$read_nets == 0} {
+  error "no macro read nets found to keep"
+}
+puts "macro read nets kept: $read_nets, bypass cells kept: [llength [lsort -unique $bypass_cells]]"
+
 # rows, halos and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

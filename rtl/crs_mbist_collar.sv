@@ -118,7 +118,12 @@ module crs_mbist_collar #(
   end
 
   // Test-mode bypass
-  assign func_rdata = test_mode ? ~wdata_n_q : macro_rdata;
+  crs_test_bypass #(.WIDTH(WIDTH)) bypass (
+    .test_mode   (test_mode),
+    .macro_rdata (macro_rdata),
+    .test_rdata  (~wdata_n_q),
+    .rdata       (func_rdata)
+  );
 
   // Sticky compare
   assign mismatch = bist_expect ? !(&func_rdata) : |func_rdata;

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Check that no SRAM output reaches the memory-test comparators or the read path in scan capture."""
+"""Check that every SRAM output feeds only its test-mode bypass, and that none reaches the memory-test
+comparators or the read path in scan capture."""
 
 import argparse
+import copy
 import gzip
 import re
 import sys
@@ -15,6 +17,7 @@ import scan_chains
 COLLAR_COUNT = 20
 
 CAPTURE_CONSTANTS = {"test_mode": 1, "test_scan_en": 0}
+FUNCTIONAL_CONSTANTS = {"test_mode": 0, "test_scan_en": 0}
 SCAN_FLOP = re.compile(r"^SDFHx")
 MACRO = re.compile(r"^fakeram")
 FAIL_FLOP = re.compile(r"collar.*fail|fail.*collar")
@@ -843,6 +846,95 @@ def check_read_path(design, symbolic):
     return len(macros), len(bits), len(passed), len(stopped)
 
 
+def reader_behaviour(design, name, net):
+    """How each output of a cell follows the net on one or more of its inputs.
+
+    Gives 'blocks' where no output depends on the net, 'passes' where every output is
+    the net or its complement, and 'mixes' otherwise, with the constants of the design."""
+    cell = design.cell(name)
+    count = len(cell.inputs)
+    tied = [index for index, pin in enumerate(cell.inputs) if design.connections[name].get(pin) == net]
+    fixed = {}
+    for index, pin in enumerate(cell.inputs):
+        value = design.pin_value(name, pin)
+        if value is not None and index not in tied:
+            fixed[index] = value
+    tied_mask = sum(1 << index for index in tied)
+    results = set()
+    for pin, table in cell.tables.items():
+        seen = {}
+        for row in range(1 << count):
+            if any((row >> index & 1) != value for index, value in fixed.items()):
+                continue
+            tied_bits = row & tied_mask
+            if tied_bits not in (0, tied_mask):
+                continue
+            seen.setdefault(row & ~tied_mask, {})[1 if tied_bits else 0] = table >> row & 1
+        outputs = [(values[0], values[1]) for values in seen.values()]
+        if all(low == high for low, high in outputs):
+            results.add("blocks")
+        elif all(low != high for low, high in outputs) and len({low for low, _ in outputs}) == 1:
+            results.add("passes")
+        else:
+            results.add("mixes")
+    if results == {"blocks"}:
+        return "blocks"
+    if results == {"passes"}:
+        return "passes"
+    return "mixes"
+
+
+def check_bypass_first(design, functional):
+    """Every macro output bit must feed only the test-mode bypass: cells that pass it
+    with test_mode low and block it with test_mode high, so nothing reads it in capture."""
+    macros = sorted(name for name in design.instances if design.kind(name) == "macro")
+    if len(macros) != COLLAR_COUNT:
+        fail(f"{len(macros)} macros, expected {COLLAR_COUNT}")
+    bits = 0
+    cells = set()
+    others = set()
+    offending = []
+    for macro in macros:
+        cell = design.cell(macro)
+        for pin, direction in sorted(cell.directions.items()):
+            if direction != "output":
+                continue
+            for position in range(design.width(cell, pin)):
+                label = design.bit_label(cell, pin, position)
+                bits += 1
+                net = design.connections[macro].get(label)
+                if not isinstance(net, str):
+                    offending.append(f"{macro}.{label} is open")
+                    continue
+                readers = design.readers.get(net, [])
+                if not readers:
+                    offending.append(f"{macro}.{label} drives nothing")
+                    continue
+                wrong = []
+                for reader, reader_pin in readers:
+                    if reader == "port" or design.kind(reader) != "combinational":
+                        what = "port" if reader == "port" else design.master(reader)
+                        wrong.append(f"{reader}.{reader_pin} ({what})")
+                        others.add(reader)
+                        continue
+                    captured = reader_behaviour(design, reader, net)
+                    passed = reader_behaviour(functional, reader, net)
+                    if captured == "blocks" and passed == "passes":
+                        cells.add(reader)
+                    else:
+                        wrong.append(f"{reader}.{reader_pin} ({design.master(reader)}, "
+                                     f"{passed} with test_mode 0, {captured} with test_mode 1)")
+                        others.add(reader)
+                if wrong:
+                    offending.append(f"{macro}.{label} drives {', '.join(wrong)}")
+    for text in offending[:10]:
+        print("comparator reach FAIL: " + text)
+    if offending:
+        fail(f"{len(offending)} of {bits} macro output bits reach a cell other than the test-mode "
+             f"bypass ({len(others)} such cells)")
+    return bits, len(cells)
+
+
 def path_text(design, parent, net):
     """Cells passed on the forward walk from a macro output to net."""
     cells = []
@@ -880,6 +972,11 @@ def main():
     print(f"comparator reach: {len(design.value)} nets constant with "
           + " and ".join(f"{port} = {value}" for port, value in CAPTURE_CONSTANTS.items()))
 
+    functional = copy.copy(design)
+    functional.value = {}
+    functional.propagate(FUNCTIONAL_CONSTANTS)
+    bypass_bits, bypass_cells = check_bypass_first(design, functional)
+
     symbolic = Symbolic(design)
     flops, cells_in_cones, sources = check_comparators(design, symbolic)
     macros, pins, passed, stopped = check_read_path(design, symbolic)
@@ -893,7 +990,8 @@ def main():
         return 1
     print(f"comparator reach PASS: {flops} collar fail flops, {cells_in_cones} cells in their D cones, "
           f"{sources} sources, all scan flops or inputs; {pins} read data bits of {macros} macros "
-          f"pass {passed} cells and end at {stopped}, none at a flop or port ({elapsed:.0f} s)")
+          f"pass {passed} cells and end at {stopped}, none at a flop or port; each of the "
+          f"{bypass_bits} bits drives only the test-mode bypass ({bypass_cells} cells) ({elapsed:.0f} s)")
     return 0
 
 

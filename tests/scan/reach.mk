@@ -1,4 +1,5 @@
-# Structural check of the memory-test comparators in scan capture (make comparator-reach).
+# Structural check of the macro bypasses and the memory-test comparators in scan capture
+# (make comparator-reach).
 # REACH_NETLIST may name another stage's netlist, or a damaged copy to see the check fail.
 
 BUILD_DIR ?= build
