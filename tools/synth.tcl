@@ -33,6 +33,17 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Clock gates are instantiated by the RTL; keep them even where always enabled.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The bypass instances and the macro read nets are kept, so that the first
+# cell on every macro output is the test-mode bypass. Without them the
+# comparator's reductions were pulled onto the macro outputs, out of scan.
+set bypasses [get_cells -hierarchical *collar*.bypass]
+set read_nets [get_nets -hierarchical *collar*.macro_rdata*]
+if {[llength $bypasses] != 20 || [llength $read_nets] == 0} {
+  error "[llength $bypasses] test bypasses and [llength $read_nets] macro read nets found, expected 20 and their nets"
+}
+set_dont_touch $bypasses
+set_dont_touch $read_nets
+
 synthesize -stages $out_dir/stages -words $out_dir/words.v
 
 report_results > $out_dir/results.txt
