@@ -63,6 +63,7 @@ run function signoff run signoff/kembs_crs.toml --only lock,design,bench,mutants
 function_checks=$!
 
 step reference_model python3 model/test_crs_model.py
+step model_compare make model-compare
 step memory_test python3 tests/bist/run.py
 step reset_x make xcheck
 step flow make repair

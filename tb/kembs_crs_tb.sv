@@ -210,13 +210,29 @@ module kembs_crs_tb;
   int pool [$];
   int pp_word;
   bit pp_word_injected;
+  int pp_word_owner;
   int unsigned rec_draw;
   int unsigned rec_index;
   bit pp_record_injected;
+  int pp_record_owner;
   logic [89:0] inject_words [$];
+  int inject_word_owners [$];
   logic [70:0] inject_records [$];
+  int inject_record_owners [$];
   longint unsigned credit_beats;
   int unsigned credit_largest;
+
+  // Words and records sent out of turn, for the draw numbered owner, or for none when owner is -1.
+  // A word with an owner stands for one of that draw's own words.
+  function automatic void send_word(logic [89:0] word, int owner);
+    inject_words.push_back(word);
+    inject_word_owners.push_back(owner);
+  endfunction
+
+  function automatic void send_record(logic [70:0] record, int owner);
+    inject_records.push_back(record);
+    inject_record_owners.push_back(owner);
+  endfunction
 
   task automatic present_word(int entry);
     int unsigned d;
@@ -277,12 +293,11 @@ module kembs_crs_tb;
         fail($sformatf("tag credit for draw %0d, which the prepass has not started", k));
       if (!traffic.draw_complete(k))
         fail($sformatf("tag credit of draw %0d back before the draw was complete: %s", k, progress(k)));
-      // the specification leaves open whether a dropped record's credit comes back
-      if (pp_credit_segs < traffic.d_seg_count[k]
-          || pp_credit_segs > traffic.d_seg_count[k] + traffic.d_extra_records[k])
-        fail($sformatf("draw %0d returned %0d segment credits with its tag, expected %0d", k,
-                       pp_credit_segs, traffic.d_seg_count[k]));
-      segs_spent += pp_credit_segs - traffic.d_seg_count[k];
+      // every record taken for the draw, stored or dropped, comes back exactly once
+      if (pp_credit_segs != traffic.d_seg_count[k] + traffic.d_extra_records[k])
+        fail($sformatf("draw %0d returned %0d segment credits with its tag, expected %0d (%0d records stored, %0d dropped)",
+                       k, pp_credit_segs, traffic.d_seg_count[k] + traffic.d_extra_records[k],
+                       traffic.d_seg_count[k], traffic.d_extra_records[k]));
       tags_returned++;
     end else if (pp_credit_segs != 0) begin
       fail($sformatf("%0d segment credits without a tag", pp_credit_segs));
@@ -295,6 +310,7 @@ module kembs_crs_tb;
   always @(posedge clk) begin : prepass
     bit busy;
     int chosen;
+    int owner;
     int unsigned d;
     int unsigned g;
     logic [89:0] injected;
@@ -326,11 +342,11 @@ module kembs_crs_tb;
       // survivor words
       busy = pp_surv_valid;
       if (pp_surv_valid && pp_surv_ready === 1'b1) begin
-        if (!pp_word_injected) begin
-          d = pp_word / RING_WORDS;
-          traffic.d_words_sent[d]++;
-          if (traffic.d_words_sent[d] == traffic.d_words[d])
-            traffic.d_last_word_cycle[d] = cycle;
+        owner = pp_word_injected ? pp_word_owner : pp_word / RING_WORDS;
+        if (owner >= 0) begin
+          traffic.d_words_sent[owner]++;
+          if (traffic.d_words_sent[owner] == traffic.d_words[owner])
+            traffic.d_last_word_cycle[owner] = cycle;
         end
         busy = 1'b0;
       end
@@ -338,6 +354,7 @@ module kembs_crs_tb;
         pp_surv_valid <= 1'b0;
         if (inject_words.size() > 0) begin
           injected = inject_words.pop_front();
+          pp_word_owner = inject_word_owners.pop_front();
           pp_word_injected = 1'b1;
           pp_surv_valid <= 1'b1;
           {pp_surv_tag, pp_surv_offset, pp_surv_epoch, pp_surv_data} <= injected;
@@ -355,7 +372,11 @@ module kembs_crs_tb;
       // segment records, in API order, one credit each
       busy = pp_seg_valid;
       if (pp_seg_valid && pp_seg_ready === 1'b1) begin
-        if (!pp_record_injected) begin
+        if (pp_record_injected) begin
+          if (pp_record_owner >= 0)
+            traffic.d_extra_records[pp_record_owner]++;
+          segs_spent++;
+        end else begin
           traffic.d_records_sent[rec_draw]++;
           if (traffic.d_records_sent[rec_draw] == traffic.d_seg_count[rec_draw]) begin
             traffic.d_last_record_cycle[rec_draw] = cycle;
@@ -371,6 +392,7 @@ module kembs_crs_tb;
         pp_seg_valid <= 1'b0;
         if (inject_records.size() > 0) begin
           record = inject_records.pop_front();
+          pp_record_owner = inject_record_owners.pop_front();
           pp_record_injected = 1'b1;
           pp_seg_valid <= 1'b1;
           {pp_seg_tag, pp_seg_prim, pp_seg_index, pp_seg_last} <= record;
@@ -699,7 +721,9 @@ module kembs_crs_tb;
     release_draw = 0;
     pool.delete();
     inject_words.delete();
+    inject_word_owners.delete();
     inject_records.delete();
+    inject_record_owners.delete();
     rec_draw = 0;
     rec_index = 0;
     credit_beats = 0;

@@ -79,8 +79,37 @@
 
     // the oldest draw keeps its words back, so the burst stops 254 markers ahead of its stamp
     fe_gap_pct = 0;
+    while (traffic.draw_total % window != 1)
+      void'(traffic.add_draw(LIST, 8, 1, 0, 1'b0));
+    wait_quiet(5000);
+    fe_limit = traffic.items.size() + 1;
     held = traffic.add_draw(LIST, 40, 3, 300, 1'b0);
     pp_held_draw = int'(held);
+
+    // One stale word of it comes after its descriptor, on tag 1. The hold-back still counts from
+    // the stamp, never from the epoch of a word.
+    waited = 0;
+    while (!traffic.d_accepted[held] || pp_started <= held) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000)
+        fail("held draw never started");
+    end
+    wait_cycles(20);
+    for (int j = 0; j < pool.size(); j++)
+      if (pool[j] == int'(held) * RING_WORDS) begin
+        pool.delete(j);
+        break;
+      end
+    traffic.word_epoch[traffic.d_mask_start[held]] = 8'(traffic.d_stamp[held] - 3);
+    traffic.d_stale[held] = 1'b1;
+    traffic.finish_draw(held);
+    send_word({6'(held % window), 12'(traffic.d_ring_start[held]), 8'(traffic.d_stamp[held] - 3),
+               traffic.mask_store[traffic.d_mask_start[held]]}, int'(held));
+    while (inject_words.size() > 0 || pp_surv_valid)
+      @(posedge clk);
+    wait_cycles(10);
+    fe_limit = 32'hFFFF_FFFF;
     prior = markers_accepted;
     traffic.add_markers(300);
     for (int n = 0; n < 4; n++)
@@ -743,6 +772,37 @@
     pp_start_limit = 32'hFFFF_FFFF;
   endtask
 
+  // A STATUS read while one descriptor streams in among markers, from the given number of cycles
+  // after the read's setup edge. The epoch field dates the read: once it counts two markers behind
+  // the descriptor, the descriptor has been taken and the block cannot be idle.
+  task automatic status_against_descriptor(input int unsigned delay, output int unsigned behind);
+    logic [31:0] value;
+    bit error;
+    longint unsigned setups;
+    int unsigned d;
+    fe_limit = traffic.items.size();
+    pp_start_limit = traffic.draw_total;
+    traffic.add_markers(4);
+    d = traffic.add_draw(LIST, 8, 1, 0, 1'b0);
+    traffic.add_markers(40);
+    setups = apb_setups;
+    fork
+      apb_access(1'b0, REG_STATUS, 32'h0, value, error);
+      begin
+        wait (apb_setups != setups);
+        wait_cycles(delay);
+        fe_limit = 32'hFFFF_FFFF;
+      end
+    join
+    if (error)
+      fail("STATUS read against a descriptor ended with PSLVERR");
+    behind = 8'(value[15:8] - 8'(traffic.d_stamp[d]));
+    if (behind >= 2 && behind <= 40 && value[0] !== 1'b0)
+      fail($sformatf("STATUS reads %08h, idle with the epoch %0d markers behind a descriptor taken", value, behind));
+    pp_start_limit = 32'hFFFF_FFFF;
+    wait_quiet(5000);
+  endtask
+
   task automatic run_memtest();
     logic [31:0] value;
     int unsigned polls;
@@ -751,6 +811,8 @@
     int unsigned drop;
     int unsigned unused;
     int unsigned refusals;
+    int unsigned landed;
+    int unsigned behind;
     watchdog_cycles = 60000;
     run_bist_idle(1'b1);
 
@@ -825,6 +887,19 @@
              drop, refusals);
     if (refusals == 0 || refusals == 5)
       fail("starts against a descriptor did not cross from refused to run");
+    check_registers();
+
+    // STATUS reads against a descriptor offered later each time, until a read comes ahead of it
+    landed = 0;
+    for (int unsigned delay = 0; delay < 40; delay++) begin
+      status_against_descriptor(delay, behind);
+      landed += behind == 2;
+      if (behind > 40)
+        break;
+    end
+    $display("STATUS reads landed two markers behind a descriptor: %0d", landed);
+    if (landed == 0)
+      fail("no STATUS read landed two markers behind a descriptor");
     check_registers();
 
     // the next start clears refused and runs; traffic afterwards rewrites every word it reads
@@ -918,6 +993,19 @@
     end
   endtask
 
+  // one record for draw d, sent once its words are in and ahead of its descriptor
+  task automatic record_ahead(input int unsigned d, input logic [31:0] index);
+    fe_limit = traffic.items.size() - 1;
+    wait_words(d);
+    send_record({6'(d % window), 32'h0, index, 1'b1}, int'(d));
+    while (inject_records.size() > 0 || pp_seg_valid)
+      @(posedge clk);
+    wait_cycles(10);
+    if (traffic.d_accepted[d])
+      fail($sformatf("descriptor of draw %0d taken ahead of its record", d));
+    fe_limit = 32'hFFFF_FFFF;
+  endtask
+
   task automatic run_errors();
     logic [31:0] value;
     logic [31:0] config_value;
@@ -927,7 +1015,7 @@
     int unsigned list_draw;
     int unsigned reserved;
     int unsigned surplus;
-    int unsigned early;
+    int unsigned empty_draw;
     int unsigned big;
     int unsigned waited;
     watchdog_cycles = 30000;
@@ -947,7 +1035,18 @@
     if (!error)
       fail("write to unmapped 030 ended without PSLVERR");
 
+    // records for a list draw, an empty draw and a reserved-topology draw, each ahead of its descriptor
     set_traffic(0, 0, 0, 100, 4);
+    go();
+    record_ahead(traffic.add_draw(LIST, 8, 2, 500, 1'b0), 32'h20);
+    record_ahead(traffic.add_draw(STRIP, 0, 7, 0, 1'b0), 32'h30);
+    record_ahead(traffic.add_draw(RESERVED_TOPOLOGY, 9, 2, 500, 1'b0), 32'h38);
+    expected_error = 4'hA;
+    wait_quiet(5000);
+    check_registers();
+    apb_write(REG_ERROR, 32'hA);
+    expected_error = 0;
+
     void'(traffic.add_draw(RESERVED_TOPOLOGY, 20, 3, 500, 1'b0));
     expected_error[3] = 1'b1;
     held = traffic.add_draw(LIST, 64, 4, 300, 1'b0);
@@ -955,7 +1054,6 @@
     list_draw = traffic.add_draw(LIST, 8, 1, 500, 1'b0);
     reserved = traffic.add_draw(RESERVED_TOPOLOGY, 40, 5, 600, 1'b0);
     pp_held_draw = int'(held);
-    go();
     waited = 0;
     while (!(traffic.draw_complete(target) && traffic.draw_complete(reserved) && traffic.d_accepted[list_draw])) begin
       @(posedge clk);
@@ -966,12 +1064,11 @@
     wait_cycles(20);
 
     // a word for a draw that already has all of its words
-    inject_words.push_back({6'(target % window), 12'(traffic.d_ring_start[target]),
-                            8'(traffic.d_stamp[target] + 5), 64'hFFFF_FFFF_FFFF_FFFF});
+    send_word({6'(target % window), 12'(traffic.d_ring_start[target]), 8'(traffic.d_stamp[target] + 5),
+               64'hFFFF_FFFF_FFFF_FFFF}, -1);
     expected_error[0] = 1'b1;
     // a record for a list draw
-    inject_records.push_back({6'(list_draw % window), 32'h0, 32'h0, 1'b1});
-    traffic.d_extra_records[list_draw] = 1;
+    send_record({6'(list_draw % window), 32'h0, 32'h0, 1'b1}, int'(list_draw));
     expected_error[1] = 1'b1;
     wait_cycles(40);
     apb_expect(REG_ERROR, 32'hB, 32'hF, "ERROR after the surplus word and record");
@@ -983,8 +1080,7 @@
     apb_expect(REG_ERROR, 32'h8, 32'hF, "ERROR after clearing bit 1");
 
     // a draw of the reserved topology is a list, so a record for it is surplus
-    inject_records.push_back({6'(reserved % window), 32'h0, 32'h10, 1'b1});
-    traffic.d_extra_records[reserved] = 1;
+    send_record({6'(reserved % window), 32'h0, 32'h10, 1'b1}, int'(reserved));
     expected_error = 4'hA;
     wait_cycles(40);
     apb_expect(REG_ERROR, 32'hA, 32'hF, "ERROR after a record for a reserved-topology draw");
@@ -995,16 +1091,17 @@
     apb_expect(REG_ERROR, 32'h0, 32'hF, "ERROR after clearing");
     expected_error = 0;
 
-    // a record for a list draw that comes ahead of the draw's descriptor
-    fe_limit = traffic.items.size();
-    early = traffic.add_draw(LIST, 8, 2, 500, 1'b0);
-    wait_words(early);
-    inject_records.push_back({6'(early % window), 32'h0, 32'h20, 1'b1});
-    traffic.d_extra_records[early] = 1;
+    // a record for an empty draw whose descriptor is in, while its word is held back
+    empty_draw = traffic.add_draw(FAN, 5, 0, 0, 1'b0);
+    pp_held_draw = int'(empty_draw);
+    while (!traffic.d_accepted[empty_draw])
+      @(posedge clk);
+    wait_cycles(20);
+    send_record({6'(empty_draw % window), 32'h0, 32'h40, 1'b1}, int'(empty_draw));
     while (inject_records.size() > 0 || pp_seg_valid)
       @(posedge clk);
     wait_cycles(10);
-    fe_limit = 32'hFFFF_FFFF;
+    pp_held_draw = -1;
     expected_error[1] = 1'b1;
     wait_quiet(5000);
     check_registers();
@@ -1018,8 +1115,8 @@
     while (!traffic.d_accepted[surplus])
       @(posedge clk);
     for (int unsigned r = 0; r <= SEG_RECORDS; r++)
-      inject_records.push_back({6'(surplus % window), 32'(r), 32'(traffic.random.roll(32'h1000_0000)),
-                                r == SEG_RECORDS});
+      send_record({6'(surplus % window), 32'(r), 32'(traffic.random.roll(32'h1000_0000)), r == SEG_RECORDS},
+                  int'(surplus));
     while (inject_records.size() > 0 || pp_seg_valid)
       @(posedge clk);
     wait_cycles(40);
@@ -1032,8 +1129,8 @@
     surplus = traffic.add_draw(STRIP, 300, 1, 500, 1'b0);
     wait_words(surplus);
     for (int unsigned r = 0; r <= SEG_RECORDS; r++)
-      inject_records.push_back({6'(surplus % window), 32'(r), 32'(traffic.random.roll(32'h1000_0000)),
-                                r == SEG_RECORDS});
+      send_record({6'(surplus % window), 32'(r), 32'(traffic.random.roll(32'h1000_0000)), r == SEG_RECORDS},
+                  int'(surplus));
     while (inject_records.size() > 0 || pp_seg_valid)
       @(posedge clk);
     wait_cycles(10);
