@@ -47,6 +47,9 @@ final=$build/final/kembs_crs.def
 step scan_shift make scan-shift
 step comparator_reach make comparator-reach
 step memory_test python3 tests/bist/run.py
+step memory_test_netlist make memory-test-netlist
+step memory_leads make memory-leads
+step model_compare make model-compare
 step reset_x make xcheck
 step floorplan_rules python3 scripts/check_floorplan.py "$final"
 step vt_mix python3 scripts/vt_mix.py "$final"

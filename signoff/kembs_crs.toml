@@ -107,3 +107,66 @@ scheme = "other"
 from = ["core_reset.stable"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, whose stages are outside the chains, so nothing that a capture observes passes this path"
+
+# faults for our own checks, each planted in a copy of the project and its build
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/tie_pin.py build/final/kembs_crs.v 'mask_store.banks[0].collar.wdata_n_q[10]' SE 0 --out build/final/kembs_crs.v"
+command = "make scan-shift THREADS=1"
+says = "scan shift FAIL"
+needs = ["build/final/kembs_crs.v"]
+
+[[fault]]
+name = "bypass_open"
+build = "python3 tests/faults/open_bypass.py build/final/kembs_crs.v 'mask_store.banks[0].collar.ram.sram.macro' 63 --out build/final/kembs_crs.v"
+command = "make comparator-reach"
+says = "mask_store.banks[0].collar.ram.sram.macro.rd_out[63] reaches"
+needs = ["build/final/kembs_crs.v"]
+
+[[fault]]
+name = "collar_fail_flop_tied"
+build = "python3 tests/faults/tie_pin.py build/final/kembs_crs.v 'mask_store.banks[5].collar.fail' D 0 --out build/final/kembs_crs.v"
+command = "make memory-test-netlist BIST_JOBS=2"
+says = "fail bits 00000, expected 00020"
+needs = ["build/final/kembs_crs.v"]
+
+[[fault]]
+name = "draw_port_no_reset"
+patch = "tests/faults/draw_port_no_reset.patch"
+command = "make xcheck THREADS=1"
+says = "control outputs unknown"
+
+[[fault]]
+name = "macro_flipped"
+build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --flip 'mask_store.banks[0].collar.ram.sram.macro'"
+command = "python3 scripts/check_floorplan.py build/final/kembs_crs.def"
+says = "has orientation S, not R0 or MY"
+needs = ["build/final/kembs_crs.def"]
+
+[[fault]]
+name = "slvt_overuse"
+build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --slvt 36"
+command = "python3 scripts/vt_mix.py build/final/kembs_crs.def"
+says = "FAIL SLVT share"
+needs = ["build/final/kembs_crs.def"]
+
+[[fault]]
+name = "inverters_upsized"
+build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --upsize INVx1_ASAP7_75t_R INVx3_ASAP7_75t_R"
+command = "python3 scripts/utilization.py build/final/kembs_crs.def"
+says = "FAIL utilization"
+needs = ["build/final/kembs_crs.def"]
+
+[[fault]]
+name = "memory_lead_bypassed"
+build = "python3 tests/faults/tie_pin.py build/final/kembs_crs.v 'mask_store.banks[0].collar.ram.sram.macro' clk 'mask_store.banks[0].collar.addr_q[0]/CLK' --out build/final/kembs_crs.v"
+command = "make memory-leads THREADS=1"
+says = "memory leads FAIL"
+needs = ["build/final/kembs_crs.v", "build/final/kembs_crs.spef"]
+release = true
+
+[[fault]]
+name = "strip_winding"
+patch = "tests/faults/strip_winding.patch"
+command = "make model-compare"
+says = "model-compare FAIL"

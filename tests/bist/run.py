@@ -17,6 +17,7 @@ SOURCES = [
     "rtl/crs_desc_queue.sv",
     "rtl/crs_seg_store.sv",
     "rtl/crs_mbist_collar.sv",
+    "rtl/crs_test_bypass.sv",
     "rtl/crs_sram_256x64.sv",
     "rtl/crs_sram_128x64.sv",
     "rtl/crs_sram_256x32.sv",
@@ -36,6 +37,21 @@ MACROS = [(bank, f"mask_store.banks[{bank}].collar.ram.sram.macro", 256, 64) for
     (18, "seg_store.collar_prim.ram.sram.macro", 256, 32),
     (19, "seg_store.collar_offset.ram.sram.macro", 256, 32),
 ]
+
+
+def make_cases(seed):
+    """The clean run, then one stuck cell in each macro, drawn from the seed."""
+    generator = random.Random(seed)
+    cases = [("clean", [], 0, 0)]
+    for bit, path, words, width in MACROS:
+        address = generator.randrange(words)
+        position = generator.randrange(width)
+        value = generator.randrange(2)
+        plusargs = [f"+stuck_macro={path}", f"+stuck_addr={address}",
+                    f"+stuck_bit={position}", f"+stuck_value={value}"]
+        name = f"macro {bit:2d}, cell {address} bit {position} stuck at {value}"
+        cases.append((name, plusargs, 1 << bit, 1))
+    return cases
 
 
 def build(simulator, build_dir):
@@ -101,17 +117,7 @@ def main():
     build_dir.mkdir(parents=True, exist_ok=True)
     binary = build(args.simulator, build_dir)
 
-    generator = random.Random(args.seed)
-    cases = [("clean", [], 0, 0)]
-    for bit, path, words, width in MACROS:
-        address = generator.randrange(words)
-        position = generator.randrange(width)
-        value = generator.randrange(2)
-        plusargs = [f"+stuck_macro={path}", f"+stuck_addr={address}",
-                    f"+stuck_bit={position}", f"+stuck_value={value}"]
-        name = f"macro {bit:2d}, cell {address} bit {position} stuck at {value}"
-        cases.append((name, plusargs, 1 << bit, 1))
-
+    cases = make_cases(args.seed)
     passed = 0
     failed = 0
     for name, plusargs, expect_fail, expect_stuck in cases:

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Deliberate test bug: damages a copy of a placed or routed DEF, in place.
+
+--flip turns one macro to the south orientation (R180), --upsize swaps every
+instance of one master for another, and --slvt swaps RVT logic cells to SLVT
+until the SLVT share of the logic cells reaches the given percentage.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+COMPONENT = re.compile(r"^(\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) )(\S+)( ;.*)$")
+PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    group = parser.add_mutually_exclusive_group(required=True)
+    group.add_argument("--flip", metavar="INSTANCE", help="instance without the escapes, such as mask_store.banks[0].collar.ram.sram.macro")
+    group.add_argument("--upsize", nargs=2, metavar=("FROM", "TO"))
+    group.add_argument("--slvt", type=float, metavar="PERCENT")
+    args = parser.parse_args()
+
+    with open(args.def_file) as handle:
+        lines = handle.readlines()
+    components = [(index, COMPONENT.match(line)) for index, line in enumerate(lines)]
+    components = [(index, match) for index, match in components if match]
+    changed = 0
+
+    if args.flip:
+        for index, match in components:
+            if match.group(2).replace("\\", "") == args.flip:
+                lines[index] = match.group(1) + "S" + match.group(5) + "\n"
+                changed += 1
+    elif args.upsize:
+        for index, match in components:
+            if match.group(3) == args.upsize[0]:
+                lines[index] = lines[index].replace(" " + args.upsize[0] + " ", " " + args.upsize[1] + " ", 1)
+                changed += 1
+    else:
+        logic = [(index, match) for index, match in components
+                 if re.search(r"_ASAP7_75t_(SL|L|R)$", match.group(3)) and not match.group(3).startswith(PHYSICAL)]
+        slvt = sum(1 for _, match in logic if match.group(3).endswith("_SL"))
+        wanted = int(len(logic) * args.slvt / 100.0) + 1
+        for index, match in logic:
+            if slvt >= wanted:
+                break
+            if match.group(3).endswith("_R"):
+                lines[index] = lines[index].replace(match.group(3), match.group(3)[:-1] + "SL", 1)
+                slvt += 1
+                changed += 1
+
+    if changed == 0:
+        sys.exit("error: nothing changed in " + args.def_file)
+    temporary = args.def_file + ".new"
+    with open(temporary, "w") as handle:
+        handle.writelines(lines)
+    os.replace(temporary, args.def_file)
+    print(f"{changed} components changed in {args.def_file}")
+
+
+if __name__ == "__main__":
+    main()
