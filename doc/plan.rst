@@ -200,7 +200,8 @@ Units
      - 37
    * - wrappers
      - ``crs_sram_256x64``, ``crs_sram_128x64``, ``crs_sram_256x32``,
-       ``crs_clock_gate``, ``crs_sync``, ``crs_reset_sync``, ``crs_lockup``
+       ``crs_clock_gate``, ``crs_sync``, ``crs_reset_sync``,
+       ``crs_test_bypass``
      -
      -
 
@@ -356,15 +357,30 @@ Each of the 20 macros sits in a ``crs_sram_*`` wrapper inside a
 * On the output side, in test mode, a bypass multiplexer puts the collar's
   write-data register in place of ``rd_out``, so the logic after the macro
   is controllable in scan. The BIST comparator sits after this multiplexer,
-  which passes ``rd_out`` whenever ``test_mode`` is 0.
+  which passes ``rd_out`` whenever ``test_mode`` is 0. The multiplexer is a
+  wrapper of its own (``crs_test_bypass``) that synthesis and the layout
+  leave as it is, so each ``rd_out`` bit drives its bypass cell and nothing
+  else, and no comparator or crossbar gate can be moved ahead of it.
 * The macros have a typical view only (218 ps access, 50 ps setup and hold).
   Sign-off derates them by 10 percent, so the access counts as 240 ps and
   setup and hold as 55 ps at every corner. Figures that rest on this view are
   estimates.
 * The macro clock pins are clocked 60 to 80 ps ahead of the collar
-  registers, set at clock tree synthesis. This holds the macro inputs
-  without hold buffers and gives the read path the same time (see Timing
-  budgets).
+  registers at SS. This holds the macro inputs without hold buffers and
+  gives the read path the same time (see Timing budgets). A delay buffer at
+  each macro clock pin sets the lead. It is sized at clock tree synthesis
+  and again on the global routes, where the aim of 78 ps allows for the
+  extraction reading 2 to 16 ps lower. After detailed routing the leads are
+  read on the extracted wires, and a buffer whose lead lies outside 62 to
+  78 ps is resized towards 70 ps and its two nets are routed again. Where
+  no size of that buffer will do, or it also drives other pins, a new
+  buffer is placed at the macro clock pin and fed from the pin's own net
+  (a later clock) or from the input net of one of the two tree buffers
+  above it (an earlier clock), whichever lands nearest 70 ps. A tree buffer
+  left without a load is removed. The layout stops if a lead is still outside after three such rounds. The 2 ps
+  kept on each side leave room for another extraction of the same wires.
+  ``make memory-leads`` reads all 20 leads again with the open timer, from
+  the final netlist and extraction, and fails outside 60 to 80 ps.
 
 Each macro is single-port, and a read always goes ahead of a write to the
 same macro in the same cycle.
@@ -469,8 +485,11 @@ floorplan and stitches the chains by location after global placement.
 
 There are 16 chains, from ``test_scan_in[i]`` to ``test_scan_out[i]``. The
 scan ports stand in the RTL from the start, with the outputs tied low until
-stitching. The ``apb_pclk`` flops head chain 0, followed by a ``crs_lockup``
-latch before its first ``clk`` flop. ``test_scan_en`` gets its own buffer
+stitching. The ``apb_pclk`` flops head chain 0, followed by a lockup latch
+(``DLLx1_ASAP7_75t_R``, open while ``apb_pclk`` is low, instance
+``scan_lockup``) before its first ``clk`` flop. The latch lies only on the
+scan path, so the stitching script places it and the RTL has no wrapper for
+it. ``test_scan_en`` gets its own buffer
 tree.
 
 The chain length follows from the flop count, which is an estimate until the

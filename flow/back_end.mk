@@ -1,11 +1,11 @@
-# Back end: clock tree, global and detailed routing, fill and GDS, included
-# by the Makefile after its own stages.
+# Back end: clock tree, global and detailed routing, the lead ECO, fill and
+# GDS, included by the Makefile after its own stages.
 
 BACK_END_COMMON := $(FLOW_COMMON) flow/corners.tcl
 ROUTE_THREADS := $(or $(ROUTE_THREADS),$(THREADS))
 PYTHON_EXE ?= python3
 
-.PHONY: cts global_route detail_route finish gds clean-back-end
+.PHONY: cts global_route detail_route lead_eco finish gds clean-back-end
 
 # clock tree, and repair at SS and FF
 $(BUILD_DIR)/cts/inputs.sha256: FORCE $(BUILD_DIR)/repair/kembs_crs.odb
@@ -35,9 +35,19 @@ $(BUILD_DIR)/detail_route/kembs_crs.odb: $(BUILD_DIR)/detail_route/inputs.sha256
 
 detail_route: $(BUILD_DIR)/detail_route/kembs_crs.odb
 
+# memory clock leads on the extracted routes, with a metal ECO where one is off
+$(BUILD_DIR)/lead_eco/inputs.sha256: FORCE $(BUILD_DIR)/detail_route/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/detail_route/kembs_crs.odb $(CONSTRAINTS) $(BACK_END_COMMON) flow/lead_eco.tcl flow/settings/cts.tcl flow/settings/route.tcl)
+
+$(BUILD_DIR)/lead_eco/kembs_crs.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/lead_eco/kembs_crs.odb: $(BUILD_DIR)/lead_eco/inputs.sha256
+	$(call run_layout,lead_eco,lead_eco.tcl)
+
+lead_eco: $(BUILD_DIR)/lead_eco/kembs_crs.odb
+
 # fill, final DEF and netlist
-$(BUILD_DIR)/final/inputs.sha256: FORCE $(BUILD_DIR)/detail_route/kembs_crs.odb
-	$(call inputs_hash,$(BUILD_DIR)/detail_route/kembs_crs.odb $(CONSTRAINTS) $(BACK_END_COMMON) flow/finish.tcl flow/settings/route.tcl)
+$(BUILD_DIR)/final/inputs.sha256: FORCE $(BUILD_DIR)/lead_eco/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/lead_eco/kembs_crs.odb $(CONSTRAINTS) $(BACK_END_COMMON) flow/finish.tcl flow/settings/route.tcl)
 
 $(BUILD_DIR)/final/kembs_crs.odb: $(BUILD_DIR)/final/inputs.sha256
 	$(call run_layout,final,finish.tcl)
@@ -55,4 +65,16 @@ $(BUILD_DIR)/final/kembs_crs.gds: $(BUILD_DIR)/final/gds.sha256
 gds: $(BUILD_DIR)/final/kembs_crs.gds
 
 clean-back-end:
-	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/final
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/lead_eco $(BUILD_DIR)/final
+
+# Memory clock leads on the final netlist and extraction, read by the open
+# timer (make memory-leads). LEADS_NETLIST and LEADS_SPEF may name damaged
+# copies, to see the check fail.
+LEADS_NETLIST ?= $(BUILD_DIR)/final/kembs_crs.v
+LEADS_SPEF ?= $(BUILD_DIR)/final/kembs_crs.spef
+
+.PHONY: memory-leads
+memory-leads:
+	LEADS_NETLIST=$(LEADS_NETLIST) LEADS_SPEF=$(LEADS_SPEF) python3 scripts/memory_leads.py \
+	  --log $(BUILD_DIR)/memory_leads/log.txt --memories 20 --low 60 --high 80 --inputs $(LEADS_NETLIST) $(LEADS_SPEF) \
+	  -- sta -no_init -no_splash -threads $(THREADS) -exit scripts/memory_leads.tcl

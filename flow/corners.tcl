@@ -59,16 +59,20 @@ proc collar_registers {memory} {
   lsort -unique $found
 }
 
+# Lead of a memory clock over the mean of the given registers, in ps.
+proc memory_lead {memory registers corner} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [clock_arrival [get_pins $register/CLK] $corner]}]
+  }
+  expr {$sum / [llength $registers] - [clock_arrival [get_pins $memory/clk] $corner]}
+}
+
 # Lead of each memory clock over its collar registers, in ps.
 proc memory_leads {memories corner} {
   set leads {}
   foreach memory $memories {
-    set sum 0.0
-    set registers [collar_registers $memory]
-    foreach register $registers {
-      set sum [expr {$sum + [clock_arrival [get_pins $register/CLK] $corner]}]
-    }
-    dict set leads $memory [expr {$sum / [llength $registers] - [clock_arrival [get_pins $memory/clk] $corner]}]
+    dict set leads $memory [memory_lead $memory [collar_registers $memory] $corner]
   }
   return $leads
 }

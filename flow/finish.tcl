@@ -3,7 +3,7 @@
 source flow/corners.tcl
 source flow/settings/route.tcl
 
-load_corners detail_route
+load_corners lead_eco
 
 filler_placement $fill_cells
 global_connect

@@ -17,7 +17,18 @@ set memory_lead_tolerance 3
 # middle of the window, with a closer tolerance.
 set macro_lead_routed 78
 set memory_lead_tolerance_routed 2
+# Window of the extracted leads after detailed routing, 2 ps inside the
+# specification's so that another extraction of the same wires has room.
+# A lead outside it is trimmed towards the middle by a metal ECO.
+set memory_lead_window {62 78}
+set memory_lead_eco_rounds 3
 set memory_driver_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+# A lead that no size of its pin buffer mends gets a new SLVT buffer at the
+# pin, on the pin's net or on the input net of one of the two buffers above
+# it. Hung on the tree's root net, such buffers came out 24 to 33 ps off
+# their estimate and slowed every other memory.
+set memory_lead_buffer_flavor ASAP7_75t_SL
+set memory_lead_tap_levels 2
 # one of these may delay the register branch, fastest first
 set clock_delay_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 # first size of the buffers at the memory clock pins, before the trim
