@@ -2,6 +2,7 @@
 
 set clk_period 1111
 set scan_clocks 0
+set driven_inputs [all_inputs]
 source [file join [file dirname [info script]] clocks.sdc]
 
 # The memory test runs with the test inputs low.

@@ -2,8 +2,8 @@
 
 source /opt/signoff/sdc.tcl
 
-# board side
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# board side, on the inputs that the caller lists in driven_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 10 [all_outputs]
 
 set core_clock [at_mean_arrival clk]

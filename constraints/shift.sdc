@@ -2,6 +2,7 @@
 
 set clk_period 10000
 set scan_clocks 1
+set driven_inputs [all_inputs]
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Shifting holds test mode and scan enable high.
