@@ -9,15 +9,24 @@ set_case_analysis 0 [get_ports test_scan_en]
 set collar_select [get_pins -of_objects [get_cells {mbist.select_q*}] -filter "direction == output"]
 set_case_analysis 1 $collar_select
 
-# Port budgets are read from ports.sdc itself, with the board driver put on
-# the data inputs only.
-set ports_file [open [file join [file dirname [info script]] ports.sdc]]
-set port_budgets [read $ports_file]
-close $ports_file
-set board_driver {-pin Y [all_inputs]}
-if {[string first $board_driver $port_budgets] < 0} {
-  error "views.sdc: ports.sdc no longer sets its driving cell on all_inputs"
-}
-eval [string map [list $board_driver {-pin Y [all_inputs -no_clocks]}] $port_budgets]
+# The clocks must exist before all_inputs can leave them out.
+set driven_inputs [all_inputs -no_clocks]
+source [file join [file dirname [info script]] ports.sdc]
 
 source [file join [file dirname [info script]] exceptions.sdc]
+
+# The model writer leaves out exceptions given with -to or -through, and
+# ignores clock groups, so the crossing bounds above reach the session's own
+# report only. The two port paths that cross clocks get these settings
+# instead.
+#
+# With test_mode low, rst_n reaches the APB side only through the clk
+# synchronizer, and the path from the port through the test bypass into the
+# APB synchronizer cannot be sensitized. We disable that synchronizer's
+# recovery and removal checks, which its own two stages make harmless.
+set_disable_timing -from CLK -to RESETN [get_cells {apb.core_reset_sync.*} -filter "ref_name =~ DFF*"]
+
+# test_scan_in[0] feeds only the SI pin of the first apb_pclk flop of chain
+# 0, which test_scan_en low deselects. The cell's scan checks carry no
+# condition on SE, so we cut the path from the port.
+set_false_path -from [get_ports {test_scan_in[0]}]

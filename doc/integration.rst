@@ -3,9 +3,9 @@ Kembs-CRS integration notes
 
 Kembs-CRS is handed over as one hard block, ``kembs_crs``, of 290.52 x
 146.34 um in ASAP7. The chip has eight of them, one in each graphics
-processing cluster. This note says what the integrator gets and what the
-block expects from the level above. The ports, the protocol and the
-registers are specified in Kembs-CRS interface.
+processing cluster. The ports, the protocol and the registers are specified
+in Kembs-CRS interface. Here we cover the views of the block and what it
+expects from the level above.
 
 Hand-off views
 --------------
@@ -34,20 +34,30 @@ extracted parasitics of the final layout and propagates the clocks.
      - extracted parasitics
    * - ``kembs_crs.gds``
      - layout, with the standard cells as instances
-   * - ``build/scan/chains.txt``
-     - scan chain description (see Scan)
+   * - ``kembs_crs.scan``
+     - scan chain description, traced in the routed netlist (see Scan)
 
-The SS model is at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V
-and 0 C. The memories have one typical model, which serves every corner
-with the 10% derate of the constraints, and there is one extraction, so the
-three models share their parasitics and differ in the cells only. They are
-written from ``constraints/views.sdc``, the functional mode without a
-driving cell on ``clk`` and ``apb_pclk``, because the model would otherwise
-count the clock port's driver into every arc.
+The abstract and the three models are also kept in the repository under
+``views/``. ``make views-commit`` copies them there once ``make views`` has
+passed, and the sign-off compares the kept copies with a fresh build, so a
+kept view that no longer matches the layout fails it. Their first line names
+``make views`` as their generator and none of them carries a date, so two
+builds from the same layout are equal byte for byte.
 
-``kembs_crs_func.sdc`` names inner register pins as the reference of the
-port delays, so it applies to the flat netlist only. At the top, use the
-Liberty models.
+The checker holds the views to the layout and to Kembs-CRS interface. It
+fails on any of the following.
+
+* The abstract differs from the final DEF in size, or a pin in layer or
+  place (0.5 um), or a pin lies on another edge or layer than the floorplan
+  gives (see Layout).
+* A routing layer from M1 to M9 is left open over the core rows or over any
+  of the 20 macros.
+* ``VDD`` or ``VSS`` lacks a pin shape for one of its M8 or M9 straps.
+* An arc of a model names another clock than the port's own, a timed input
+  lacks a setup or a hold check, or a timed output lacks its clock-to-output
+  arc.
+* The scan description names an instance that the netlist lacks, puts a
+  flop in two chains, or gives a chain a length other than its flop count.
 
 Layout
 ------
@@ -70,16 +80,22 @@ edges.
      - attribute fetch (``af_*``)
    * - south
      - M5, M7
-     - APB in the west part, ``clk`` and ``rst_n`` near the middle, then
-       the test ports
+     - APB in the west half, ``clk`` and ``rst_n`` in the middle third,
+       then the test ports
 
-``VDD`` and ``VSS`` are pins on M9, straps 1.6 um wide that run the height
-of the block, each net every 21.6 um and the two nets 10.8 um apart. The top
-lands its supply on these straps from above or continues them on M9. M8
-carries the block's own mesh. The specification allows 3% of static IR drop
-on each rail, and the block was checked against the whole of it fed at its
-M9 pins. In a hierarchy the drops add, so the top must share that budget
-out between its own grid and the block's.
+``VDD`` and ``VSS`` are pins on M9 and M8. The M9 straps are 1.6 um wide
+and run the height of the block, each net every 21.6 um and the two nets
+10.8 um apart. The top lands its supply on these straps from above or
+continues them on M9. The M8 straps of the block's own mesh are 1.6 um wide
+and run across the block every 10.8 um for each net. They stop 2.4 to 11 um
+short of the east and west edges, so the top can drop vias onto them but
+cannot continue them. The grid itself was built with its pins on M9 only,
+and the views session adds the M8 straps to the abstract.
+
+The specification allows 3% of static IR drop on each rail, and the block
+was checked against the whole of it fed at its M9 pins. In a hierarchy the
+drops add, so the top must share that budget out between its own grid and
+the block's.
 
 Clocks and port budgets
 -----------------------
@@ -88,12 +104,19 @@ The models cover functional mode only. ``test_mode`` and ``test_scan_en``
 are held low and the collar select is held at functional. ``clk`` runs at
 1,111 ps (900 MHz) with 33 ps of setup and 8 ps of hold uncertainty.
 ``apb_pclk`` runs at 10 ns and is asynchronous to ``clk``. Cell and net
-delays carry a 5% derate each way.
+delays carry a 5% derate each way. The SS model is at 0.63 V and 100 C, TT
+at 0.70 V and 25 C and FF at 0.77 V and 0 C. The memories have one typical
+model, which serves every corner with a 10% derate, and there is one
+extraction, so the three models share their parasitics and differ in the
+cells only.
 
 The block was closed to the budgets below. Minimum delays are 0. Every
 delay counts from the mean clock arrival at the block's registers, not from
 the clock port. Data inputs are driven by ``BUFx4_ASAP7_75t_R`` and every
-output carries 10 fF.
+output carries 10 fF. The models are written from
+``constraints/views.sdc``, which puts no driving cell on ``clk`` and
+``apb_pclk``, because the model would otherwise count the clock port's
+driver into every arc.
 
 .. list-table::
    :header-rows: 1
@@ -129,75 +152,225 @@ output carries 10 fF.
      - 444
      - 444
 
-The models give the clock tree latency of both clocks, and the top's tree
-must allow for it. The memories are clocked 60 to 80 ps ahead of the
+Every arc of a port in the models names the clock of this table and no
+other. The models give the clock tree latency of both clocks, and the top's
+tree must allow for it. The memories are clocked 60 to 80 ps ahead of the
 registers that drive them, so the register tree starts one buffer after the
 ``clk`` port.
 
-The model writer leaves out exceptions given with ``-to``, and the crossing
-bounds between ``clk`` and ``apb_pclk`` are written that way. The models
-therefore check ``rst_n`` and ``test_scan_in[0]`` against ``apb_pclk``,
-although the block's constraints bound those crossings by one core period
-and drop their hold. ``rst_n`` is asserted asynchronously and released
-through synchronizers inside the block.
+The model writer has no recovery or removal type. The release of ``rst_n``
+at the first stages of the core reset synchronizer is therefore written as
+``setup_rising`` and ``hold_rising`` on ``clk``, and that of ``apb_presetn``
+at the APB reset synchronizer as ``setup_rising`` and ``hold_rising`` on
+``apb_pclk``. The ``rst_n`` checks also cover the paths through the
+synchronizer's test bypass into the synchronous resets, which carry data
+only with ``test_mode`` high. The top must read these two pairs of arcs as
+recovery and removal of an asynchronous reset.
+
+* The assertion of either reset needs no timing.
+* A top that releases the reset from a flop in the block's own clock (the
+  table's) must meet the arcs as they stand.
+* A top that releases it from another clock, or from a pad, may cut the
+  arcs with a false path to the block's reset pin, because the block
+  synchronizes the release itself. The block then comes out of reset two or
+  three edges of its clock later.
+
+The block's own constraints bound the crossings between ``clk`` and
+``apb_pclk`` with exceptions given with ``-to``, which the model writer
+leaves out. Two port paths cross a clock and would then show up as checks
+against the other clock, so ``constraints/views.sdc`` handles them
+explicitly.
+
+* With ``test_mode`` low, ``rst_n`` reaches the APB side only through the
+  ``clk`` synchronizer. The path from the port through the test bypass into
+  ``apb.core_reset_sync`` cannot be sensitized, so the recovery and removal
+  checks of that synchronizer are disabled in the models.
+* ``test_scan_in[0]`` feeds only the scan input of the first ``apb_pclk``
+  flop of chain 0, which ``test_scan_en`` low deselects. It has no arc in
+  the models. In shift it is sampled on ``apb_pclk`` (see Scan).
+
+``test_mode`` and ``test_scan_en`` have no arcs either, since the models
+hold them by case analysis. The other 15 ``test_scan_in`` bits keep setup
+and hold on ``clk``, which only matter in shift.
 
 59 input bits have no load and so no arcs: ``draw_data[127:99]`` and
 ``apb_paddr[1:0]``, which the interface reserves or ignores, and
 ``apb_pwdata[31:4]``, since no register has a writable field there.
 
+``kembs_crs_func.sdc`` names inner register pins as the reference of the
+port delays, so it applies to the flat netlist only. At the top, use the
+Liberty models.
+
 Scan
 ----
 
-Scan runs with ``test_mode`` and ``test_scan_en`` high and ``clk`` and
-``apb_pclk`` pulsed together at 100 MHz. There are 16 chains, from
-``test_scan_in[i]`` to ``test_scan_out[i]``, of 833 or 834 flops, so one
-load takes 834 shift cycles. Every scan flop has a QN output only and the
-data inverts at each stage. Chain 0 starts with the 57 ``apb_pclk`` flops,
-followed by a lockup latch on ``apb_pclk`` before its first ``clk`` flop.
-In test mode the three reset synchronizers are bypassed, and their six
-stages are the only flops outside the chains.
-
-For capture, ``test_scan_en`` goes low and one clock domain is pulsed per
-capture cycle, because the clocks are asynchronous in function and the
-crossings between them are not timed as same-edge paths. Shifting never
-writes a memory: the collars hold its enables low while ``test_scan_en`` is
-high. In test mode every memory's read data is replaced by its collar's
-write data register, so the logic after the memories, the BIST comparators
-included, is controllable from the chains.
-
-``make scan-shift`` traces the chains in the routed netlist and writes
-their order to ``build/scan/chains.txt``, one line per flop with its
-position, instance, clock and the inversion parity from ``test_scan_in``.
-The first line of each chain gives its length and the parity from input to
-output. The same run shifts random streams through every chain and checks
-them against that description.
-
-Memory test access
-------------------
-
-The memory test is started and read over APB, as the interface
-specification describes in its sections Registers and Memory test. In short:
-
-1. Write 1 to ``BIST`` (0x008) bit 0.
-2. Poll ``BIST`` until bit 1 (done) or bit 2 (refused) is set. A start is
-   refused when the block is not idle. The block drops its readies while
-   the test runs.
-3. Read ``BIST`` bit 3 (all macros passed) and ``BIST_FAIL`` (0x00C), one
-   sticky bit per macro.
+Every flop is an ``SDFHx*`` scan flop except the six stages of the three
+reset synchronizers. There are 16 chains, from ``test_scan_in[i]`` to
+``test_scan_out[i]``, of 833 or 834 flops, so one load takes 834 shift
+cycles. Every scan flop has a QN output only, so the data inverts at each
+stage.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``BIST_FAIL`` bits
-     - macros
-   * - 15:0
-     - mask banks 0 to 15 (``fakeram_256x64``)
-   * - 16, 17
-     - descriptor queue, bits 63:0 and 127:64 (``fakeram7_128x64``)
-   * - 18, 19
-     - segment store, first primitive and index offset
-       (``fakeram7_256x32``)
+   * - chain
+     - length
+     - clock segments
+   * - 0
+     - 834
+     - flops 0 to 56 on ``apb_pclk``, lockup latch ``scan_lockup``, flops 57
+       to 833 on ``clk``
+   * - 1, 2, 4, 6, 8, 9, 10, 12, 14
+     - 834
+     - ``clk``
+   * - 3, 5, 7, 11, 13, 15
+     - 833
+     - ``clk``
 
-The march takes 2,572 cycles of ``clk`` from the start write (run by
-``tests/bist/run.py``). The memory contents are undefined afterwards, which
-the block tolerates because it writes every word before it reads it.
+The lockup latch is a ``DLLx1_ASAP7_75t_R``, open while ``apb_pclk`` is low,
+and takes no shift cycle. The flops outside the chains are
+``core_reset.meta$_DFF_PN0_``, ``core_reset.stable$_DFF_PN0_``,
+``apb_reset.meta$_DFF_PN0_``, ``apb_reset.stable$_DFF_PN0_``,
+``apb.core_reset_sync.meta$_DFF_PP0_`` and
+``apb.core_reset_sync.stable$_DFF_PP0_``.
+
+A test runs as follows.
+
+1. Hold ``test_mode`` high for the whole test, and ``rst_n`` and
+   ``apb_presetn`` high. In test mode the reset synchronizers are bypassed,
+   so a low reset port would reset the core or the APB side at once.
+2. Shift with ``test_scan_en`` high, pulsing ``clk`` and ``apb_pclk``
+   together, at 100 MHz or slower. Each test port has 40% of the 10 ns
+   period as its budget on ``clk``, and ``test_scan_in[0]`` is sampled on
+   ``apb_pclk``, which is pulsed in phase.
+3. For each capture cycle, drive ``test_scan_en`` low and pulse either
+   ``clk`` or ``apb_pclk``, never both. The crossings between the two
+   domains are not timed as same-edge paths.
+4. Raise ``test_scan_en`` and shift out while the next pattern shifts in.
+
+Shifting never writes a memory, because the collars hold its enables low
+while ``test_mode`` and ``test_scan_en`` are both high. In test mode every
+memory's read data is replaced by its collar's write data register, so the
+logic after the memories, the BIST comparators included, is controllable
+from the chains.
+
+``kembs_crs.scan`` describes the chains. Its header repeats the protocol
+and gives the checksum of the netlist it was traced in. Each chain opens
+with one line of its ports, length and output parity (the number of
+inversions from ``test_scan_in`` to ``test_scan_out``, modulo 2), then its
+clock segments and lockup latch, then one line per flop in shift order. Flop
+0 is next to the scan input, so it holds the last bit shifted in.
+
+.. code-block:: text
+
+   chain 0 in test_scan_in[0] out test_scan_out[0] length 834 output_parity 0
+     segment apb_pclk flops 0 to 56
+     lockup scan_lockup DLLx1_ASAP7_75t_R clock apb_pclk after flop 56
+     segment clk flops 57 to 833
+     flop 0 apb.ack_sync_stage.meta$_DFF_P_ apb_pclk
+
+``make scan-shift`` traces the same chains with ``scripts/scan_chains.py``
+and shifts random streams through every one of them in the simulator.
+
+Memory test access
+------------------
+
+The memory test runs March C- on all 20 macros at once and is started and
+read over APB alone. The registers lie at byte addresses on ``apb_paddr``
+(bits 1:0 are ignored). Both live in the core domain, so each access takes a
+few cycles of both clocks and ends with ``apb_pslverr`` while the core is
+in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bit
+     - read
+     - write
+   * - 0x008
+     - ``BIST``
+     - 0
+     - busy
+     - 1 starts the test
+   * -
+     -
+     - 1
+     - done
+     -
+   * -
+     -
+     - 2
+     - refused
+     -
+   * -
+     -
+     - 3
+     - all macros passed, valid with done
+     -
+   * - 0x00C
+     - ``BIST_FAIL``
+     - 19:0
+     - sticky fail bit per macro
+     - ignored
+   * - 0x010
+     - ``STATUS``
+     - 0, 1
+     - block idle, ports held for the test
+     - ignored
+
+A tester needs only the clocks, the APB port and the resets. With
+``test_mode`` and ``test_scan_en`` low and both resets released, it runs
+these steps.
+
+1. Keep ``draw_valid``, ``pp_surv_valid`` and ``pp_seg_valid`` low. After a
+   core reset the block is idle.
+2. Write 0x1 to 0x008. The core clears done and refused, drops
+   ``draw_ready``, ``pp_surv_ready`` and ``pp_seg_ready`` and sets
+   ``STATUS`` bit 1. The fail bits are cleared when the march starts.
+3. Poll 0x008 until bit 1 or bit 2 is set.
+4. If bit 2 is set, the start was refused. After holding the ports for
+   four cycles the core still found a transfer in a port register or write
+   buffer, a queued descriptor, a draw in the window, an output beat or an
+   unreturned credit, and raised the readies again without losing a
+   transfer. Let the traffic drain and go back to step 2.
+5. If bit 1 is set, read bit 3 (all passed) and then 0x00C.
+
+A start written while the test runs, or while a start is being decided, is
+ignored. The interface specification bounds the test at 2,600 cycles of
+``clk``. On the routed netlist the readies were held for 2,570 cycles, and
+the poll saw done 2,657 cycles after the start write, a figure that includes
+the APB handshake and the poll interval. The memory contents are undefined
+afterwards, which the block tolerates because it writes every word before it
+reads it.
+
+Each fail bit names one macro. The instances are those of the routed
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_FAIL`` bit
+     - macro
+     - instance
+   * - 0 to 15
+     - mask bank 0 to 15 (``fakeram_256x64``)
+     - ``mask_store.banks[N].collar.ram.sram.macro``, with ``N`` the bit
+   * - 16
+     - descriptor queue, bits 63:0 (``fakeram7_128x64``)
+     - ``desc_queue.collar_low.ram.sram.macro``
+   * - 17
+     - descriptor queue, bits 127:64 (``fakeram7_128x64``)
+     - ``desc_queue.collar_high.ram.sram.macro``
+   * - 18
+     - segment store, first primitive (``fakeram7_256x32``)
+     - ``seg_store.collar_prim.ram.sram.macro``
+   * - 19
+     - segment store, index offset (``fakeram7_256x32``)
+     - ``seg_store.collar_offset.ram.sram.macro``
+
+The 128-word macros are tested on addresses 0 to 127 only. ``make
+memory-test-netlist`` runs one clean march and one stuck cell in each macro
+on the routed netlist through these same steps, and each stuck cell sets
+exactly the bit of this table.

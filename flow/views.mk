@@ -4,9 +4,10 @@
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_SOURCE ?= $(BUILD_DIR)/final
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/kembs_crs,.lef _func.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v .spef .gds)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/kembs_crs,.lef _func.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v .spef .gds .scan)
+COMMITTED_VIEWS := $(addprefix kembs_crs,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
 
-.PHONY: views clean-views
+.PHONY: views views-commit clean-views
 
 # One layout session for each view, its log in views_work/VIEW.
 define view_session
@@ -35,8 +36,20 @@ $(VIEWS_DIR)/kembs_crs.gds: $(VIEWS_SOURCE)/kembs_crs.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# scan chains traced in the routed netlist
+$(VIEWS_DIR)/kembs_crs.scan: $(VIEWS_SOURCE)/kembs_crs.v scripts/scan_chains.py $(SCAN_CELLS)
+	@mkdir -p $(BUILD_DIR)/views_work/scan
+	python3 scripts/scan_chains.py $< --models $(SCAN_CELLS) $(SCAN_MACROS) \
+	  --out $(BUILD_DIR)/views_work/scan/chains.txt --handoff $@.new
+	mv $@.new $@
+
 views: $(VIEW_FILES)
 	python3 scripts/check_views.py $(VIEWS_DIR) --def $(VIEWS_SOURCE)/kembs_crs.def
 
+# The abstract and the models are kept in views/ once they pass their checks.
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
 clean-views:
-	rm -rf $(VIEWS_DIR) $(BUILD_DIR)/views_work/SS $(BUILD_DIR)/views_work/TT $(BUILD_DIR)/views_work/FF $(BUILD_DIR)/views_work/abstract
+	rm -rf $(VIEWS_DIR) $(addprefix $(BUILD_DIR)/views_work/,SS TT FF abstract scan)

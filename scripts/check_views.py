@@ -8,14 +8,35 @@ import sys
 
 DESIGN = "kembs_crs"
 CORNERS = ["SS", "TT", "FF"]
-SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
-SUPPLY_LAYER = "M9"
+BLOCKED_LAYERS = ["M%d" % index for index in range(1, 10)]
+SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+MACROS = {"fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32"}
+EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
+PIN_TOLERANCE = 0.5
 FILL_CELL = re.compile(r"^\s*FILLER\w*_ASAP7_75t_\w+\s", re.M)
-INPUT_CHECKS = {"setup_rising", "setup_falling", "hold_rising", "hold_falling",
-                "recovery_rising", "recovery_falling", "removal_rising", "removal_falling"}
-OUTPUT_ARCS = {"rising_edge", "falling_edge", "combinational", "combinational_rise",
-               "combinational_fall", "three_state_enable", "three_state_disable"}
+SETUP_CHECKS = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
+HOLD_CHECKS = {"hold_rising", "hold_falling", "removal_rising", "removal_falling"}
+OUTPUT_ARCS = {"rising_edge", "falling_edge"}
+
+# Inputs that the models leave without arcs: test_scan_in[0] reaches only the
+# apb_pclk head of scan chain 0, which constraints/views.sdc cuts in
+# functional mode.
+CUT_INPUTS = {"test_scan_in[0]"}
+
+
+# clock of each port, as Kembs-CRS interface gives it
+def own_clock(port):
+    return "apb_pclk" if port.startswith("apb_") else "clk"
+
+
+# edge of each signal pin, as the floorplan puts them
+def own_edge(port):
+    if port.startswith(("draw_", "pp_")):
+        return "west"
+    if port.startswith("af_"):
+        return "east"
+    return "south"
 
 failures = []
 
@@ -62,11 +83,11 @@ def read_netlist(path):
     return ports, connected & set(ports), len(fills)
 
 
-# LEF abstract: size, pins with their layers, obstruction layers
+# LEF abstract: size, pins with their layers and shapes, obstructions by layer
 def read_lef(path):
     size = None
     pins = {}
-    obstruction_layers = set()
+    obstructions = {}
     macro = None
     pin = None
     in_obstruction = False
@@ -85,17 +106,19 @@ def read_lef(path):
                 size = (float(words[1]), float(words[3]))
             elif keyword == "PIN":
                 pin = words[1]
-                pins[pin] = {"use": "SIGNAL", "direction": None, "layers": set(), "shapes": 0}
+                pins[pin] = {"use": "SIGNAL", "direction": None, "layers": set(), "shapes": 0, "rects": []}
             elif keyword == "OBS":
                 in_obstruction = True
             elif keyword == "LAYER":
                 layer = words[1]
-                if in_obstruction:
-                    obstruction_layers.add(layer)
-                elif pin is not None:
+                if pin is not None and not in_obstruction:
                     pins[pin]["layers"].add(layer)
+            elif keyword == "RECT" and in_obstruction:
+                obstructions.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
             elif keyword in ("RECT", "POLYGON") and pin is not None and not in_obstruction:
                 pins[pin]["shapes"] += 1
+                if keyword == "RECT":
+                    pins[pin]["rects"].append((layer, tuple(float(value) for value in words[1:5])))
             elif keyword == "USE" and pin is not None:
                 pins[pin]["use"] = words[1]
             elif keyword == "DIRECTION" and pin is not None:
@@ -111,19 +134,87 @@ def read_lef(path):
         raise ValueError("%s: macro is %s, not %s" % (path, macro, DESIGN))
     if size is None:
         raise ValueError("%s: no SIZE" % path)
-    return size, pins, obstruction_layers
+    return size, pins, obstructions
 
 
-def read_die(path):
+def def_sections(text, section):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        raise ValueError("the DEF has no %s section" % section)
+    return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
+
+
+# final DEF: die, core rows, macros, pins and supply straps
+def read_def(path):
     with open(path) as handle:
-        head = handle.read(200000)
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", head)
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", head)
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if not units or not die:
-        raise ValueError("%s: no UNITS or DIEAREA in its head" % path)
-    x0, y0, x1, y1 = (int(value) for value in die.groups())
+        raise ValueError("%s: no UNITS or DIEAREA" % path)
     scale = int(units.group(1))
-    return ((x1 - x0) / scale, (y1 - y0) / scale)
+    x0, y0, x1, y1 = (int(value) / scale for value in die.groups())
+
+    # core: the extent of the rows, a row being one site high
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) ", text, re.M)
+    if not rows:
+        raise ValueError("%s: no rows" % path)
+    heights = sorted({int(row[2]) for row in rows})
+    row_height = min((b - a for a, b in zip(heights, heights[1:])), default=0) / scale
+    core = (min(int(row[1]) for row in rows) / scale, min(int(row[2]) for row in rows) / scale,
+            max(int(row[1]) + int(row[3]) * int(row[4]) for row in rows) / scale,
+            max(int(row[2]) for row in rows) / scale + row_height)
+
+    macros = {}
+    for statement in def_sections(text, "COMPONENTS"):
+        words = statement.split()
+        if words[2] in MACROS:
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            if not placed:
+                raise ValueError("%s: macro %s is not placed" % (path, words[1]))
+            macros[words[1].replace("\\", "")] = (words[2], int(placed.group(1)) / scale, int(placed.group(2)) / scale, placed.group(3))
+
+    pins = {}
+    for statement in def_sections(text, "PINS"):
+        name = statement.split()[1]
+        if "+ SPECIAL" in statement:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        if not layer or not placed:
+            raise ValueError("%s: pin %s has no layer or place" % (path, name))
+        pins[name.replace("\\", "")] = (layer.group(1), int(placed.group(1)) / scale, int(placed.group(2)) / scale)
+
+    straps = {}
+    for statement in def_sections(text, "SPECIALNETS"):
+        net = statement.split()[1]
+        for layer, width in re.findall(r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE STRIPE \( -?\d+ -?\d+ \) \( ", statement):
+            straps.setdefault((net, layer), []).append(int(width) / scale)
+    return {"die": (x1 - x0, y1 - y0), "core": core, "macros": macros, "pins": pins, "straps": straps}
+
+
+def macro_sizes():
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    sizes = {}
+    for master in MACROS:
+        with open(os.path.join(platform, master + ".lef")) as handle:
+            size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", handle.read(), re.M)
+        if not size:
+            raise ValueError("no SIZE in the LEF of %s" % master)
+        sizes[master] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+# Whether the rectangles cover a box, by the cells of the grid their edges make.
+def covered(box, rects):
+    xs = sorted({box[0], box[2]} | {x for rect in rects for x in (rect[0], rect[2]) if box[0] < x < box[2]})
+    ys = sorted({box[1], box[3]} | {y for rect in rects for y in (rect[1], rect[3]) if box[1] < y < box[3]})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for rect in rects):
+                return False
+    return True
 
 
 # Liberty as nested groups
@@ -281,30 +372,138 @@ def check_present(views):
     return present
 
 
-def check_lef(path, ports, die):
-    size, pins, obstruction_layers = read_lef(path)
-    if die and any(abs(a - b) > 1e-3 for a, b in zip(size, die)):
-        fail("%s: size %g by %g, die %g by %g" % (path, size[0], size[1], die[0], die[1]))
+def check_lef(path, ports, layout):
+    size, pins, obstructions = read_lef(path)
+    width, height = size
+    die = layout["die"]
+    if any(abs(a - b) > 1e-3 for a, b in zip(size, die)):
+        fail("%s: size %g by %g, die %g by %g" % (path, width, height, die[0], die[1]))
     supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
     signals = {name: pin for name, pin in pins.items() if name not in supplies}
+
+    # supply pins: every M8 and M9 strap of the layout
     for name, use in SUPPLIES.items():
         pin = supplies.get(name)
         if pin is None:
             fail("%s: no supply pin %s" % (path, name))
-        elif pin["use"] != use or pin["layers"] != {SUPPLY_LAYER} or not pin["shapes"]:
-            fail("%s: %s is %s on %s" % (path, name, pin["use"], sorted(pin["layers"])))
+            continue
+        if pin["use"] != use or pin["layers"] != SUPPLY_LAYERS:
+            fail("%s: %s is %s on %s, not %s on %s" % (path, name, pin["use"], sorted(pin["layers"]), use, sorted(SUPPLY_LAYERS)))
+        for layer in sorted(SUPPLY_LAYERS):
+            straps = layout["straps"].get((name, layer), [])
+            shapes = [rect for shape_layer, rect in pin["rects"] if shape_layer == layer]
+            if not straps:
+                fail("%s: the layout has no %s strap of %s" % (path, layer, name))
+            elif len(shapes) != len(straps):
+                fail("%s: %s has %d pin shapes on %s, the layout %d straps" % (path, name, len(shapes), layer, len(straps)))
+            thin = [rect for rect in shapes if min(rect[2] - rect[0], rect[3] - rect[1]) < min(straps) - 1e-3]
+            if thin:
+                fail("%s: %d %s shapes of %s are narrower than the %g um straps" % (path, len(thin), layer, name, min(straps)))
     for name in sorted(set(supplies) - set(SUPPLIES)):
         fail("%s: unexpected supply pin %s" % (path, name))
+
+    # signal pins: one a port, on the layer and at the place of the layout, on their own edge
     for name in sorted(set(ports) - set(signals)):
         fail("%s: no pin for port %s" % (path, name))
     for name in sorted(set(signals) - set(ports)):
         fail("%s: pin %s is no port of the netlist" % (path, name))
+    edges = {}
     for name, pin in sorted(signals.items()):
-        if not pin["shapes"] or not pin["layers"] <= SIGNAL_LAYERS:
-            fail("%s: pin %s on %s" % (path, name, sorted(pin["layers"]) or "no layer"))
-    print("lef: %g by %g um, %d signal pins on %s, supplies %s on %s, obstructions on %s" % (
-        size[0], size[1], len(signals), ",".join(sorted(set().union(*(pin["layers"] for pin in signals.values())))),
-        ",".join(sorted(supplies)), SUPPLY_LAYER, ",".join(sorted(obstruction_layers))))
+        if len(pin["rects"]) != 1 or pin["shapes"] != 1:
+            fail("%s: pin %s has %d shapes, expected one rectangle" % (path, name, pin["shapes"]))
+            continue
+        layer, rect = pin["rects"][0]
+        x, y = (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2
+        edge = ("west" if rect[0] <= 1e-3 else "east" if rect[2] >= width - 1e-3
+                else "south" if rect[1] <= 1e-3 else "north" if rect[3] >= height - 1e-3 else "inside")
+        edges[edge] = edges.get(edge, 0) + 1
+        wanted = own_edge(name)
+        if edge != wanted:
+            fail("%s: pin %s on the %s edge, expected %s" % (path, name, edge, wanted))
+        elif layer not in EDGE_LAYERS[wanted]:
+            fail("%s: pin %s on %s, the %s edge takes %s" % (path, name, layer, wanted, "/".join(sorted(EDGE_LAYERS[wanted]))))
+        if name.startswith("apb_") and x > width / 2:
+            fail("%s: APB pin %s is not in the west half" % (path, name))
+        if name in ("clk", "rst_n") and not width / 3 <= x <= 2 * width / 3:
+            fail("%s: pin %s is not in the middle of the south edge" % (path, name))
+        placed = layout["pins"].get(name)
+        if placed is None:
+            fail("%s: pin %s is no pin of the layout" % (path, name))
+        elif placed[0] != layer or abs(placed[1] - x) > PIN_TOLERANCE or abs(placed[2] - y) > PIN_TOLERANCE:
+            fail("%s: pin %s at %.3f %.3f on %s, the layout has it at %.3f %.3f on %s" % (
+                path, name, x, y, layer, placed[1], placed[2], placed[0]))
+
+    # obstructions over the core rows and every macro, on every routing layer
+    sizes = macro_sizes()
+    areas = [("core", layout["core"])]
+    for name, (master, x, y, orient) in sorted(layout["macros"].items()):
+        macro_width, macro_height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            macro_width, macro_height = macro_height, macro_width
+        areas.append((name, (x, y, x + macro_width, y + macro_height)))
+    if len(areas) != 21:
+        fail("%s: the layout has %d macros, expected 20" % (path, len(areas) - 1))
+    for layer in BLOCKED_LAYERS:
+        open_areas = [name for name, box in areas if not covered(box, obstructions.get(layer, []))]
+        if open_areas:
+            fail("%s: %s is not obstructed over %s" % (path, layer, ", ".join(open_areas[:4])))
+    print("lef: %g by %g um, %d signal pins (%s), supplies %s on %s, %d macros and the core under obstructions on %s" % (
+        width, height, len(signals), ", ".join("%s %d" % item for item in sorted(edges.items())),
+        ",".join(sorted(supplies)), ",".join(sorted(set().union(*(pin["layers"] for pin in supplies.values())))),
+        len(areas) - 1, ",".join(layer for layer in BLOCKED_LAYERS if layer in obstructions)))
+
+
+# scan description: every chain from its own ports, flops and latches that
+# the netlist has, each in one chain
+def check_scan(path, netlist, ports):
+    with open(netlist) as handle:
+        instances = set(re.findall(r"^\s*[A-Za-z_]\w*\s+\\?(\S+?)\s*\(", handle.read(), re.M))
+    chains = {}
+    current = None
+    seen = set()
+    declared = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            where = "%s:%d" % (path, number)
+            if words[0] == "chains" and len(words) == 2:
+                declared = int(words[1])
+            elif words[0] == "chain" and len(words) == 10 and words[2::2] == ["in", "out", "length", "output_parity"]:
+                current = int(words[1])
+                chains[current] = {"in": words[3], "out": words[5], "length": int(words[7]), "flops": [], "segments": 0,
+                                   "ordered": True}
+            elif words[0] == "segment" and current is not None and len(words) == 6:
+                chains[current]["segments"] += int(words[5]) - int(words[3]) + 1
+            elif words[0] == "lockup" and current is not None and len(words) >= 3:
+                if words[1] not in instances:
+                    fail("%s: lockup latch %s is no instance of the netlist" % (where, words[1]))
+            elif words[0] == "flop" and current is not None and len(words) == 4:
+                if int(words[1]) != len(chains[current]["flops"]) and chains[current]["ordered"]:
+                    fail("%s: flop %s out of order in chain %d" % (where, words[1], current))
+                    chains[current]["ordered"] = False
+                if words[2] not in instances:
+                    fail("%s: flop %s is no instance of the netlist" % (where, words[2]))
+                if words[2] in seen:
+                    fail("%s: flop %s is in two chains" % (where, words[2]))
+                seen.add(words[2])
+                chains[current]["flops"].append(words[2])
+            elif words[0] == "end" and current is not None:
+                current = None
+            else:
+                raise ValueError("%s: line not understood: %s" % (where, line.strip()[:80]))
+    scan_ins = sorted(name for name in ports if name.startswith("test_scan_in["))
+    if declared != len(scan_ins) or sorted(chains) != list(range(len(scan_ins))):
+        fail("%s: chains %s, expected %d" % (path, sorted(chains), len(scan_ins)))
+    for index, chain in sorted(chains.items()):
+        if chain["in"] != "test_scan_in[%d]" % index or chain["out"] != "test_scan_out[%d]" % index:
+            fail("%s: chain %d runs from %s to %s" % (path, index, chain["in"], chain["out"]))
+        if not chain["length"] == len(chain["flops"]) == chain["segments"]:
+            fail("%s: chain %d has length %d, %d flops and %d in its segments" % (
+                path, index, chain["length"], len(chain["flops"]), chain["segments"]))
+    lengths = [chain["length"] for chain in chains.values()]
+    print("scan: %d chains of %d to %d flops, %d flops in all" % (len(chains), min(lengths, default=0), max(lengths, default=0), len(seen)))
 
 
 def check_liberty(path, corner, ports, clocks, inputs, outputs):
@@ -320,22 +519,35 @@ def check_liberty(path, corner, ports, clocks, inputs, outputs):
     for name in sorted(clocks):
         if name in pins and not pins[name]["clock"]:
             fail("%s: clock port %s not marked as clock" % (path, name))
-    related = {arc[0] for pin in pins.values() if pin["direction"] == "output"
-               for arc in pin["arcs"] if arc[1].startswith("combinational")}
+
+    # Every arc of a port names its own clock, and every timed port has its
+    # setup and hold checks or its clock-to-output arc.
     checked = 0
-    for name in sorted(inputs):
-        if name not in pins:
+    for name, pin in sorted(pins.items()):
+        if name in clocks:
+            for related, kind in pin["arcs"]:
+                if related not in (name, ""):
+                    fail("%s: clock %s has a %s arc on %s" % (path, name, kind, related))
             continue
-        types = {arc[1] for arc in pins[name]["arcs"]}
-        if not types & INPUT_CHECKS and name not in related:
-            fail("%s: timed input %s has no check or arc" % (path, name))
-        checked += 1
-    for name in sorted(outputs):
-        if name not in pins:
+        for related, kind in pin["arcs"]:
+            if related != own_clock(name):
+                fail("%s: %s has a %s arc on %s, not on its own clock %s" % (path, name, kind, related or "no pin", own_clock(name)))
+        kinds = {kind for related, kind in pin["arcs"] if related == own_clock(name)}
+        if name in CUT_INPUTS or (name not in inputs and name not in outputs):
+            if pin["arcs"]:
+                fail("%s: %s should have no arc in functional mode, has %d" % (path, name, len(pin["arcs"])))
             continue
-        if not {arc[1] for arc in pins[name]["arcs"]} & OUTPUT_ARCS:
-            fail("%s: timed output %s has no arc" % (path, name))
+        if name in inputs:
+            if not kinds & SETUP_CHECKS or not kinds & HOLD_CHECKS:
+                fail("%s: timed input %s lacks a setup or hold check on %s (has %s)" % (
+                    path, name, own_clock(name), ", ".join(sorted(kinds)) or "none"))
+        elif not kinds & OUTPUT_ARCS:
+            fail("%s: timed output %s has no clock-to-output arc on %s" % (path, name, own_clock(name)))
         checked += 1
+    for name in ("rst_n", "apb_presetn"):
+        if name in pins:
+            print("%s: %s checked by %s on %s" % (corner, name, ", ".join(sorted({kind for _, kind in pins[name]["arcs"]})) or "nothing",
+                                                  ",".join(sorted({related for related, _ in pins[name]["arcs"]}))))
     print("%s: %d pins, %d timed ports checked for arcs, nominal %s V %s C" % (
         corner, len(pins), checked, library.attributes.get("nom_voltage"), library.attributes.get("nom_temperature")))
     return {name: clock_to_output(pins[name]) for name in outputs if name in pins}
@@ -352,11 +564,13 @@ def main():
     netlist = base + ".v"
     constraints = base + "_func.sdc"
     libraries = {corner: "%s_%s.lib" % (base, corner) for corner in CORNERS}
-    views = [lef, netlist, constraints, base + ".spef", base + ".gds"] + list(libraries.values())
+    scan = base + ".scan"
+    views = [lef, netlist, constraints, base + ".spef", base + ".gds", scan] + list(libraries.values())
     if not check_present(views):
         return 1
     if not options.def_path:
-        fail("no --def given, so the abstract's size can't be checked")
+        fail("no --def given, so the abstract can't be held to the layout")
+        return 1
 
     try:
         ports, connected, fills = read_netlist(netlist)
@@ -370,8 +584,8 @@ def main():
         with open(base + ".gds", "rb") as handle:
             if handle.read(4) != b"\x00\x06\x00\x02":
                 fail("%s.gds: no GDSII header" % base)
-        die = read_die(options.def_path) if options.def_path else None
-        check_lef(lef, ports, die)
+        check_lef(lef, ports, read_def(options.def_path))
+        check_scan(scan, netlist, ports)
         clocks, inputs, outputs = read_constraints(constraints)
         for name in sorted((inputs | outputs) - set(ports)):
             fail("%s: port %s is no port of the netlist" % (constraints, name))

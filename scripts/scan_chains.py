@@ -137,11 +137,63 @@ def read_netlist(path):
     return top, ports, instances
 
 
+def write_handoff(path, top, netlist, chains, instances):
+    """Chains by port, with their clock segments and lockup latches, for integration."""
+    lines = [
+        f"# Scan chains of {top}, written by scripts/scan_chains.py from the routed netlist with",
+        f"# sha256 {hashlib.sha256(netlist.read_bytes()).hexdigest()}",
+        "# Shift: test_mode and test_scan_en high, clk and apb_pclk pulsed together.",
+        "# Capture: test_scan_en low, one clock pulsed per capture cycle, rst_n and",
+        "# apb_presetn held high. Every flop takes its rising clock edge and drives",
+        "# the next scan input from QN, so the data inverts at each flop.",
+        "# Flop 0 is next to the scan input and is the last to be loaded. A lockup",
+        "# latch takes no shift cycle.",
+        f"chains {sum(1 for chain in chains if chain is not None)}",
+    ]
+    for index, chain in enumerate(chains):
+        if chain is None:
+            lines.append(f"chain {index} broken")
+            continue
+        cells, output_parity = chain
+        flops = [cell for cell in cells if cell[1]]
+        lines.append(f"chain {index} in test_scan_in[{index}] out test_scan_out[{index}] "
+                     f"length {len(flops)} output_parity {output_parity}")
+
+        # clock segments and the latches between them
+        position = 0
+        segment = None
+        for inst, flop, clock, _ in cells:
+            if not flop:
+                if segment is not None:
+                    lines.append(f"  segment {segment[0]} flops {segment[1]} to {position - 1}")
+                    segment = None
+                lines.append(f"  lockup {inst} {instances[inst][0]} clock {clock} after flop {position - 1}")
+                continue
+            if segment is not None and segment[0] != clock:
+                lines.append(f"  segment {segment[0]} flops {segment[1]} to {position - 1}")
+                segment = None
+            if segment is None:
+                segment = (clock, position)
+            position += 1
+        if segment is not None:
+            lines.append(f"  segment {segment[0]} flops {segment[1]} to {position - 1}")
+
+        position = 0
+        for inst, flop, clock, _ in cells:
+            if flop:
+                lines.append(f"  flop {position} {inst} {clock}")
+                position += 1
+        lines.append(f"end chain {index}")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--models", nargs="+", required=True, type=Path, help="cell and macro models")
     parser.add_argument("--out", required=True, type=Path, help="chain description to write")
+    parser.add_argument("--handoff", type=Path, help="scan description for integration to write as well")
     args = parser.parse_args()
 
     directions = read_directions(args.models)
@@ -353,6 +405,8 @@ def main():
             lines.append(f"{index} {position if flop else '-'} {inst} {clock} {parity}")
             position += 1 if flop else 0
     args.out.write_text("\n".join(lines) + "\n")
+    if args.handoff:
+        write_handoff(args.handoff, top, args.netlist, chains, instances)
 
     if failures:
         print(f"scan chains FAIL: {len(failures)} problems, description in {args.out}")

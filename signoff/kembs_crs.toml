@@ -108,6 +108,15 @@ from = ["core_reset.stable"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, whose stages are outside the chains, so nothing that a capture observes passes this path"
 
+# hand-off views, kept in views/ by make views-commit
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
 # faults for our own checks, each planted in a copy of the project and its build
 [[fault]]
 name = "scan_enable_tied"
