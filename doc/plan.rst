@@ -530,10 +530,11 @@ of its lockup latch. One load takes 721 shift cycles, or 7.2 us at 100 MHz.
 The routed design of run ``freeze_route`` has 13,338 scan flops in chains of
 833 and 834, so a load takes 834 shift cycles (8.3 us). Chain 0 starts with
 57 ``apb_pclk`` flops and the lockup latch. The six stages of the three reset
-synchronizers are the only flops outside the chains. ``make scan-shift``
-writes the order of every chain, with each flop's clock and inversion
-parity, to ``build/scan/chains.txt``, which is handed over as the scan chain
-description.
+synchronizers are the only flops outside the chains. ``make views``
+writes the hand-off scan chain description, ``build/views/kembs_crs.scan``,
+from the routed netlist: each chain's ports, length, flop order, clock
+segments and lockup latch. ``make scan-shift`` traces the same chains into
+``build/scan/chains.txt`` for its own check.
 
 Each chain is kept to one region, a slice of the middle band with the
 channels that open onto it, so no chain crosses a macro row. Scan wiring and

@@ -146,7 +146,7 @@ the routed layout, and fails if any of them fails. Other targets:
 | `make synth floorplan pdn swap place repair` | the flow, one stage each, each saving its database under `build/` |
 | `make cts global_route detail_route finish gds` | the back end, through a GDS |
 | `make views` | LEF abstract, timing models at SS, TT and FF, netlist, SPEF, constraints and GDS in `build/views/`, checked |
-| `make scan-shift` | scan shift and capture through every chain on the routed netlist; writes the chain description `build/scan/chains.txt` |
+| `make scan-shift` | scan shift and capture through every chain on the routed netlist; traces the chains into `build/scan/chains.txt` |
 | `make comparator-reach` | the structural check of the memory-test comparators in capture |
 | `make xcheck` | the four-state reset check |
 | `make picture STAGE=...` | a picture of a stage's layout |
