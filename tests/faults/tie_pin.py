@@ -48,7 +48,8 @@ def main():
     pin = pin_pattern(args.pin)
     if len(pin.findall(body)) != 1:
         sys.exit(f"error: pin {args.pin} not found once on {args.instance}")
-    body = pin.sub(f".{args.pin}({connection})", body)
+    # A function as the replacement keeps the escaped names of the netlist literal.
+    body = pin.sub(lambda match: f".{args.pin}({connection})", body)
 
     temporary = args.out + ".new"
     with open(temporary, "w") as handle:
