@@ -208,3 +208,148 @@ outcome on the design as it stands.
      - Six entries.
      - Bench run ``pairs`` with the 2-and-6 pattern: 3.966 a cycle.
        Workload culled figure 128.0.
+
+Review of the first full pass
+-----------------------------
+
+The first whole sign-off on a routed layout (run ``final_route``) was read
+again for weaknesses that the reports and the project's own notes showed.
+Each finding below has its failing case, its fix and the run that covers
+it. Run ``closure`` is the whole sign-off of ``make signoff`` from a clean
+checkout, recorded in ``runs/closure``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - The logic at every macro port must be controllable and observable in
+       scan. In the routed netlist of ``final_route``, 28 read-data bits of
+       the two descriptor-queue collars fed 18 comparator gates ahead of the
+       test-mode bypass. Test mode cuts those gates off, so scan could not
+       see their faults, although the comparator check passed.
+     - medium
+     - The bypass is a wrapper of its own, ``crs_test_bypass``, with the
+       same function. Synthesis keeps the 20 instances and the macro read
+       nets, and the floorplan marks the read nets and their readers as
+       kept, so no repair or routing step moves logic ahead of them. The
+       comparator check now fails when any reader of a macro output bit is
+       not a bypass cell.
+     - ``make comparator-reach``: 28 of 1,216 bits fail on the
+       ``final_route`` netlist. In ``closure``: 0 bits, each of the
+       1,216 drives only its bypass cell. Sign-off fault
+       ``macro_read_to_fail_flop``.
+   * - DR-20
+     - A segment record for a list or empty draw, or past a draw's last
+       record, was dropped. It returned its credit when it came before the
+       draw's descriptor and never when it came after, so each such record
+       cost the prepass one of its 256 segment credits for good.
+     - medium
+     - Every record accepted at the port returns exactly one credit, in the
+       beat that returns its draw's tag credit, whether it was stored or
+       dropped and whichever came first (interface specification,
+       Credits). Each scoreboard entry counts its dropped records beside
+       the stored ones; only stored records take a ring slot. The reference
+       model does the same.
+     - Bench run ``errors`` (records before and after the descriptors of
+       list, empty and reserved draws; on the old RTL it fails with "draw 6
+       returned 0 segment credits with its tag, expected 1"), two reference
+       model tests, the model comparison. In ``closure``: bench 16 of 16, gatesim 24 of 24.
+   * - DR-21
+     - Six mutants survived the bench, at exactly the bar of 26 of 30:
+       a reserved-topology draw queued as a fan, a replay in-flight counter
+       bit, the side-table full threshold, a segment-store chip enable
+       stuck on, the draw intake's idle flag and one entry's epoch flag.
+     - low
+     - The ``epochs`` run gives the held draw tag 1 and a stale word after
+       its descriptor, and the ``memtest`` run reads ``STATUS`` while a
+       descriptor streams in among markers; they catch the epoch flag and
+       the idle flag. The other four change no output that we could find:
+       a reserved draw never has segments, so its queued topology is never
+       used; at most 9 draws are in flight, so the in-flight counter's bit
+       3 never matters while a window entry is held; the side table (98
+       entries) was seen to hold at most 97, short of both the real full
+       threshold (98) and the mutated one (114); the segment walk
+       uses read data only two cycles after its own read, and every record
+       is written before it is read. This is reasoning, not a proof, so they
+       stay listed.
+     - Sign-off mutants in ``closure``: 26 of 30 and 20 of 20. Survivors
+       4, 6, 17 and 26 are the four above.
+   * - DR-22
+     - The Python reference model and the bench's SystemVerilog mirror of it
+       had never been compared on the same vectors, so a shared mistake or a
+       drift between them went unseen.
+     - medium
+     - ``tests/cases/cases.txt`` (66 draws, 7,419 primitives, written by
+       ``tests/cases/make_cases.py``): lists, strips, fans, replays, every
+       stride class, empty and reserved draws and surplus records. ``make
+       model-compare`` runs both on it and fails on any difference; CI runs
+       it. Its first run found seven credit differences, which came from
+       the generator sending surplus records after their draw had
+       completed.
+     - ``make model-compare``: equal; a planted strip-winding change gives
+       551 differences (sign-off fault ``strip_winding``). In ``closure``: 66 draws, 7,419 primitives and their credits agree.
+   * - DR-23
+     - ``rtl/crs_lockup.sv`` was instantiated nowhere: the stitching script
+       made its own lockup latch.
+     - low
+     - The file is gone. The plan states that the stitch places the latch
+       (``scan_lockup``, ``DLLx1_ASAP7_75t_R`` on ``apb_pclk``), because it
+       lies only on the scan path.
+     - Sign-off structure check (the listed latch), scan shift through
+       chain 0. In ``closure``: structure 7 of 7, 16 chains of 851 and 852 flops.
+   * - DR-24
+     - The routed trim of the memory clock leads aimed at 78 ps because the
+       extraction had read 2 to 16 ps under the global-route estimate. On
+       the first layout of the changed RTL the extracted leads of mask banks
+       0 and 1 came out at 59.4 and 59.9 ps, below the plan's 60.
+     - medium
+     - A layout stage after detailed routing extracts the wires, reads all
+       20 leads and mends any outside 62 to 78 ps by resizing its pin buffer
+       or hanging a new buffer at the pin, with a metal ECO and a new
+       extraction, for at most three rounds. ``make memory-leads`` reads
+       the leads again with the open timer and fails outside 60 to 80 ps.
+     - That layout: all 20 at 64.8 to 72.9 ps after two ECO rounds. In
+       ``closure`` banks 10 and 11 came out of detailed routing at 81.4 and
+       82.5 ps; one ECO round gave 62.9 to 76.0 ps, and ``make
+       memory-leads`` read 62.3 to 75.7 ps. Sign-off fault ``memory_lead_bypassed`` (release).
+   * - DR-25
+     - ``constraints/views.sdc`` rewrote ``ports.sdc`` with a string map and
+       ``eval``, so a change to ``ports.sdc`` could silently drop out of the
+       timing models.
+     - low
+     - ``ports.sdc`` puts the driving cell on ``$driven_inputs``, which
+       each mode's SDC sets; the views set it to the inputs without the
+       clocks and source the file plainly.
+     - ``write_sdc`` of the flow, func, bist, shift and capture constraints
+       unchanged on the ``final_route`` layout; ``make views`` and
+       ``check_views`` in ``closure`` (sign-off rebuilt 4 of 4).
+   * - DR-26
+     - The memory-test simulation ran on the RTL only, while the job is done
+       when sign-off passes together with the memory-test and scan shift
+       simulations.
+     - medium
+     - ``make memory-test-netlist`` runs the clean march and one stuck cell
+       in each of the 20 macros on the routed netlist, through the APB port
+       of the whole block, 21 cases three at a time; ``make signoff`` runs
+       it.
+     - In ``closure``: 21 of 21 on the routed netlist, 2,657 cycles from
+       the start write, readies low for 2,570. Sign-off fault ``collar_fail_flop_tied``.
+   * - DR-27
+     - The project's own checks had each been seen to fail once by hand,
+       but the sign-off never planted a defect for them.
+     - low
+     - Nine ``[[fault]]`` entries, one for each own check that ``make
+       signoff`` runs, each planting one real defect (a damaged netlist or
+       DEF, or a patch) and naming the message that the check must print.
+       The memory-lead fault runs only at a release.
+     - In ``closure`` 6 of 8 ran: the comparator fault's build no longer
+       matched the kept bypass cells and was replaced, and the utilization
+       fault cannot act while the utilization check fails on the clean
+       layout (pending). The faults group rerun on that layout: 7 of 8, the
+       eighth open.

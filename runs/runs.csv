@@ -3,3 +3,6 @@ trial_place,2424a47,timing repair after global placement,39.6,0,-23.5,0.099,not 
 first_route,0d3729b,detailed route fill and GDS,26.7,0,8.9,0.099,0,68561,58.9,23216
 freeze_route,cc01ffb,detailed route fill GDS and whole sign-off,31.7,0,8.4,0.099,0,69724,56.05,23304
 final_route,d7c778b,detailed route fill GDS views and whole sign-off,39.7,0,7.0,0.099,0,70382,56.29,23401
+trial_setup_margin,95713aa,detailed route fill GDS and sign-off slack only,32.8,0,7.8,0.098,0,73242,56.90,23659
+trial_hold_delay_cells,95713aa,detailed route fill and GDS,19.4,0,8.5,0.098,0,71009,56.52,23499
+closure,95713aa,make signoff from a clean checkout: layout GDS views whole sign-off own checks,25.9,0,8.1,0.098,0,71566,56.72,23581

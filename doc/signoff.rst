@@ -1,0 +1,227 @@
+Statement of what was run
+=========================
+
+This is what was run to sign off Kembs-CRS, on which netlist or layout, and
+with what result, for commit ``95713aa`` (run ``closure``, recorded in
+``runs/closure``). Everything came from one command on a clean clone of that
+commit with an empty ``build/``::
+
+   make signoff SIGNOFF_FLAGS=--record
+
+That built the layout from synthesis to GDS and the hand-off views, ran the
+installed sign-off command once in full::
+
+   signoff run signoff/kembs_crs.toml -j 4 --out build/signoff/release --record
+
+and ran the project's own checks beside it. The sign-off command's verdict
+is the only sign-off; the own checks cover targets that it does not
+measure.
+
+The verdict of that run was SIGNOFF FAIL on one group, the faults: 28
+groups passed, and two of the eight faults planted for the project's own
+checks could not act. The comparator fault was then replaced, and the
+faults group alone was run again on the same layout (``signoff run
+signoff/kembs_crs.toml --only faults -j 4``): 7 of 8, the eighth, for the
+utilization check, pending because that check fails on the clean layout.
+The block is therefore not signed off; with the replaced fault the layout
+stands at SIGNOFF OPEN.
+
+Sign-off groups
+---------------
+
+The items of each group are listed in ``build/signoff/release/report.json``
+of the run. The modes are func, bist, shift and capture, and the corners
+SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - group
+     - verdict
+     - items
+   * - frozen
+     - N/A
+     - the configuration freezes nothing
+   * - lock
+     - N/A
+     - no locked copy beside the clean clone, so nothing was compared; ``signoff lock`` passed in the working checkout
+   * - rebuilt
+     - PASS
+     - 4 of 4 items passed
+   * - size
+     - PASS
+     - 2 of 2 items passed
+   * - structure
+     - PASS
+     - 7 of 7 items passed
+   * - antenna
+     - N/A
+     - the kit has no antenna rules
+   * - design
+     - PASS
+     - 14 of 14 items passed
+   * - crossings
+     - PASS
+     - 13 of 13 items passed
+   * - lvs
+     - PASS
+     - 7 of 7 items passed
+   * - grid
+     - PASS
+     - 7 of 7 items passed
+   * - placement
+     - PASS
+     - 4 of 4 items passed
+   * - equiv
+     - PASS
+     - 6 of 6 items passed
+   * - power
+     - PASS
+     - 4 of 4 items passed
+   * - coverage
+     - PASS
+     - 3 of 3 items passed
+   * - bench
+     - PASS
+     - 16 of 16 items passed
+   * - ir
+     - PASS
+     - 2 of 2 items passed
+   * - macros
+     - PASS
+     - 15 of 15 items passed
+   * - parasitics
+     - PASS
+     - 3 of 3 items passed
+   * - electrical
+     - PASS
+     - 25 of 25 items passed
+   * - slack
+     - PASS
+     - 96 of 96 items passed
+   * - corners
+     - PASS
+     - 17 of 17 items passed
+   * - rtl
+     - PASS
+     - 7 of 7 items passed
+   * - routing
+     - PASS
+     - 6 of 6 items passed
+   * - gatesim
+     - PASS
+     - 24 of 24 items passed
+   * - drc
+     - PASS
+     - 3 of 3 items passed
+   * - mutants
+     - PASS
+     - 2 of 2 items passed
+   * - exceptions
+     - PASS
+     - 3 of 3 items passed
+   * - constrained
+     - PASS
+     - 33 of 33 items passed
+   * - clocks
+     - PASS
+     - 32 of 32 items passed
+   * - sdc
+     - PASS
+     - 39 of 39 items passed
+   * - levels
+     - N/A
+     - no macro is a hardened block with a gds and no netlist
+   * - goals
+     - PASS
+     - 3 of 3 items passed
+   * - faults
+     - ERROR, then OPEN
+     - 6 of 8 items passed in the whole run; 7 of 8 in the rerun of the group, the eighth (utilization fault) pending
+   * - record
+     - N/A
+     - 21 figures were written to runs/signoff.csv, not compared
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - check
+     - command
+     - result
+     - ran on
+   * - scan shift and capture
+     - ``make scan-shift``
+     - 16 chains of 851 and 852 flops shift as described; 224 ``clk`` and
+       32 ``apb_pclk`` captures with every macro output unknown leave no
+       unknown bit
+     - routed netlist, kit cell models without delays
+   * - comparator and bypass structure
+     - ``make comparator-reach``
+     - 20 collar fail flops depend on scan flops and inputs only; each of
+       the 1,216 macro output bits drives only its bypass cell
+     - routed netlist
+   * - memory test, RTL
+     - ``python3 tests/bist/run.py``
+     - 21 of 21 (clean, and one stuck cell in each macro flags exactly that
+       macro), 2,572 cycles
+     - RTL of the memory test, collars and macro models
+   * - memory test, netlist
+     - ``make memory-test-netlist``
+     - 21 of 21, 2,657 cycles from the start write, readies low for 2,570
+     - routed netlist, through the APB port of the whole block
+   * - memory clock leads
+     - ``make memory-leads``
+     - 20 leads from 62.3 to 75.7 ps at SS, inside 60 to 80
+     - final netlist and the flow's extraction, open timer
+   * - reference model against the bench's mirror
+     - ``make model-compare``
+     - 66 draws, 7,419 primitives and their credits agree
+     - ``tests/cases/cases.txt``
+   * - four-state reset
+     - ``make xcheck``
+     - 8 control outputs known after reset
+     - RTL
+   * - floorplan and scan rules
+     - ``scripts/check_floorplan.py``
+     - pass: macros, keep-outs, pin sides, layers, 16 chains within 10%
+     - final DEF
+   * - Vt mix
+     - ``scripts/vt_mix.py``
+     - SLVT 13.9% of 71,566 cells
+     - final DEF
+   * - utilization
+     - ``scripts/utilization.py``
+     - 56.72%, over 56% within 0.5 points; open in ``signoff/pending``
+     - final DEF
+
+Not run, and estimates
+----------------------
+
+- The macros have a typical timing view only. Every path that touches
+  them, the power figure and the IR drop are estimates; the sign-off
+  derates the macros by 10%, and their power is the specification's 3 mW
+  each.
+- DRC ran the flow's KLayout deck on 90 of the die's 450 windows
+  (the command draws a sample of them); 54,243 markers lie in rules that stock
+  blocks break too and are not judged. The macros are black boxes taken as
+  their LEF pins.
+- LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
+  the cells' pins and no device was extracted.
+- Equivalence compares with scan enable and test mode low, without the scan
+  outputs; 29 of 42,904 compare points of the register check rest on 20,000
+  random cycles, not a proof.
+- Power comes from the bench's workload activity without cell delays, so
+  glitch power is left out.
+- The scan and memory-test simulations of the netlist run without delays.
+- Crossings are checked for structure; Gray coding, pulse widths and data
+  stability are left to the bench. Two reset crossings are listed with a
+  reason and not verified.
+- The sign-off fault marked for a release (the memory-lead fault) did not
+  run. The lock check had nothing to compare in the clean clone and is N/A
+  there; ``signoff lock`` passed in the working checkout of the same
+  commit.

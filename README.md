@@ -8,119 +8,130 @@ surviving primitive to attribute fetch as three 32-bit index-buffer offsets
 and a 16-bit instance ID, four primitives a cycle. It is one flat ASAP7 block
 at 900 MHz with 20 SRAM macros behind memory-test collars, and full scan.
 
-![routed layout](runs/final_route/layout.png)
+![routed layout](runs/closure/layout.png)
 
-The picture is the routed layout of run `final_route` (cells drawn without
+The picture is the routed layout of run `closure` (cells drawn without
 their wires): the macro rows along the north and south edges in facing
 pairs, the logic in the middle band, the draw and prepass pins on the west
 edge and the 514 attribute-fetch pins on the east edge.
 
-**Status: not signed off.** The whole sign-off on the final layout (run
-`final_route`, commit `d7c778b`) ends in SIGNOFF OPEN: 27 groups pass and
-one item stays open on the pending list, the capture mode's period, where
-the specification's locked limits misstate the requirements (see Open).
-Routing, DRC, LVS, IR drop, slack in every mode and the function checks
-pass.
+**Status: not signed off.** One `make signoff` from a clean checkout of
+commit `95713aa` (run `closure`) ended in SIGNOFF FAIL on the sign-off
+faults only: 28 groups passed, slack, routing, DRC, LVS, IR drop, gatesim,
+mutants and the capture period among them, and two of the eight faults that
+plant defects for the project's own checks could not act. One was mended
+(its netlist edit no longer matched the kept bypass cells); the other, for
+the utilization check, cannot act while that check fails. The faults group
+rerun on the same layout gives 7 of 8 with the eighth pending, so the
+layout stands at SIGNOFF OPEN. Every own check passes except utilization,
+56.72% of the fixed outline against 56% within 0.5 points, which is open
+in `signoff/pending` with its cause.
 
-**RTL freeze.** The RTL is frozen at commit `de5d9ef`, the last change to
-`rtl/`. Later RTL changes need a reason from a report, a review or a
-failing test. At freeze the core was sized for 56% utilization and fixed
-at 288.36 x 144.18 um (die 290.52 x 146.34 um, 42,515 um2), commit
-`c63abe8`; the derivation is in `doc/plan.rst`, section Outline at RTL
-freeze, and the die area is a goal of the sign-off configuration.
+**RTL freeze.** The RTL was frozen at commit `de5d9ef`, and the core was
+then sized for 56% utilization and fixed at 288.36 x 144.18 um (die
+290.52 x 146.34 um, 42,515 um2), commit `c63abe8`; the derivation is in
+`doc/plan.rst`, section Outline at RTL freeze, and the die area is a goal of
+the specification's locked limits. Two RTL changes came after the freeze,
+each for a finding of the review of the first full pass
+(`doc/design_review.rst`, DR-19 and DR-20): the test-mode bypass as its own
+wrapper, and the credit of every dropped segment record. The RTL as signed
+off is that of commit `95713aa`.
 
 ## Targets and results
 
-Each figure names its run. `final_route` is the layout of commit `d7c778b`
-(`make gds views`) and the whole sign-off on it; `freeze_route` is the first
-whole sign-off, on commit `cc01ffb`. Both are recorded in [runs/](runs/).
-"own" marks the project's own checks, run on the `final_route` layout.
+Each figure names its run. `closure` is one `make signoff` from a clean
+checkout of commit `95713aa` (layout, views, the whole sign-off with
+`--record`, and the own checks), recorded in [runs/closure](runs/closure/).
+"own" marks the project's own checks of that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 0.63 V, 100 C | sign-off setup slack +51.1 ps, hold +7.5 ps (worst over modes and corners, extracted, 5% derates) | `final_route` |
-| setup and hold in every mode, slow and fast corners | no negative slack | slack 96 of 96 items: func, bist, shift and capture at SS, TT and FF | `final_route` |
-| port budgets, clocks and constraints | budgets from the mean clock arrival; skew at port registers within 5% or 30 ps | clocks 32 of 32 (skew 10.5 ps, port register skew 5.1 ps, clock slew 22.4 ps), constrained 33 of 33, exceptions 3 of 3, sdc 38 of 39 | `final_route` |
-| capture mode period | scan at 100 MHz | timed at 10 ns; the sign-off's sdc item holds clk to 1.111 ns in capture, pending (see Open) | `final_route` |
-| macro clock lead | 60 to 80 ps before the collar registers | 62.9 to 74.5 ps at SS, extracted | `final_route`, flow report |
-| surviving primitives a cycle | at least 3.9 | 3.979 | `final_route`, bench |
-| culled primitives a cycle | at least 127 | 128.0 | `final_route`, bench |
-| retire head to first primitive | at most 9 cycles | 9 edges from the issue register (unit chain bench); 13 edges from the ports, bench bound 13 | `final_route` bench, `tests/unit` |
-| small draws | 2 cycles a draw (queue port) | 1.97 | `final_route`, bench |
-| placed cells | about 51,000 | 70,382 logic cells (taps and fill aside); 60,184 at synthesis | `final_route` |
+| clock | 900 MHz at SS, 0.63 V, 100 C | sign-off setup slack +35.4 ps, hold +7.7 ps (worst over modes and corners, extracted, 5% derates) | `closure` |
+| setup and hold in every mode, slow and fast corners | no negative slack | slack 96 of 96 items: func, bist, shift and capture at SS, TT and FF | `closure` |
+| port budgets, clocks and constraints | budgets from the mean clock arrival; skew at port registers within 5% or 30 ps | clocks 32 of 32 (port register skew 7.9 ps, clock slew 24.0 ps), constrained 33 of 33, exceptions 3 of 3, sdc 39 of 39 | `closure` |
+| scan shift and capture period | 100 MHz | clk and apb_pclk at 10 ns in shift and capture (sdc 39 of 39) | `closure` |
+| macro clock lead | 60 to 80 ps before the collar registers | 62.3 to 75.7 ps at SS, extracted (two leads mended by the lead ECO from 81.4 and 82.5 ps) | `closure`, own |
+| surviving primitives a cycle | at least 3.9 | 3.979 | `closure`, bench |
+| culled primitives a cycle | at least 127 | 128.0 | `closure`, bench |
+| retire head to first primitive | at most 9 cycles | 9 edges from the issue register (unit chain bench); 13 edges from the ports, bench bound 13 | `closure` bench, `tests/unit` |
+| small draws | 2 cycles a draw (queue port) | 1.97 | `closure`, bench |
+| placed cells | about 51,000 | 71,566 logic cells (taps and fill aside); 61,180 at synthesis | `closure` |
 | in-flight window | planned 48, accepted 32 to 64 | 32 | first synthesis |
-| outline | 2:1, 56% utilization at RTL freeze | core 288.36 x 144.18 um, die 42,515 um2 (goal met); 56.29% routed | `final_route`, own utilization check |
-| SLVT share | at most 35% | 15.1% | `final_route`, own Vt check |
-| static IR drop | 3% per rail, 3 mW per macro | VDD 1.88%, VSS 2.38% (estimate: the macros' power is the specification's 3 mW) | `final_route` |
-| power | none given | 134 mW at TT in the workload run, 111 mW of it the macros (estimate) | `final_route` |
-| memory test | 20 macros within 20,000 cycles; one stuck bit flags exactly its macro | 2,570 cycles in the bench; 21 of 21 cases (clean, and one stuck bit in each macro) | `final_route` bench, own |
-| scan | 16 chains within 10%; macro ports controllable and observable | 16 chains of 833 and 834 flops; shift and 256 captures pass through every chain on the routed netlist; comparator structure passes | `final_route`, own |
-| function on netlists | bench passes on the synthesized and routed netlists | gatesim 24 of 24 | `final_route` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `final_route` |
-| coverage | 90% of lines and branches | 98.6% lines, 97.2% branches | `final_route` |
-| equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (30 of 42,040 points by 20,000 random cycles); CI proves the placed netlist | `final_route`, CI |
-| clock crossings | each listed with its scheme | 13 of 13 | `final_route` |
-| routing, DRC, LVS | no violation | router 0 violations; routing 6 of 6; drc 3 of 3 (54,685 markers in rules that stock blocks break too, not judged; 90 of 450 windows); lvs 7 of 7 (metal traced to cell pins, no device extraction in the kit) | `final_route` |
-| four-state reset | no control output unknown after reset | 8 control outputs known | own (`make xcheck`) |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (`make views`) | `final_route` |
+| outline | 2:1, 56% utilization at RTL freeze | core 288.36 x 144.18 um, die 42,515 um2 (goal met); 56.29% routed at freeze, 56.72% now (open, see below) | `closure`, own utilization check |
+| SLVT share | at most 35% | 13.9% | `closure`, own Vt check |
+| static IR drop | 3% per rail, 3 mW per macro | VDD 1.88%, VSS 1.98% (estimate: the macros' power is the specification's 3 mW) | `closure` |
+| power | none given | 134.6 mW at TT in the workload run (estimate: macro power as above) | `closure` |
+| memory test | 20 macros within 20,000 cycles; one stuck bit flags exactly its macro | 21 of 21 cases on the routed netlist through the APB port (2,657 cycles from the start write) and on the RTL (2,572) | `closure`, own |
+| scan | 16 chains within 10%; macro ports controllable and observable | 16 chains of 851 and 852 flops; shift and 256 captures pass through every chain on the routed netlist; every macro output bit drives only its bypass | `closure`, own |
+| function on netlists | bench passes on the synthesized and routed netlists | gatesim 24 of 24 | `closure` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `closure` |
+| coverage | 90% of lines and branches | 98.6% lines, 97.0% branches | `closure` |
+| equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (29 of 42,904 points by 20,000 random cycles); CI proves the placed netlist | `closure`, CI |
+| clock crossings | each listed with its scheme | 13 of 13 | `closure` |
+| routing, DRC, LVS | no violation | router 0 violations; routing 6 of 6; drc 3 of 3 (54,243 markers in 15 rules that stock blocks break too, not judged; 90 of 450 windows); lvs 7 of 7 (metal traced to cell pins, no device extraction in the kit) | `closure` |
+| four-state reset | no control output unknown after reset | 8 control outputs known | `closure`, own |
+| reference model | agrees with the bench's mirror | 66 draws, 7,419 primitives and credits agree | `closure`, own |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (`make views`); LEF and Liberty in `views/` equal the rebuilt ones (rebuilt 4 of 4) | `closure` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
-`doc/units.rst`, `doc/integration.rst`), the review table with each
-finding's run and outcome, the two Murphi models, the Python reference
-model, the full RTL at full size (frozen), the self-checking testbench (12
-runs), the constraints for func, bist, shift and capture, and the flow from
-synthesis to GDS and hand-off views on the fixed outline. The whole
-sign-off has been run twice on routed GDS, and the project's own checks
-(scan shift and capture through every chain, the comparator structure,
-memory test with one stuck bit per macro, four-state reset, floorplan and
-scan rules, Vt mix, utilization, the views) pass on the final layout.
+`doc/units.rst`, `doc/integration.rst`), the review tables with each
+finding's run and outcome (DR-01 to DR-27), the two Murphi models, the
+Python reference model and its comparison with the bench's mirror, the full
+RTL, the self-checking testbench (12 runs), the constraints for func, bist,
+shift and capture, and the flow from synthesis through the memory lead ECO
+to GDS and the hand-off views (LEF and Liberty committed in `views/`). `make
+signoff` has been run end to end from a clean checkout (run `closure`).
 
 Open, each with its cause:
 
-- Capture period (`kembs_crs:sdc:period/capture` and its early form in
-  `signoff/pending`): scan capture runs on the 10 ns scan clock, but the
-  locked limits give `clk` a 10 ns period only in the shift mode, so the
-  sign-off holds the capture mode (added after the second review) to
-  1.111 ns. The limits misstate the requirements here; their `clk` entry
-  for 10 ns needs the capture mode too. Capture itself meets timing at
-  10 ns at every corner.
-- `make signoff` has not been run end to end as one command. Its steps
-  were run one at a time on commit `d7c778b`: the layout and views, the
-  whole sign-off, and the own checks.
+- Utilization (`utilization` in `signoff/pending`): 56.72% of the core
+  routed, against the check's 56% within 0.5 points. The outline was fixed
+  at RTL freeze for 56% (56.29% routed then); the two RTL fixes after the
+  freeze add 0.43 points, and the outline cannot follow. Hold repair with
+  the kit's delay cells reached 56.52% and lost setup margin, so it was not
+  taken.
+- The utilization fault (`kembs_crs:faults:inverters_upsized`) cannot turn
+  a pass into a fail while the check fails on the clean layout.
+- `make signoff` has not been run again as one command since the comparator
+  fault was replaced; the faults group alone was rerun on the `closure`
+  layout (7 of 8, the eighth pending).
+- Release 1.0 has not been made. The statement of what was run,
+  [doc/signoff.rst](doc/signoff.rst), covers run `closure`.
 
 ## Known weaknesses
 
-- Placed logic cells: 70,382 against about 51,000, at the smallest
+- Placed logic cells: 71,566 against about 51,000, at the smallest
   accepted window (32). About 15,700 cells are inverters, because every
   flop of the kit has an inverting output only and synthesis keeps each
   register's polarity so that the equivalence and register checks can pair
   it. The scoreboard costs about 385 cells an entry against the 167
   estimated.
-- Six mutants survive the bench (the bars are met: 26 of 30 and 18 of 20).
-  A reserved-topology draw written to the queue as a fan, a replay
-  in-flight counter bit, a side-table full threshold, a segment-store chip
-  enable stuck on, the draw intake's idle flag and one entry's epoch flag
-  are not seen by any run.
-- Synthesis and repair put about 20 gates of the descriptor collars'
-  comparator ahead of the test-mode bypass. Test mode cuts them off, so the
-  comparator check passes, but their faults cannot be seen in scan.
+- Four mutants survive the bench (the bars are met: 26 of 30 and 20 of 20):
+  a reserved-topology draw queued as a fan, a replay in-flight counter bit,
+  the side-table full threshold and a segment-store chip enable stuck on.
+  Reasoning from the RTL finds no output that they change (DR-21), but no
+  proof was run, and 26 of 30 sits at the bar, so another draw could fail.
+- Setup margin: +35.4 ps at sign-off, against +51.1 ps on the layout of the
+  frozen RTL. The worst path (draw intake adder) did not change; the
+  placement did. Repair with 40 ps of margin gave +40.3 ps for 1,700 more
+  cells and a worse utilization, and was not taken (`runs/closure`).
 - The scan capture simulation is random (256 captures); the structural
-  comparator check is the exact one. The scan simulation has no delays, so
-  it shows no hold problem from clock skew.
-- The memory clock leads depend on a trim calibrated on the last layouts:
-  the extraction put them 2 to 16 ps under the global-route estimate. A
-  changed placement can move a lead out of the 60 to 80 ps window; the
-  flow prints every lead at each stage.
-- The hand-off timing models drop the crossing bounds given with `-to`, so
-  they check `rst_n` and `test_scan_in[0]` against `apb_pclk`
+  comparator check is the exact one. The scan and memory-test simulations
+  of the netlist have no delays, so they show no hold problem from clock
+  skew.
+- The lead ECO sizes a new buffer on estimated wires and relies on its next
+  extraction round to correct the estimate; it stops the layout when three
+  rounds do not bring a lead inside 62 to 78 ps.
+- The timing models give `test_scan_in[0]` no arc (its only load is an
+  `apb_pclk` flop's scan input) and the reset releases as setup and hold
+  arcs, since the model writer has no recovery or removal type
   (`doc/integration.rst`).
-- The Python reference model and the bench's SystemVerilog mirror of it are
-  not compared on a shared set of vectors.
-- Segment credits of records dropped as protocol errors are not returned
-  when the record arrives after its draw's descriptor; the specification
-  does not say which is right, and the bench accepts both.
+- A segment record that arrives as its draw's tag credit goes back counts
+  for the next draw with that tag (`doc/interface.rst`). The reference model
+  and the RTL differ on the `ERROR` bit for a list draw's record that comes
+  before its descriptor; their credits agree.
 
 ## Building and testing
 
@@ -129,7 +140,8 @@ The test command, run by CI on every landing, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants and coverage), the reference model's own test, the memory-test
+mutants and coverage), the reference model's own test and its comparison
+with the bench's mirror, the memory-test
 simulation with one stuck bit per macro, the four-state reset check, the
 flow from synthesis through global placement and timing repair, the
 equivalence proof of that netlist against the RTL, the early constraint
@@ -138,16 +150,22 @@ simulation and comparator check on the repaired netlist, and closes with a
 count of passed and failed steps. It takes about 15 minutes.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
-whole sign-off (about two hours at four jobs) and then the own checks on
-the routed layout, and fails if any of them fails. Other targets:
+whole sign-off (about two hours at four jobs) with the own checks on the
+routed layout beside it, and fails if any of them fails; a failing own check
+listed in `signoff/pending` counts as open. `SIGNOFF_FLAGS` passes options
+to the sign-off command, such as `--record` or `--release`. Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth floorplan pdn swap place repair` | the flow, one stage each, each saving its database under `build/` |
-| `make cts global_route detail_route finish gds` | the back end, through a GDS |
+| `make cts global_route detail_route lead_eco finish gds` | the back end, through the memory lead ECO to a GDS |
 | `make views` | LEF abstract, timing models at SS, TT and FF, netlist, SPEF, constraints and GDS in `build/views/`, checked |
 | `make scan-shift` | scan shift and capture through every chain on the routed netlist; traces the chains into `build/scan/chains.txt` |
-| `make comparator-reach` | the structural check of the memory-test comparators in capture |
+| `make comparator-reach` | the structural check of the memory-test comparators and bypasses in capture |
+| `make memory-test-netlist` | the memory test through the APB port on the routed netlist, 21 cases |
+| `make memory-leads` | the 20 memory clock leads on the final netlist and extraction |
+| `make model-compare` | the reference model against the bench's mirror on `tests/cases` |
+| `make views-commit` | copies the built LEF and Liberty into `views/` |
 | `make xcheck` | the four-state reset check |
 | `make picture STAGE=...` | a picture of a stage's layout |
 | `make model` | the two Murphi models of the prepass protocol (outside CI) |
@@ -167,6 +185,8 @@ which of them runs each step. `build/` is a scratch folder, never committed.
 | [doc/units.rst](doc/units.rst) | signals between the units |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins and supplies, port budgets, scan and memory-test access |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
+| [doc/signoff.rst](doc/signoff.rst) | what was run for sign-off, on which netlist, with what result, and what was not run |
+| [views/](views/) | the hand-off LEF and port timing models, generated by `make views` |
 | [doc/protocol_model.rst](doc/protocol_model.rst) | the Murphi models and what they found |
 | [runs/](runs/) | the table of layout runs and a record of each that decided something |
 | [tests/scan/README.rst](tests/scan/README.rst) | the scan simulation, the chain description and the comparator check |
