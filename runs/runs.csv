@@ -6,3 +6,4 @@ final_route,d7c778b,detailed route fill GDS views and whole sign-off,39.7,0,7.0,
 trial_setup_margin,95713aa,detailed route fill GDS and sign-off slack only,32.8,0,7.8,0.098,0,73242,56.90,23659
 trial_hold_delay_cells,95713aa,detailed route fill and GDS,19.4,0,8.5,0.098,0,71009,56.52,23499
 closure,95713aa,make signoff from a clean checkout: layout GDS views whole sign-off own checks,25.9,0,8.1,0.098,0,71566,56.72,23581
+trial_no_tree_hold_margin,95713aa,detailed route fill and GDS,20.3,0,5.3,0.098,0,71382,56.63,23544

@@ -160,6 +160,22 @@ outline cannot follow them, and the design is not shrunk to meet the check,
 so it stands in ``signoff/pending`` with this figure. The delay-cell trial
 above, which took 0.2 points off, was the one attempt at the area itself.
 
+Reading the routed netlist afterwards showed where the area goes. Of its
+2,676 hold buffers, about 1,300 sit in chains from the collars' write-data
+registers to 955 of the macros' ``wd_in`` pins. The plan expects the memory
+clock lead to hold the macro inputs without buffers, but the lead is made of
+buffer delay and shrinks with it: 62 to 76 ps at SS is about 28 ps at FF,
+against the macros' derated 55 ps of hold and 8 ps of uncertainty. The
+plan's hold budget (Timing budgets, at the macro inputs) counts the SS
+advance at the fast corner, which is wrong; its risk list foresaw hold
+buffers in the channels, and they were in the layout of the frozen RTL too.
+These chains cost about 0.45 points of utilization, more than the
+overshoot, so the next attempts at the area belong there (a lead that
+shrinks less at FF, or fewer, slower cells per pin), not in the logic. A
+trial without hold margin at the clock tree stage (outside ``build/``) cut
+only 160 of the buffers: 56.63%, with flow hold down to +5.3 ps and setup
+to +20.3 ps, so it was not taken either.
+
 Before and after
 ----------------
 

@@ -128,6 +128,11 @@ Open, each with its cause:
   `apb_pclk` flop's scan input) and the reset releases as setup and hold
   arcs, since the model writer has no recovery or removal type
   (`doc/integration.rst`).
+- The plan's hold budget at the macro inputs counts the SS clock lead at
+  the fast corner, where it is about 28 ps, not 60 to 80. So about 1,300
+  hold buffers sit on 955 of the macros' write-data pins (the fallback in
+  the plan's risk list), some 0.45 points of utilization (`runs/closure`).
+  The plan needs that correction and its review.
 - A segment record that arrives as its draw's tag credit goes back counts
   for the next draw with that tag (`doc/interface.rst`). The reference model
   and the RTL differ on the `ERROR` bit for a list draw's record that comes
