@@ -90,8 +90,10 @@ Open, each with its cause:
   routed, against the check's 56% within 0.5 points. The outline was fixed
   at RTL freeze for 56% (56.29% routed then); the two RTL fixes after the
   freeze add 0.43 points, and the outline cannot follow. Hold repair with
-  the kit's delay cells reached 56.52% and lost setup margin, so it was not
-  taken.
+  the kit's delay cells reached 56.52%, and no hold margin at the clock
+  tree stage 56.63%, both with less slack, so neither was taken. The hold
+  chains on the macro write-data pins (see Known weaknesses) are where the
+  next attempt belongs.
 - The utilization fault (`kembs_crs:faults:inverters_upsized`) cannot turn
   a pass into a fail while the check fails on the clean layout.
 - `make signoff` has not been run again as one command since the comparator
