@@ -10,8 +10,10 @@ SYNTHESIS = SYNTH_DIR=$(BUILD_DIR)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(
 SYNTHESIS_VERSION = gatesyn --version
 synthesis_summary = grep -E 'FLOW-040' $(1) || true
 
-# place and route: OpenROAD commands from the flow's Tcl
-LAYOUT = laypnr -threads $(THREADS) -exit
+# place and route: OpenROAD commands from the flow's Tcl, and the router's own
+# options, which the back-end stages source through ROUTER_OPTIONS
+ROUTER_OPTIONS = tools/router_options.tcl
+LAYOUT = ROUTER_OPTIONS=$(ROUTER_OPTIONS) laypnr -threads $(THREADS) -exit
 LAYOUT_VERSION = laypnr --version
 
 # simulation and equivalence
