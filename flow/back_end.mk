@@ -1,7 +1,7 @@
 # Back end: clock tree, global and detailed routing, the lead ECO, fill and
 # GDS, included by the Makefile after its own stages.
 
-BACK_END_COMMON := $(FLOW_COMMON) flow/corners.tcl
+BACK_END_COMMON := $(FLOW_COMMON) flow/corners.tcl $(ROUTER_OPTIONS)
 ROUTE_THREADS := $(or $(ROUTE_THREADS),$(THREADS))
 PYTHON_EXE ?= python3
 

@@ -1,6 +1,7 @@
 # Slow and fast corners for the stages after the clock tree
 
 source flow/settings/common.tcl
+source $::env(ROUTER_OPTIONS)
 
 # The fast views share the slow ones' releases; the memories have one view.
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]

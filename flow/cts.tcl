@@ -126,7 +126,7 @@ report_tns -min
 
 # repair
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_utilization $max_utilization
 detailed_placement
 check_placement
 estimate_parasitics -placement

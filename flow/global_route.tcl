@@ -26,7 +26,7 @@ report_tns -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_utilization $max_utilization
 
 # memory leads again, on the routed wires
 set memories [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {

@@ -317,3 +317,41 @@ for {set round 0} {1} {incr round} {
   route_eco $changed $extra_nets $build_dir/lead_eco/drc_$round.rpt
 }
 puts "memory leads inside $lead_low to $lead_high ps after $round ECO rounds"
+
+# Hold on the extracted wires, in both modes. A lead trimmed above moves the
+# hold slack at its memory's inputs, and the repairs before routing kept
+# nothing in hand beyond the margin, so ends under it get hold buffers here,
+# routed by the same metal ECO.
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+load_modes
+read_spef $build_dir/lead_eco/round_$round.spef
+report_corner_slacks
+set before [instance_masters]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_repair_options -max_utilization $max_utilization
+set changed {}
+dict for {name master} [instance_masters] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+    lappend changed $name
+  }
+}
+puts "cells added or resized by the hold repair: [llength $changed]"
+if {[llength $changed]} {
+  route_eco $changed {} $build_dir/lead_eco/drc_hold.rpt
+  write_db $build_dir/lead_eco/kembs_crs.odb
+  write_def $build_dir/lead_eco/kembs_crs.def
+  extract_routes $build_dir/lead_eco/hold.spef
+  read_spef $build_dir/lead_eco/hold.spef
+  set outside [leads_outside "after hold repair"]
+  if {[llength $outside]} {
+    error "[llength $outside] leads outside $lead_low to $lead_high ps after the hold repair: [join $outside {, }]"
+  }
+  report_corner_slacks
+}

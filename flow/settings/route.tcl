@@ -4,9 +4,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 
-# timing repair on global routes
+# Timing repair on global routes, and hold on the extracted routes after the
+# lead ECO. Hold repair keeps nothing in hand beyond this margin, which covers
+# the sign-off's reading of the same layout (0.4 ps lower on the last one).
 set setup_margin 0
-set hold_margin 5
+set hold_margin 8
 set max_utilization 80
 
 set detail_route_iterations 64
