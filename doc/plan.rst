@@ -366,8 +366,8 @@ Each of the 20 macros sits in a ``crs_sram_*`` wrapper inside a
   setup and hold as 55 ps at every corner. Figures that rest on this view are
   estimates.
 * The macro clock pins are clocked 60 to 80 ps ahead of the collar
-  registers at SS. This holds the macro inputs without hold buffers and
-  gives the read path the same time (see Timing budgets). A delay buffer at
+  registers at SS. This gives the read path the same time and holds most
+  macro inputs without hold buffers (see Timing budgets). A delay buffer at
   each macro clock pin sets the lead. It is sized at clock tree synthesis
   and again on the global routes, where the aim of 78 ps allows for the
   extraction reading 2 to 16 ps lower. After detailed routing the leads are
@@ -380,7 +380,10 @@ Each of the 20 macros sits in a ``crs_sram_*`` wrapper inside a
   left without a load is removed. The layout stops if a lead is still outside after three such rounds. The 2 ps
   kept on each side leave room for another extraction of the same wires.
   ``make memory-leads`` reads all 20 leads again with the open timer, from
-  the final netlist and extraction, and fails outside 60 to 80 ps.
+  the final netlist and extraction, and fails outside 60 to 80 ps. A
+  trimmed lead moves the hold slack at its memory's inputs, so the same
+  stage then repairs hold on the extracted routes in every mode and routes
+  any new buffers by the same metal ECO.
 
 Each macro is single-port, and a read always goes ahead of a write to the
 same macro in the same cycle.
@@ -771,13 +774,20 @@ For setup the collar flop has 1,111 - 33 - 80 = 998 ps at the largest advance
 and needs about 150 ps (clock-to-output into a 5 fF pin, a short wire in the
 channel and the 55 ps macro setup).
 
-Hold is checked at the fast corner. The LVT ``SDFHx1`` switches in about
-42 ps at FF into a macro pin, or 40 ps after the early derate, and the wire
-adds about 1 ps. The macro needs 55 ps of hold, the uncertainty is 8 ps, and
-the clock derates take 6 to 10 ps. With the early macro clock the slack is
-60 + 40 + 1 - 55 - 8 - 10 = 28 ps at the smallest advance and 48 ps at the
-largest. Without it, the slack would be -32 ps on each of the 1,414 macro
-input pins.
+Hold is checked at the fast corner, where the advance is much smaller than
+at SS. The register tree is mostly buffer delay, which shrinks by about half
+at FF, while the memory branch has long wires whose delay does not, so an
+advance of 62 to 76 ps at SS is only 24 to 36 ps at FF. The collar flop
+(``SDFHx1``) switches in about 42 ps at FF into a macro pin, or 40 ps after
+the early derate, and the wire adds about 1 ps. The macro needs 55 ps of
+hold, the uncertainty is 8 ps, and the clock derates take 6 to 10 ps. The
+slack is then 24 + 40 + 1 - 55 - 8 - 10 = -8 ps at the smallest advance and
+36 + 40 + 1 - 55 - 8 - 6 = +8 ps at the largest, with the spread of the
+collar registers' own clock arrivals on top. So most pins meet hold without
+buffers, and a few need one or two, which the channels have room for.
+Without the early clock every one of the 1,414 pins would need about 30 ps
+of buffers. In the layout of the hold trial (runs/hold_padding), 1,292 of
+the 1,414 pins have no hold buffer and 122 have 226 between them.
 
 Retire selection
 ~~~~~~~~~~~~~~~~
@@ -870,8 +880,9 @@ Risks
   level in the channels would keep the throughput, thanks to the sixth pair
   buffer entry, but would add a cycle to the nine-cycle bound, which has no
   spare. That change would need a cycle saved elsewhere and a new review.
-* Hold at the macro inputs rests on the early macro clock. If the tree
-  cannot hold the advance, hold buffers go into the channels, which are sized
-  for them.
+* Hold at the macro inputs rests on the early macro clock, which is less
+  than half as large at FF as at SS. Pins that it does not cover get hold
+  buffers in the channels, which are sized for them. A hold repair that
+  keeps slack in hand beyond its margin puts buffers on nearly every pin.
 * Scan stitching, collar logic and channel taps share the channels. Chains
   are stitched by region to keep them apart.
