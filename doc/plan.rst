@@ -786,7 +786,7 @@ slack is then 24 + 40 + 1 - 55 - 8 - 10 = -8 ps at the smallest advance and
 collar registers' own clock arrivals on top. So most pins meet hold without
 buffers, and a few need one or two, which the channels have room for.
 Without the early clock every one of the 1,414 pins would need about 30 ps
-of buffers. In the layout of the hold trial (runs/hold_padding), 1,292 of
+of buffers. In the layout of the hold trial (runs/hold_to_margin), 1,292 of
 the 1,414 pins have no hold buffer and 122 have 226 between them.
 
 Retire selection

@@ -5,8 +5,9 @@ set clock_layers M4-M7
 set layer_adjustment 0.25
 
 # Timing repair on global routes, and hold on the extracted routes after the
-# lead ECO. Hold repair keeps nothing in hand beyond this margin, which covers
-# the sign-off's reading of the same layout (0.4 ps lower on the last one).
+# lead ECO. Hold repair keeps nothing in hand beyond this margin. Sign-off has
+# read hold up to 3 ps below the flow at the macro inputs, whose clock runs
+# over the memory branch's long wires.
 set setup_margin 0
 set hold_margin 8
 set max_utilization 80
