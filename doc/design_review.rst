@@ -216,7 +216,8 @@ The first whole sign-off on a routed layout (run ``final_route``) was read
 again for weaknesses that the reports and the project's own notes showed.
 Each finding below has its failing case, its fix and the run that covers
 it. Run ``closure`` is the whole sign-off of ``make signoff`` from a clean
-checkout, recorded in ``runs/closure``.
+checkout, recorded in ``runs/closure``. DR-28 comes from reading that run's
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +354,20 @@ checkout, recorded in ``runs/closure``.
        fault cannot act while the utilization check fails on the clean
        layout (pending). The faults group rerun on that layout: 7 of 8, the
        eighth open.
+   * - DR-28
+     - The routed layout of ``closure`` filled 56.72% of the core, over the
+       own check's 56% within 0.5 points, with 2,676 hold buffers. 1,685 of
+       them sat on the macro input paths, at ends that met the repair
+       margin before they were added. The plan's hold budget counted the SS
+       memory clock lead at FF, where it is 24 to 36 ps.
+     - medium
+     - Hold repair after the clock tree and on the global routes stops at
+       its margin instead of padding ends that meet it. The lead ECO stage
+       repairs hold on the extracted routes after a trim and routes the new
+       buffers by the same metal ECO. The margin on the routes is 8 ps. The
+       plan's budget now counts the FF lead.
+     - Trial ``trial_hold_to_margin_b`` (``runs/hold_to_margin``): 750 hold
+       buffers, 56.30%, sign-off slack +32.4 ps setup and +5.5 ps hold.
+       With a route margin of 11 ps: 56.34%, +7.6 ps hold (not taken into
+       release 1.0). The utilization fault ``inverters_upsized`` fails the
+       check at 57.03% on layout B.
