@@ -206,7 +206,7 @@ Scan
 
 Every flop is an ``SDFHx*`` scan flop except the six stages of the three
 reset synchronizers. There are 16 chains, from ``test_scan_in[i]`` to
-``test_scan_out[i]``, of 833 or 834 flops, so one load takes 834 shift
+``test_scan_out[i]``, of 851 or 852 flops, so one load takes 852 shift
 cycles. Every scan flop has a QN output only, so the data inverts at each
 stage.
 
@@ -217,14 +217,14 @@ stage.
      - length
      - clock segments
    * - 0
-     - 834
+     - 852
      - flops 0 to 56 on ``apb_pclk``, lockup latch ``scan_lockup``, flops 57
-       to 833 on ``clk``
+       to 851 on ``clk``
    * - 1, 2, 4, 6, 8, 9, 10, 12, 14
-     - 834
+     - 852
      - ``clk``
    * - 3, 5, 7, 11, 13, 15
-     - 833
+     - 851
      - ``clk``
 
 The lockup latch is a ``DLLx1_ASAP7_75t_R``, open while ``apb_pclk`` is low,
@@ -263,10 +263,10 @@ clock segments and lockup latch, then one line per flop in shift order. Flop
 
 .. code-block:: text
 
-   chain 0 in test_scan_in[0] out test_scan_out[0] length 834 output_parity 0
+   chain 0 in test_scan_in[0] out test_scan_out[0] length 852 output_parity 0
      segment apb_pclk flops 0 to 56
      lockup scan_lockup DLLx1_ASAP7_75t_R clock apb_pclk after flop 56
-     segment clk flops 57 to 833
+     segment clk flops 57 to 851
      flop 0 apb.ack_sync_stage.meta$_DFF_P_ apb_pclk
 
 ``make scan-shift`` traces the same chains with ``scripts/scan_chains.py``
