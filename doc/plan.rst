@@ -531,8 +531,10 @@ keeps the ratio at 1.08. Chain 0 carries about 85 ``apb_pclk`` flops ahead
 of its lockup latch. One load takes 721 shift cycles, or 7.2 us at 100 MHz.
 
 The routed design of run ``freeze_route`` has 13,338 scan flops in chains of
-833 and 834, so a load takes 834 shift cycles (8.3 us). Chain 0 starts with
-57 ``apb_pclk`` flops and the lockup latch. The six stages of the three reset
+833 and 834, so a load takes 834 shift cycles (8.3 us). With the counts of
+dropped segment records (DR-20), the layout of release 1.0 has 13,626 in
+chains of 851 and 852 (852 shift cycles, 8.5 us). Chain 0 starts with 57
+``apb_pclk`` flops and the lockup latch. The six stages of the three reset
 synchronizers are the only flops outside the chains. ``make views``
 writes the hand-off scan chain description, ``build/views/kembs_crs.scan``,
 from the routed netlist: each chain's ports, length, flop order, clock
