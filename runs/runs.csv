@@ -10,3 +10,4 @@ trial_no_tree_hold_margin,95713aa,detailed route fill and GDS,20.3,0,5.3,0.098,0
 trial_hold_to_margin_a,ecff003 with hold repair to the margin (route margin 5),detailed route and fill,23.7,0,3.2,0.098,0,69387,56.25,23388
 trial_hold_to_margin_b,d6d71ba,detailed route fill and sign-off slack only,23.5,0,8.2,0.098,0,69623,56.30,23392
 trial_route_hold_margin_11,2ff6fcf with route hold margin 11,detailed route fill and sign-off slack only,23.6,0,10.9,0.098,0,69867,56.34,23424
+closure_2,2ff6fcf,make signoff from a clean checkout: layout GDS views whole sign-off own checks,23.5,0,8.2,0.098,0,69623,56.30,23406
