@@ -1,36 +1,48 @@
 Statement of what was run
 =========================
 
-This is what was run to sign off Kembs-CRS, on which netlist or layout, and
-with what result, for commit ``95713aa`` (run ``closure``, recorded in
-``runs/closure``). Everything came from one command on a clean clone of that
-commit with an empty ``build/``::
+This is what was run to sign off Kembs-CRS release 1.0, on which netlist or
+layout, and with what result. Two runs signed it off, each one command on a
+clean clone with an empty ``build/``. The first, ``closure_2``, on commit
+``2ff6fcf``::
 
    make signoff SIGNOFF_FLAGS=--record
 
-That built the layout from synthesis to GDS and the hand-off views, ran the
+built the layout from synthesis to GDS and the hand-off views, ran the
 installed sign-off command once in full::
 
    signoff run signoff/kembs_crs.toml -j 4 --out build/signoff/release --record
 
-and ran the project's own checks beside it. The sign-off command's verdict
-is the only sign-off; the own checks cover targets that it does not
-measure.
+and ran the project's own checks beside it. The second, ``release_1_0``, on
+commit ``82ef476``, after the recorded figures had been committed::
 
-The verdict of that run was SIGNOFF FAIL on one group, the faults: 28
-groups passed, and two of the eight faults planted for the project's own
-checks could not act. The comparator fault was then replaced, and the
-faults group alone was run again on the same layout (``signoff run
-signoff/kembs_crs.toml --only faults -j 4``): 7 of 8, the eighth, for the
-utilization check, pending because that check fails on the clean layout.
-The block is therefore not signed off; with the replaced fault the layout
-stands at SIGNOFF OPEN.
+   make signoff SIGNOFF_FLAGS=--release
+
+did the same again at the release bars: it rebuilt the layout from
+synthesis, ran ``signoff run signoff/kembs_crs.toml -j 4 --out
+build/signoff/release --release``, which compares every figure with
+``runs/signoff.csv``, and ran every own check again. Its layout is that of
+``closure_2``: the same 69,623 cells, utilization, slack and leads, and the
+same layout picture byte for byte. Both runs are recorded in
+``runs/release_1_0.rst``. The sign-off command's verdict is the only
+sign-off; the own checks cover targets that it does not measure. The
+commits from ``2ff6fcf`` to ``82ef476`` change documents, the run records
+and one comment in the route settings, nothing that the build reads.
+
+The verdict of ``closure_2`` was SIGNOFF PASS, with 30 groups passing and
+four with nothing to judge, and every own check passed. The verdict of
+``release_1_0`` was SIGNOFF PASS at the release bars, with 31 groups
+passing (the record group compared 23 of 23 figures, and the faults group
+caught 9 of 9 planted defects, the release-only one included) and three
+with nothing to judge, and every own check passed again (12 of 12, 6,502 s
+in all).
 
 Sign-off groups
 ---------------
 
 The items of each group are listed in ``build/signoff/release/report.json``
-of the run. The modes are func, bist, shift and capture, and the corners
+of each run. The table gives ``release_1_0``; ``closure_2`` had the same
+counts except where its column says otherwise. The modes are func, bist, shift and capture, and the corners
 SS, TT and FF.
 
 .. list-table::
@@ -44,8 +56,8 @@ SS, TT and FF.
      - N/A
      - the configuration freezes nothing
    * - lock
-     - N/A
-     - no locked copy beside the clean clone, so nothing was compared; ``signoff lock`` passed in the working checkout
+     - PASS
+     - 2 of 2 items passed (files and limits equal the locked copy)
    * - rebuilt
      - PASS
      - 4 of 4 items passed
@@ -137,14 +149,19 @@ SS, TT and FF.
      - PASS
      - 3 of 3 items passed
    * - faults
-     - ERROR, then OPEN
-     - 6 of 8 items passed in the whole run; 7 of 8 in the rerun of the group, the eighth (utilization fault) pending
+     - PASS
+     - 9 of 9 items passed, the release-only memory-lead fault included
+       (``closure_2``: 8 of 8, without it)
    * - record
-     - N/A
-     - 21 figures were written to runs/signoff.csv, not compared
+     - PASS
+     - 23 of 23 items passed: the figures equal ``runs/signoff.csv``
+       (``closure_2``: N/A, 21 figures written, not compared)
 
 Own checks
 ----------
+
+These ran in both runs, each on the files of its own build, with the same
+results; the cycle counts and lengths below are those of ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +193,7 @@ Own checks
      - routed netlist, through the APB port of the whole block
    * - memory clock leads
      - ``make memory-leads``
-     - 20 leads from 62.3 to 75.7 ps at SS, inside 60 to 80
+     - 20 leads from 62.5 to 75.0 ps at SS, inside 60 to 80
      - final netlist and the flow's extraction, open timer
    * - reference model against the bench's mirror
      - ``make model-compare``
@@ -192,11 +209,11 @@ Own checks
      - final DEF
    * - Vt mix
      - ``scripts/vt_mix.py``
-     - SLVT 13.9% of 71,566 cells
+     - SLVT 13.8% of 69,623 cells
      - final DEF
    * - utilization
      - ``scripts/utilization.py``
-     - 56.72%, over 56% within 0.5 points; open in ``signoff/pending``
+     - 56.30%, inside 56% within 0.5 points
      - final DEF
 
 Not run, and estimates
@@ -207,7 +224,7 @@ Not run, and estimates
   derates the macros by 10%, and their power is the specification's 3 mW
   each.
 - DRC ran the flow's KLayout deck on 90 of the die's 450 windows
-  (the command draws a sample of them); 54,243 markers lie in rules that stock
+  (the command draws a sample of them); 54,177 markers lie in rules that stock
   blocks break too and are not judged. The macros are black boxes taken as
   their LEF pins.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
@@ -221,7 +238,12 @@ Not run, and estimates
 - Crossings are checked for structure; Gray coding, pulse widths and data
   stability are left to the bench. Two reset crossings are listed with a
   reason and not verified.
-- The sign-off fault marked for a release (the memory-lead fault) did not
-  run. The lock check had nothing to compare in the clean clone and is N/A
-  there; ``signoff lock`` passed in the working checkout of the same
-  commit.
+- The sign-off fault marked for a release (the memory-lead fault) ran in
+  ``release_1_0`` only.
+- An earlier release run, the sign-off command at the release bars on the
+  build of ``closure_2`` (commit ``a7a8f98``), was cut off by a machine
+  shutdown while its last groups ran; it gave no verdict and counts for
+  nothing. ``release_1_0`` replaced it on a new machine.
+- The scan chain description, the SDC, netlist, SPEF and GDS views are
+  checked by ``make views`` (``scripts/check_views.py``) but are not
+  compared with a committed copy; only the LEF and Liberty views are.
