@@ -12,3 +12,4 @@ trial_hold_to_margin_b,d6d71ba,detailed route fill and sign-off slack only,23.5,
 trial_route_hold_margin_11,2ff6fcf with route hold margin 11,detailed route fill and sign-off slack only,23.6,0,10.9,0.098,0,69867,56.34,23424
 closure_2,2ff6fcf,make signoff from a clean checkout: layout GDS views whole sign-off own checks,23.5,0,8.2,0.098,0,69623,56.30,23406
 release_1_0,82ef476 (build inputs of 2ff6fcf),make signoff at the release bars from a clean checkout: layout GDS views whole sign-off own checks,23.5,0,8.2,0.098,0,69623,56.30,23406
+closure_3,ce6dc64,make signoff from a clean checkout: layout GDS views whole sign-off own checks (route hold margin 11),23.6,0,10.9,0.098,0,69867,56.34,23424
