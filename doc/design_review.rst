@@ -369,5 +369,7 @@ layout.
      - Trial ``trial_hold_to_margin_b`` (``runs/hold_to_margin``): 750 hold
        buffers, 56.30%, sign-off slack +32.4 ps setup and +5.5 ps hold.
        With a route margin of 11 ps: 56.34%, +7.6 ps hold (not taken into
-       release 1.0). The utilization fault ``inverters_upsized`` fails the
+       release 1.0; taken after it, and run ``closure_3``, a whole
+       sign-off from a clean checkout, gave SIGNOFF PASS with +7.6 ps hold
+       and +32.8 ps setup). The utilization fault ``inverters_upsized`` fails the
        check at 57.03% on layout B.

@@ -37,6 +37,12 @@ caught 9 of 9 planted defects, the release-only one included) and three
 with nothing to judge, and every own check passed again (12 of 12, 6,502 s
 in all).
 
+After the release, the route hold margin went from 8 to 11 ps, and run
+``closure_3`` (``runs/closure_3``) signed that layout off with the same
+command line as ``closure_2``, on commit ``ce6dc64``: SIGNOFF PASS with the
+same group counts as ``closure_2`` and every own check passing. That run
+is not part of release 1.0 and had no release run.
+
 Sign-off groups
 ---------------
 

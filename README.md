@@ -27,6 +27,16 @@ every own check passed again. The figures below come from `closure_2` and
 were confirmed equal by `release_1_0`; both runs are recorded in
 [runs/release_1_0.rst](runs/release_1_0.rst), and
 [doc/signoff.rst](doc/signoff.rst) states what was run and what was not.
+Release 1.0 is commit `82ef476`, with the layout of `2ff6fcf`; the
+repository keeps no tags.
+
+**After release 1.0.** Main now routes with a hold margin of 11 ps in place
+of 8 (commit `46d4aff`, timing models rebuilt in `ce6dc64`). One `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of `ce6dc64` (run
+`closure_3`, [runs/closure_3](runs/closure_3/README.rst)) gave SIGNOFF
+PASS with every own check passing: hold +7.6 ps and setup +32.8 ps at
+sign-off, 69,867 placed cells, 56.34%. `runs/signoff.csv` holds that run's
+figures. It is not a release: no release run was made of it.
 
 **RTL freeze.** The RTL was frozen at commit `de5d9ef`, and the core was
 then sized for 56% utilization and fixed at 288.36 x 144.18 um (die
@@ -41,7 +51,9 @@ change the layout flow, the views and the documents.
 
 ## Targets and results
 
-Each figure names its run. `closure_2` is one `make signoff` from a clean
+The table gives release 1.0; `closure_3` changed only the figures in its
+run record (hold, setup, cells, utilization, leads, wire). Each figure
+names its run. `closure_2` is one `make signoff` from a clean
 checkout of commit `2ff6fcf` (layout, views, the whole sign-off with
 `--record`, and the own checks), recorded in
 [runs/release_1_0.rst](runs/release_1_0.rst). "own" marks the project's own
@@ -108,13 +120,13 @@ listed, not waived.
   frozen RTL. The worst path (draw intake adder) did not change; the
   placement did. Repair with 40 ps of margin gave +40.3 ps for 1,700 more
   cells and a worse utilization, and was not taken (`runs/closure`).
-- Hold margin: +5.5 ps at sign-off, against +7.7 ps in the closure run,
-  whose margin rested on the hold buffers that pushed the utilization over
-  its target. The worst end is a write-data pin of mask bank 10, where the
-  sign-off reads the memory clock 2.4 ps later than the flow. A route hold
-  margin of 11 ps gave +7.6 ps at 56.34% in a trial that came too late for
-  this release (`runs/hold_to_margin`). Flat timing at the top may read
-  hold inside the block a few ps lower.
+- Hold margin of release 1.0: +5.5 ps at sign-off, against +7.7 ps in the
+  closure run, whose margin rested on the hold buffers that pushed the
+  utilization over its target. The worst end is a write-data pin of mask
+  bank 10, where the sign-off reads the memory clock 2.4 ps later than the
+  flow. Main's route hold margin of 11 ps gives +7.6 ps at 56.34% (run
+  `closure_3`), which no release run has covered yet. Flat timing at the
+  top may read hold inside the block a few ps lower.
 - The scan capture simulation is random (256 captures); the structural
   comparator check is the exact one. The scan and memory-test simulations
   of the netlist have no delays, so they show no hold problem from clock
