@@ -5,9 +5,10 @@ set scan_clocks 1
 set driven_inputs [all_inputs]
 source [file join [file dirname [info script]] clocks.sdc]
 
-# Capture holds test mode high and scan enable low.
+# Capture holds test mode high. Scan enable is left free, so that its
+# buffer tree to every scan flop and the switch between shift and capture are
+# timed against the 10 ns clocks with the test ports' budget.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports test_scan_en]
 
 source [file join [file dirname [info script]] ports.sdc]
 

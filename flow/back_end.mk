@@ -78,3 +78,16 @@ memory-leads:
 	LEADS_NETLIST=$(LEADS_NETLIST) LEADS_SPEF=$(LEADS_SPEF) python3 scripts/memory_leads.py \
 	  --log $(BUILD_DIR)/memory_leads/log.txt --memories 20 --low 60 --high 80 --inputs $(LEADS_NETLIST) $(LEADS_SPEF) \
 	  -- sta -no_init -no_splash -threads $(THREADS) -exit scripts/memory_leads.tcl
+
+# Scan enable tree in capture mode at SS and FF on the final netlist and its
+# extraction (make scan-enable). SCAN_ENABLE_SDC may name a damaged copy of the
+# capture constraints, to see the check fail.
+SCAN_ENABLE_NETLIST ?= $(BUILD_DIR)/final/kembs_crs.v
+SCAN_ENABLE_SPEF ?= $(BUILD_DIR)/final/kembs_crs.spef
+SCAN_ENABLE_SDC ?= constraints/capture.sdc
+
+.PHONY: scan-enable
+scan-enable:
+	python3 scripts/scan_enable.py --netlist $(SCAN_ENABLE_NETLIST) --spef $(SCAN_ENABLE_SPEF) \
+	  --sdc $(SCAN_ENABLE_SDC) --log-dir $(BUILD_DIR)/scan_enable \
+	  -- sta -no_init -no_splash -threads $(THREADS) -exit scripts/scan_enable.tcl

@@ -79,6 +79,7 @@ step comparator_reach make comparator-reach
 step memory_test python3 tests/bist/run.py
 step memory_test_netlist make memory-test-netlist
 step memory_leads make memory-leads
+step scan_enable make scan-enable
 step model_compare make model-compare
 step reset_x make xcheck
 step floorplan_rules python3 scripts/check_floorplan.py "$final"

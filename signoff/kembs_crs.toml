@@ -175,6 +175,13 @@ needs = ["build/final/kembs_crs.v", "build/final/kembs_crs.spef"]
 release = true
 
 [[fault]]
+name = "scan_enable_held"
+patch = "tests/faults/scan_enable_held.patch"
+command = "make scan-enable THREADS=2"
+says = "scan enable untimed"
+needs = ["build/final/kembs_crs.v", "build/final/kembs_crs.spef"]
+
+[[fault]]
 name = "strip_winding"
 patch = "tests/faults/strip_winding.patch"
 command = "make model-compare"
