@@ -127,7 +127,7 @@ needs = ["build/final/kembs_crs.v"]
 
 [[fault]]
 name = "macro_read_to_fail_flop"
-build = "python3 tests/faults/tie_pin.py build/final/kembs_crs.v 'mask_store.banks[0].collar.fail' D '_074900_/A3' --out build/final/kembs_crs.v"
+build = "python3 tests/faults/tie_pin.py build/final/kembs_crs.v 'mask_store.banks[0].collar.fail' D 'net:mask_store.banks[0].collar.macro_rdata[63]' --out build/final/kembs_crs.v"
 command = "make comparator-reach"
 says = "mask_store.banks[0].collar.ram.sram.macro.rd_out[63] reaches"
 needs = ["build/final/kembs_crs.v"]

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Deliberate test bug: reconnects one pin of one instance in a copy of a netlist.
 
-The pin is tied to 0 or 1, or moved to the net on a pin of another instance
-(given as INSTANCE/PIN).
+The pin is tied to 0 or 1, moved to the net on a pin of another instance
+(given as INSTANCE/PIN), or moved to a net named in the netlist (net:NAME).
 """
 
 import argparse
@@ -28,13 +28,18 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("instance", help="instance name without the escape, such as mask_store.banks[5].collar.fail")
     parser.add_argument("pin")
-    parser.add_argument("value", help="0, 1 or INSTANCE/PIN")
+    parser.add_argument("value", help="0, 1, INSTANCE/PIN or net:NAME")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     text = open(args.netlist).read()
     if args.value in ("0", "1"):
         connection = f"1'b{args.value}"
+    elif args.value.startswith("net:"):
+        net = args.value[len("net:"):]
+        connection = net if re.fullmatch(r"[A-Za-z_]\w*", net) else f"\\{net} "
+        if not re.search(re.escape(connection.strip()) + r"(?=[\s,)}])", text):
+            sys.exit(f"error: no net {net} in {args.netlist}")
     else:
         other, _, other_pin = args.value.rpartition("/")
         start, end = find_instance(text, other)
