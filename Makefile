@@ -9,8 +9,8 @@ include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-# views.sdc serves only the timing models, and flow/views.mk hashes it itself
-CONSTRAINTS := $(sort $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc)))
+# views.sdc and views_*.sdc serve only the timing models, and flow/views.mk hashes them itself
+CONSTRAINTS := $(sort $(filter-out constraints/views.sdc constraints/views_%.sdc,$(wildcard constraints/*.sdc)))
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl
 
 .PHONY: all synth floorplan pdn swap place place-checked repair picture check-floorplan timing-modes ci signoff clean

@@ -11,9 +11,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the routed block into ``build/views/``
-and checks them with ``scripts/check_views.py``. Each timing model, and the
-abstract with the functional constraints, is written in a layout session of
-its own by ``flow/views.tcl``. A session loads one corner only, reads the
+and checks them with ``scripts/check_views.py``. Each timing model, each
+mode's constraints and the abstract are written in a layout session of their
+own by ``flow/views.tcl``. A session loads one corner only, reads the
 extracted parasitics of the final layout and propagates the clocks.
 
 .. list-table::
@@ -25,8 +25,15 @@ extracted parasitics of the final layout and propagates the clocks.
      - abstract with pins and obstructions
    * - ``kembs_crs_SS.lib``, ``kembs_crs_TT.lib``, ``kembs_crs_FF.lib``
      - port timing models in functional mode, one session a corner
-   * - ``kembs_crs_func.sdc``
-     - functional constraints of the flat block, written after the clock
+   * - ``kembs_crs_shift_SS.lib``, ``kembs_crs_shift_TT.lib``,
+       ``kembs_crs_shift_FF.lib``
+     - port timing models in scan shift
+   * - ``kembs_crs_capture_SS.lib``, ``kembs_crs_capture_TT.lib``,
+       ``kembs_crs_capture_FF.lib``
+     - port timing models in scan capture
+   * - ``kembs_crs_func.sdc``, ``kembs_crs_shift.sdc``,
+       ``kembs_crs_capture.sdc``
+     - constraints of the flat block in each mode, written after the clock
        tree at SS
    * - ``kembs_crs.v``
      - routed netlist without filler cells
@@ -37,7 +44,7 @@ extracted parasitics of the final layout and propagates the clocks.
    * - ``kembs_crs.scan``
      - scan chain description, traced in the routed netlist (see Scan)
 
-The abstract and the three models are also kept in the repository under
+The abstract and the nine models are also kept in the repository under
 ``views/``. ``make views-commit`` copies them there once ``make views`` has
 passed, and the sign-off compares the kept copies with a fresh build, so a
 kept view that no longer matches the layout fails it. Their first line names
@@ -53,9 +60,15 @@ fails on any of the following.
 * A routing layer from M1 to M9 is left open over the core rows or over any
   of the 20 macros.
 * ``VDD`` or ``VSS`` lacks a pin shape for one of its M8 or M9 straps.
-* An arc of a model names another clock than the port's own, a timed input
-  lacks a setup or a hold check, or a timed output lacks its clock-to-output
-  arc.
+* A model of any mode is missing or has another library name than its file.
+* An arc of a model names another clock than the port's in that mode (see
+  Models of the test modes), a timed input lacks a setup or a hold check on
+  one of its clocks, or a timed output lacks its clock-to-output arc. The
+  timed ports are those with a delay in the mode's constraints, less the
+  ports held by case analysis, which must have no arc at all.
+* ``rst_n`` or ``apb_presetn`` has a setup or hold arc, or lacks recovery
+  or removal on one of its clocks.
+* A clock-to-output delay of a mode does not fall from SS to TT to FF.
 * The scan description names an instance that the netlist lacks, puts a
   flop in two chains, or gives a chain a length other than its flop count.
 
@@ -100,20 +113,21 @@ the block's.
 Clocks and port budgets
 -----------------------
 
-The models cover functional mode only. ``test_mode`` and ``test_scan_en``
-are held low and the collar select is held at functional. ``clk`` runs at
+The functional models hold ``test_mode`` and ``test_scan_en`` low and the
+collar select at functional. The models of the test modes are described in
+their own section below. ``clk`` runs at
 1,111 ps (900 MHz) with 33 ps of setup and 8 ps of hold uncertainty.
 ``apb_pclk`` runs at 10 ns and is asynchronous to ``clk``. Cell and net
 delays carry a 5% derate each way. The SS model is at 0.63 V and 100 C, TT
 at 0.70 V and 25 C and FF at 0.77 V and 0 C. The memories have one typical
 model, which serves every corner with a 10% derate, and there is one
-extraction, so the three models share their parasitics and differ in the
-cells only.
+extraction, so the three corners of a mode share their parasitics and
+differ in the cells only.
 
 The block was closed to the budgets below. Minimum delays are 0. Every
 delay counts from the mean clock arrival at the block's registers, not from
 the clock port. Data inputs are driven by ``BUFx4_ASAP7_75t_R`` and every
-output carries 10 fF. The models are written from
+output carries 10 fF. The functional models are written from
 ``constraints/views.sdc``, which puts no driving cell on ``clk`` and
 ``apb_pclk``, because the model would otherwise count the clock port's
 driver into every arc.
@@ -152,22 +166,25 @@ driver into every arc.
      - 444
      - 444
 
-Every arc of a port in the models names the clock of this table and no
-other. The models give the clock tree latency of both clocks, and the top's
+Every arc of a port in the functional models names the clock of this table
+and no other. The models give the clock tree latency of both clocks, and the top's
 tree must allow for it. The memories are clocked 60 to 80 ps ahead of the
 registers that drive them, so the register tree starts one buffer after the
 ``clk`` port.
 
-The model writer has no recovery or removal type. The release of ``rst_n``
-at the first stages of the core reset synchronizer is therefore written as
-``setup_rising`` and ``hold_rising`` on ``clk``, and that of ``apb_presetn``
-at the APB reset synchronizer as ``setup_rising`` and ``hold_rising`` on
-``apb_pclk``. The ``rst_n`` checks also cover the paths through the
-synchronizer's test bypass into the synchronous resets, which carry data
-only with ``test_mode`` high. The top must read these two pairs of arcs as
-recovery and removal of an asynchronous reset.
+The release of ``rst_n`` at the first stages of the core reset synchronizer
+is checked by ``recovery_rising`` and ``removal_rising`` on ``clk``, and
+that of ``apb_presetn`` at the APB reset synchronizer by the same pair on
+``apb_pclk``. The model writer has no recovery or removal type and writes
+these checks as setup and hold, so ``make views`` rewrites the timing type of
+the arcs of these two pins with ``scripts/release_arcs.py`` as soon as each
+model is written, and leaves every figure as it was. The ``rst_n`` checks
+also cover the paths through the synchronizer's test bypass into the
+synchronous resets, which carry data only with ``test_mode`` high. These
+paths give the ``rst_n`` arcs fall constraints as well as rise constraints,
+and a timer applies both.
 
-* The assertion of either reset needs no timing.
+* The assertion of either reset needs no timing of its own.
 * A top that releases the reset from a flop in the block's own clock (the
   table's) must meet the arcs as they stand.
 * A top that releases it from another clock, or from a pad, may cut the
@@ -184,22 +201,97 @@ explicitly.
 * With ``test_mode`` low, ``rst_n`` reaches the APB side only through the
   ``clk`` synchronizer. The path from the port through the test bypass into
   ``apb.core_reset_sync`` cannot be sensitized, so the recovery and removal
-  checks of that synchronizer are disabled in the models.
+  checks of that synchronizer are disabled in the functional models.
 * ``test_scan_in[0]`` feeds only the scan input of the first ``apb_pclk``
   flop of chain 0, which ``test_scan_en`` low deselects. It has no arc in
-  the models. In shift it is sampled on ``apb_pclk`` (see Scan).
+  the functional models. In the test modes it is sampled on ``apb_pclk``
+  (see Models of the test modes).
 
-``test_mode`` and ``test_scan_en`` have no arcs either, since the models
-hold them by case analysis. The other 15 ``test_scan_in`` bits keep setup
-and hold on ``clk``, which only matter in shift.
+``test_mode`` and ``test_scan_en`` have no arcs either, since the
+functional models hold them by case analysis. The other 15 ``test_scan_in`` bits keep setup
+and hold on ``clk``, which only matter in the test modes.
 
 59 input bits have no load and so no arcs: ``draw_data[127:99]`` and
 ``apb_paddr[1:0]``, which the interface reserves or ignores, and
 ``apb_pwdata[31:4]``, since no register has a writable field there.
 
-``kembs_crs_func.sdc`` names inner register pins as the reference of the
-port delays, so it applies to the flat netlist only. At the top, use the
-Liberty models.
+The mode constraints (``kembs_crs_func.sdc`` and the two of the test modes)
+name inner register pins as the reference of the port delays, so they apply
+to the flat netlist only. At the top, use the Liberty models.
+
+Models of the test modes
+------------------------
+
+In shift and capture both clocks run at 10 ns in phase, and every port has
+40% of the period (4,000 ps) as its input or output delay on its clock.
+``test_mode`` is held high by case analysis in both test modes and low in
+functional mode, so it is timed in no mode and has no arc in any model. The
+top must treat it as a static pin. The models are written from
+``constraints/views_shift.sdc`` and ``constraints/views_capture.sdc``, which
+match the sign-off modes except that the clock ports have no driving cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - models (library name as file name)
+     - held by case analysis
+   * - functional
+     - ``kembs_crs_SS``, ``kembs_crs_TT``, ``kembs_crs_FF``
+     - ``test_mode`` and ``test_scan_en`` low, collar select at functional
+   * - scan shift
+     - ``kembs_crs_shift_SS``, ``kembs_crs_shift_TT``,
+       ``kembs_crs_shift_FF``
+     - ``test_mode`` and ``test_scan_en`` high
+   * - scan capture
+     - ``kembs_crs_capture_SS``, ``kembs_crs_capture_TT``,
+       ``kembs_crs_capture_FF``
+     - ``test_mode`` high
+
+The model writer names as related pin the clock of the register that
+captures a port, whatever clock the port's delay was given on. Most ports
+keep the clock of the port budget table in every mode. The exceptions are
+these, and the checker holds every model to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional
+     - shift
+     - capture
+   * - ``test_mode``
+     - none
+     - none
+     - none
+   * - ``test_scan_en``
+     - none
+     - none
+     - setup and hold on ``clk`` and ``apb_pclk``
+   * - ``test_scan_in[0]``
+     - none
+     - setup and hold on ``apb_pclk``
+     - setup and hold on ``apb_pclk``
+   * - ``rst_n``
+     - recovery and removal on ``clk``
+     - recovery and removal on ``clk`` and ``apb_pclk``
+     - recovery and removal on ``clk`` and ``apb_pclk``
+
+Chain 0 starts with 57 flops on ``apb_pclk``, so ``test_scan_in[0]`` is
+checked on that clock. Because the clocks are in phase in both test modes,
+the tester drives it with the other scan inputs. In capture, scan enable
+reaches the scan flops of both domains, and its switch between shift and
+capture must meet both sets of checks. With ``test_mode`` high the reset
+synchronizers are bypassed, so ``rst_n`` reaches the APB side directly and
+is checked on ``apb_pclk`` as well.
+
+The capture constraints bound the crossings between the clocks with
+exceptions given with ``-to``, and the model writer leaves them out (shift
+has none). The arcs of ``test_scan_en`` and ``rst_n`` on ``apb_pclk`` are
+therefore same-edge checks. Their setup and recovery checks fall on the next
+10 ns edge, where the sign-off bounds the path to one period, and their hold
+and removal checks are ones that the sign-off does not make. The models are
+thus stricter than the block's own constraints, never looser.
 
 Scan
 ----
@@ -242,10 +334,12 @@ A test runs as follows.
 2. Shift with ``test_scan_en`` high, pulsing ``clk`` and ``apb_pclk``
    together, at 100 MHz or slower. Each test port has 40% of the 10 ns
    period as its budget on ``clk``, and ``test_scan_in[0]`` is sampled on
-   ``apb_pclk``, which is pulsed in phase.
+   ``apb_pclk``, which is pulsed in phase. The shift models time the test
+   ports in this step (see Models of the test modes).
 3. For each capture cycle, drive ``test_scan_en`` low and pulse either
    ``clk`` or ``apb_pclk``, never both. The crossings between the two
-   domains are not timed as same-edge paths.
+   domains are not timed as same-edge paths. The capture models time the
+   switch of ``test_scan_en`` against both clocks.
 4. Raise ``test_scan_en`` and shift out while the next pattern shifts in.
 
 Shifting never writes a memory, because the collars hold its enables low

@@ -4,8 +4,12 @@
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_SOURCE ?= $(BUILD_DIR)/final
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/kembs_crs,.lef _func.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v .spef .gds .scan)
-COMMITTED_VIEWS := $(addprefix kembs_crs,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+TEST_MODES := shift capture
+VIEW_MODELS := $(VIEW_CORNERS) $(foreach mode,$(TEST_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+TEST_MODE_SDC := $(foreach mode,$(TEST_MODES),$(VIEWS_DIR)/kembs_crs_$(mode).sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/kembs_crs,.lef _func.sdc $(foreach model,$(VIEW_MODELS),_$(model).lib) .v .spef .gds .scan) \
+  $(TEST_MODE_SDC)
+COMMITTED_VIEWS := $(addprefix kembs_crs,.lef $(foreach model,$(VIEW_MODELS),_$(model).lib))
 
 .PHONY: views views-commit clean-views
 
@@ -20,13 +24,19 @@ define view_session
 endef
 
 $(VIEWS_DIR)/inputs.sha256: FORCE $(VIEWS_SOURCE)/kembs_crs.odb
-	$(call inputs_hash,$(VIEWS_SOURCE)/kembs_crs.odb $(VIEWS_SOURCE)/kembs_crs.spef $(sort $(CONSTRAINTS) constraints/views.sdc) flow/settings/common.tcl flow/views.tcl)
+	$(call inputs_hash,$(VIEWS_SOURCE)/kembs_crs.odb $(VIEWS_SOURCE)/kembs_crs.spef $(sort $(CONSTRAINTS) $(wildcard constraints/views*.sdc)) flow/settings/common.tcl flow/views.tcl scripts/release_arcs.py)
 
 $(VIEWS_DIR)/kembs_crs.lef $(VIEWS_DIR)/kembs_crs_func.sdc &: $(VIEWS_DIR)/inputs.sha256
 	$(call view_session,abstract)
 
+$(TEST_MODE_SDC): $(VIEWS_DIR)/kembs_crs_%.sdc: $(VIEWS_DIR)/inputs.sha256
+	$(call view_session,$*)
+
+# The model writer has no recovery or removal type, so each model has its
+# reset release arcs rewritten as soon as it is written.
 $(VIEWS_DIR)/kembs_crs_%.lib: $(VIEWS_DIR)/inputs.sha256
 	$(call view_session,$*)
+	python3 scripts/release_arcs.py $@
 
 # netlist without fill, parasitics and layout, copied so that the set stays whole
 $(VIEWS_DIR)/kembs_crs.v $(VIEWS_DIR)/kembs_crs.spef: $(VIEWS_DIR)/inputs.sha256
@@ -52,4 +62,4 @@ views-commit: views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 clean-views:
-	rm -rf $(VIEWS_DIR) $(addprefix $(BUILD_DIR)/views_work/,SS TT FF abstract scan)
+	rm -rf $(VIEWS_DIR) $(addprefix $(BUILD_DIR)/views_work/,$(VIEW_MODELS) $(TEST_MODES) abstract scan)

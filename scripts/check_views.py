@@ -15,19 +15,37 @@ MACROS = {"fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32"}
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
 PIN_TOLERANCE = 0.5
 FILL_CELL = re.compile(r"^\s*FILLER\w*_ASAP7_75t_\w+\s", re.M)
-SETUP_CHECKS = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
-HOLD_CHECKS = {"hold_rising", "hold_falling", "removal_rising", "removal_falling"}
+MODES = ["func", "shift", "capture"]
+SETUP_CHECKS = {"setup_rising", "setup_falling"}
+HOLD_CHECKS = {"hold_rising", "hold_falling"}
+RECOVERY_CHECKS = {"recovery_rising", "recovery_falling"}
+REMOVAL_CHECKS = {"removal_rising", "removal_falling"}
 OUTPUT_ARCS = {"rising_edge", "falling_edge"}
+RESET_PINS = {"rst_n", "apb_presetn"}
 
-# Inputs that the models leave without arcs: test_scan_in[0] reaches only the
-# apb_pclk head of scan chain 0, which constraints/views.sdc cuts in
-# functional mode.
-CUT_INPUTS = {"test_scan_in[0]"}
+# Inputs that a mode's model leaves without arcs: in functional mode
+# test_scan_in[0] reaches only the apb_pclk head of scan chain 0, which
+# constraints/views.sdc cuts.
+CUT_INPUTS = {"func": {"test_scan_in[0]"}, "shift": set(), "capture": set()}
+
+# Ports whose arcs name other clocks than their own in a test mode, as
+# Kembs-CRS integration notes give them. Chain 0 starts on apb_pclk, scan
+# enable reaches scan flops of both clocks in capture, and the bypassed reset
+# synchronizers pass rst_n to the APB side.
+TEST_CLOCKS = {
+    "shift": {"test_scan_in[0]": {"apb_pclk"}, "rst_n": {"clk", "apb_pclk"}},
+    "capture": {"test_scan_in[0]": {"apb_pclk"}, "test_scan_en": {"clk", "apb_pclk"}, "rst_n": {"clk", "apb_pclk"}},
+}
 
 
 # clock of each port, as Kembs-CRS interface gives it
 def own_clock(port):
     return "apb_pclk" if port.startswith("apb_") else "clk"
+
+
+# clocks that a port's arcs name in a mode
+def mode_clocks(mode, port):
+    return TEST_CLOCKS.get(mode, {}).get(port, {own_clock(port)})
 
 
 # edge of each signal pin, as the floorplan puts them
@@ -506,8 +524,15 @@ def check_scan(path, netlist, ports):
     print("scan: %d chains of %d to %d flops, %d flops in all" % (len(chains), min(lengths, default=0), max(lengths, default=0), len(seen)))
 
 
-def check_liberty(path, corner, ports, clocks, inputs, outputs):
+def model_name(mode, corner):
+    return "%s_%s" % (DESIGN, corner) if mode == "func" else "%s_%s_%s" % (DESIGN, mode, corner)
+
+
+def check_liberty(path, mode, corner, ports, clocks, inputs, outputs):
     library = parse_liberty(path)
+    name_of_model = model_name(mode, corner)
+    if library.args != [name_of_model]:
+        fail("%s: library %s, not %s" % (path, " ".join(library.args), name_of_model))
     pins = liberty_pins(library, path)
     for name in sorted(set(ports) - set(pins)):
         fail("%s: no pin for port %s" % (path, name))
@@ -520,8 +545,9 @@ def check_liberty(path, corner, ports, clocks, inputs, outputs):
         if name in pins and not pins[name]["clock"]:
             fail("%s: clock port %s not marked as clock" % (path, name))
 
-    # Every arc of a port names its own clock, and every timed port has its
-    # setup and hold checks or its clock-to-output arc.
+    # Every arc of a port names one of its clocks in this mode, and every
+    # timed port has its checks or its clock-to-output arc on each of them.
+    # The reset pins carry recovery and removal in place of setup and hold.
     checked = 0
     for name, pin in sorted(pins.items()):
         if name in clocks:
@@ -529,27 +555,37 @@ def check_liberty(path, corner, ports, clocks, inputs, outputs):
                 if related not in (name, ""):
                     fail("%s: clock %s has a %s arc on %s" % (path, name, kind, related))
             continue
-        for related, kind in pin["arcs"]:
-            if related != own_clock(name):
-                fail("%s: %s has a %s arc on %s, not on its own clock %s" % (path, name, kind, related or "no pin", own_clock(name)))
-        kinds = {kind for related, kind in pin["arcs"] if related == own_clock(name)}
-        if name in CUT_INPUTS or (name not in inputs and name not in outputs):
+        wanted = mode_clocks(mode, name)
+        for related in sorted({related for related, _ in pin["arcs"]} - wanted):
+            kinds = sorted({kind for other, kind in pin["arcs"] if other == related})
+            fail("%s: %s has %s on %s, not on %s" % (path, name, ", ".join(kinds), related or "no pin", " or ".join(sorted(wanted))))
+        if name in CUT_INPUTS[mode] or (name not in inputs and name not in outputs):
             if pin["arcs"]:
-                fail("%s: %s should have no arc in functional mode, has %d" % (path, name, len(pin["arcs"])))
+                fail("%s: %s should have no arc in %s mode, has %d" % (path, name, mode, len(pin["arcs"])))
             continue
-        if name in inputs:
-            if not kinds & SETUP_CHECKS or not kinds & HOLD_CHECKS:
-                fail("%s: timed input %s lacks a setup or hold check on %s (has %s)" % (
-                    path, name, own_clock(name), ", ".join(sorted(kinds)) or "none"))
-        elif not kinds & OUTPUT_ARCS:
-            fail("%s: timed output %s has no clock-to-output arc on %s" % (path, name, own_clock(name)))
+        for clock in sorted(wanted):
+            kinds = {kind for related, kind in pin["arcs"] if related == clock}
+            if name in RESET_PINS:
+                if kinds & (SETUP_CHECKS | HOLD_CHECKS):
+                    fail("%s: reset %s has %s on %s, which must be recovery and removal" % (
+                        path, name, ", ".join(sorted(kinds & (SETUP_CHECKS | HOLD_CHECKS))), clock))
+                if not kinds & RECOVERY_CHECKS or not kinds & REMOVAL_CHECKS:
+                    fail("%s: timed reset %s lacks a recovery or removal check on %s (has %s)" % (
+                        path, name, clock, ", ".join(sorted(kinds)) or "none"))
+            elif name in inputs:
+                if not kinds & SETUP_CHECKS or not kinds & HOLD_CHECKS:
+                    fail("%s: timed input %s lacks a setup or hold check on %s (has %s)" % (
+                        path, name, clock, ", ".join(sorted(kinds)) or "none"))
+            elif not kinds & OUTPUT_ARCS:
+                fail("%s: timed output %s has no clock-to-output arc on %s" % (path, name, clock))
         checked += 1
-    for name in ("rst_n", "apb_presetn"):
+    for name in sorted(RESET_PINS | set(TEST_CLOCKS.get(mode, {}))):
         if name in pins:
-            print("%s: %s checked by %s on %s" % (corner, name, ", ".join(sorted({kind for _, kind in pins[name]["arcs"]})) or "nothing",
-                                                  ",".join(sorted({related for related, _ in pins[name]["arcs"]}))))
-    print("%s: %d pins, %d timed ports checked for arcs, nominal %s V %s C" % (
-        corner, len(pins), checked, library.attributes.get("nom_voltage"), library.attributes.get("nom_temperature")))
+            print("%s %s: %s checked by %s on %s" % (mode, corner, name,
+                                                    ", ".join(sorted({kind for _, kind in pins[name]["arcs"]})) or "nothing",
+                                                    ",".join(sorted({related for related, _ in pins[name]["arcs"]})) or "no clock"))
+    print("%s %s: %d pins, %d timed ports checked for arcs, nominal %s V %s C" % (
+        mode, corner, len(pins), checked, library.attributes.get("nom_voltage"), library.attributes.get("nom_temperature")))
     return {name: clock_to_output(pins[name]) for name in outputs if name in pins}
 
 
@@ -562,16 +598,23 @@ def main():
     base = os.path.join(options.views, DESIGN)
     lef = base + ".lef"
     netlist = base + ".v"
-    constraints = base + "_func.sdc"
-    libraries = {corner: "%s_%s.lib" % (base, corner) for corner in CORNERS}
     scan = base + ".scan"
-    views = [lef, netlist, constraints, base + ".spef", base + ".gds", scan] + list(libraries.values())
+    constraints = {mode: "%s_%s.sdc" % (base, mode) for mode in MODES}
+    libraries = {(mode, corner): os.path.join(options.views, model_name(mode, corner) + ".lib")
+                 for mode in MODES for corner in CORNERS}
+    views = [lef, netlist, base + ".spef", base + ".gds", scan]
     if not check_present(views):
         return 1
     if not options.def_path:
         fail("no --def given, so the abstract can't be held to the layout")
         return 1
 
+    # A mode whose constraints or models are missing is checked as far as it can be.
+    present_constraints = {mode for mode in MODES if check_present([constraints[mode]])}
+    present_libraries = {key for key, path in libraries.items() if check_present([path])}
+    views += [constraints[mode] for mode in present_constraints] + [libraries[key] for key in present_libraries]
+
+    delays = {}
     try:
         ports, connected, fills = read_netlist(netlist)
         if fills:
@@ -586,36 +629,41 @@ def main():
                 fail("%s.gds: no GDSII header" % base)
         check_lef(lef, ports, read_def(options.def_path))
         check_scan(scan, netlist, ports)
-        clocks, inputs, outputs = read_constraints(constraints)
-        for name in sorted((inputs | outputs) - set(ports)):
-            fail("%s: port %s is no port of the netlist" % (constraints, name))
-        unconnected = (inputs | outputs) - connected
-        inputs &= connected
-        outputs &= connected
-        print("constraints: clocks %s, %d timed inputs, %d timed outputs, %d unconnected ports with delays left out" % (
-            " ".join(sorted(clocks)), len(inputs), len(outputs), len(unconnected)))
-        delays = {corner: check_liberty(path, corner, ports, clocks, inputs, outputs)
-                  for corner, path in libraries.items()}
+        for mode in MODES:
+            if mode not in present_constraints:
+                continue
+            clocks, inputs, outputs = read_constraints(constraints[mode])
+            for name in sorted((inputs | outputs) - set(ports)):
+                fail("%s: port %s is no port of the netlist" % (constraints[mode], name))
+            unconnected = (inputs | outputs) - connected
+            inputs &= connected
+            outputs &= connected
+            print("%s constraints: clocks %s, %d timed inputs, %d timed outputs, %d unconnected ports with delays left out" % (
+                mode, " ".join(sorted(clocks)), len(inputs), len(outputs), len(unconnected)))
+            for corner in CORNERS:
+                if (mode, corner) in present_libraries:
+                    delays[mode, corner] = check_liberty(libraries[mode, corner], mode, corner, ports, clocks, inputs, outputs)
     except (OSError, ValueError) as error:
         fail(str(error))
-        delays = {}
 
-    # Each corner's clock-to-output must fall from SS to FF, or a model was
+    # Each mode's clock-to-output must fall from SS to FF, or a model was
     # written with another corner loaded.
-    if delays:
-        for name in sorted(delays["SS"]):
-            times = [delays[corner].get(name) for corner in CORNERS]
+    for mode in MODES:
+        if not all((mode, corner) in delays for corner in CORNERS):
+            continue
+        for name in sorted(set().union(*(delays[mode, corner] for corner in CORNERS))):
+            times = [delays[mode, corner].get(name) for corner in CORNERS]
             if times == [None] * len(CORNERS):
                 continue
             if None in times:
-                fail("%s: clock-to-output missing at %s" % (name, CORNERS[times.index(None)]))
+                fail("%s mode: %s clock-to-output missing at %s" % (mode, name, CORNERS[times.index(None)]))
             elif not times[0] > times[1] > times[2]:
-                fail("%s: clock-to-output %s ps at %s" % (name, "/".join("%g" % time for time in times), "/".join(CORNERS)))
+                fail("%s mode: %s clock-to-output %s ps at %s" % (mode, name, "/".join("%g" % time for time in times), "/".join(CORNERS)))
 
     if failures:
         print("check_views: FAIL, %d problems" % len(failures))
         return 1
-    print("check_views: PASS, %d views" % len(views))
+    print("check_views: PASS, %d views, %d models in %d modes" % (len(views), len(present_libraries), len(MODES)))
     return 0
 
 
