@@ -306,6 +306,10 @@ class CrsModel:
         self.next_base = (self.next_base + words) % RING_WORDS
         early = self.early.pop(state.number, None)
         if early is not None:
+            # Records stored ahead of a list or empty draw are never walked, so they are surplus
+            # once its descriptor is in.
+            if early.segments and not item.has_segments:
+                self.error |= ERROR_SURPLUS_RECORD
             state.written = early.written
             state.epochs = early.epochs
             state.segments = early.segments
@@ -343,7 +347,7 @@ class CrsModel:
         state = self.state_of(self.owner(tag))
         known = state.number < len(self.draws)
         refused = known and not state.draw.has_segments
-        if refused or len(state.segments) >= SEG_RECORDS:
+        if refused or state.last_record or len(state.segments) >= SEG_RECORDS:
             self.error |= ERROR_SURPLUS_RECORD
             state.dropped += 1
             return

@@ -205,6 +205,81 @@ def test_dropped_record_credits():
     assert [(c.tag, c.segments) for c in model.credits] == [(1, 1), (1, 1), (1, 2)]
 
 
+def test_records_ahead_of_descriptor():
+    # the error waits for the descriptor, and only a list, reserved or empty draw raises it
+    draws = [
+        (m.Draw(topology=m.LIST, prim_count=4, inst_count=2), m.ERROR_SURPLUS_RECORD),
+        (m.Draw(topology=m.RESERVED_TOPOLOGY, prim_count=4, inst_count=2),
+         m.ERROR_SURPLUS_RECORD | m.ERROR_TOPOLOGY),
+        (m.Draw(topology=m.STRIP, prim_count=0, inst_count=3), m.ERROR_SURPLUS_RECORD),
+        (m.Draw(topology=m.FAN, prim_count=6, inst_count=0), m.ERROR_SURPLUS_RECORD),
+        (m.Draw(topology=m.STRIP, prim_count=4, inst_count=1), 0),
+    ]
+    for draw, error in draws:
+        model = m.CrsModel()
+        model.segment(0, 0, 0x40, False)
+        model.segment(0, 2, 0x80, True)
+        assert model.error == 0
+        model.draw_port(draw.encode())
+        assert model.error == error, (draw, model.error)
+        model.survivor(0, 0, 0, 0)
+        model.retire()
+        assert [(c.words, c.segments) for c in model.credits] == [(1, 2)]
+
+
+def test_record_for_next_draw_of_tag():
+    # the record meets draw 0's tag credit going back, so it belongs to draw 32, a list
+    model = m.CrsModel()
+    for _ in range(m.WINDOW):
+        model.draw_port(m.Draw(topology=m.LIST, prim_count=1, inst_count=1).encode())
+    for tag in range(m.WINDOW):
+        model.survivor(tag, tag, 0, 0)
+    model.retire()
+    model.segment(0, 0, 0, True)
+    assert model.error == 0
+    model.draw_port(m.Draw(topology=m.LIST, prim_count=1, inst_count=1).encode())
+    assert model.error == m.ERROR_SURPLUS_RECORD
+    model.survivor(0, m.WINDOW, 0, 0)
+    model.retire()
+    assert [c.segments for c in model.credits] == [0] * m.WINDOW + [1]
+
+
+def test_record_after_last():
+    # dropped, and its credit still goes back with the draw
+    model = m.CrsModel()
+    model.draw_port(m.Draw(topology=m.STRIP, prim_count=4, inst_count=1).encode())
+    model.survivor(0, 0, 0b1111, 0)
+    model.segment(0, 0, 100, True)
+    model.segment(0, 2, 200, False)
+    assert model.error == m.ERROR_SURPLUS_RECORD
+    model.retire()
+    offsets = [(p.index0, p.index1, p.index2) for p in model.output]
+    assert offsets == [(100, 101, 102), (102, 101, 103), (102, 103, 104), (104, 103, 105)]
+    assert [(c.tag, c.segments) for c in model.credits] == [(1, 2)]
+
+
+def test_record_after_last_ahead_of_descriptor():
+    # with one tag, draw 1 takes the tag once draw 0 retires
+    model = m.CrsModel(window=1)
+    model.segment(0, 0, 100, True)
+    model.segment(0, 2, 200, True)
+    assert model.error == m.ERROR_SURPLUS_RECORD
+    model.draw_port(m.Draw(topology=m.STRIP, prim_count=4, inst_count=1).encode())
+    model.survivor(0, 0, 0b1100, 0)
+    model.retire()
+    assert [p.index0 for p in model.output] == [102, 104]
+
+    model.error = 0
+    model.segment(0, 0, 300, False)
+    model.segment(0, 2, 400, True)
+    model.draw_port(m.Draw(topology=m.STRIP, prim_count=4, inst_count=1).encode())
+    model.survivor(0, 1, 0b1100, 0)
+    model.retire()
+    assert model.error == 0
+    assert [p.index0 for p in model.output] == [102, 104, 400, 402]
+    assert [c.segments for c in model.credits] == [2, 2]
+
+
 def test_surplus_record_credit():
     model = m.CrsModel()
     model.draw_port(m.Draw(topology=m.STRIP, prim_count=300, inst_count=1).encode())

@@ -20,11 +20,17 @@ def model_stream(model_module, cases):
     model = m.CrsModel()
     bases = []
     base = 0
+    errors = {}
     for number, line in enumerate(cases.read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
         kind = fields[0]
+
+        # ERROR is sticky, so it is cleared around each transfer to see which bits that transfer raised
+        earlier_error = model.error
+        model.error = 0
+        owner = None
         if kind == "marker" and len(fields) == 1:
             accepted = model.draw_port(m.marker_bits())
         elif kind == "draw" and len(fields) == 7:
@@ -33,31 +39,43 @@ def model_stream(model_module, cases):
             bases.append(base)
             base = (base + min(draw.words, m.RING_WORDS)) % m.RING_WORDS
             accepted = model.draw_port(draw.encode())
+            owner = len(bases) - 1
         elif kind == "word" and len(fields) == 5:
             d, w = int(fields[1]), int(fields[2])
             offset = (bases[d] if d < len(bases) else base) + w
+            owner = model.owner(d % m.WINDOW)
             model.survivor(d % m.WINDOW, offset % m.RING_WORDS, int(fields[3], 16), int(fields[4]))
             accepted = True
         elif kind == "record" and len(fields) == 5:
             d = int(fields[1])
+            owner = model.owner(d % m.WINDOW)
             model.segment(d % m.WINDOW, int(fields[2]), int(fields[3], 16), int(fields[4]))
             accepted = True
         else:
             raise ValueError(f"{cases}:{number}: cannot read '{line}'")
         if not accepted:
             raise ValueError(f"{cases}:{number}: the model held back '{line}'")
+        if model.error:
+            if owner is None:
+                raise ValueError(f"{cases}:{number}: '{line}' raised ERROR {model.error:#x} for no draw")
+            errors[owner] = errors.get(owner, 0) | model.error
+        model.error |= earlier_error
         model.retire()
     if model.head != len(bases):
         raise ValueError(f"the model retired {model.head} of {len(bases)} draws")
+    if any(owner >= len(bases) for owner in errors):
+        raise ValueError(f"the model raised ERROR for a draw past the last of {len(bases)}")
     lanes = [primitive.lane() for primitive in model.output]
     credits = [(credit.words, credit.segments) for credit in model.credits]
-    return lanes, credits
+    draw_errors = [errors.get(d, 0) for d in range(len(bases))]
+    return lanes, credits, draw_errors
 
 
 def mirror_stream(path):
     lanes = []
     lane_draws = []
     credits = []
+    errors = []
     end = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
@@ -68,13 +86,18 @@ def mirror_stream(path):
             if int(fields[1]) != len(credits):
                 raise ValueError(f"{path}:{number}: credit of draw {fields[1]} out of order")
             credits.append((int(fields[2]), int(fields[3])))
+        elif len(fields) == 3 and fields[0] == "error":
+            if int(fields[1]) != len(errors):
+                raise ValueError(f"{path}:{number}: ERROR bits of draw {fields[1]} out of order")
+            errors.append(int(fields[2]))
         elif len(fields) == 3 and fields[0] == "end" and end is None:
             end = (int(fields[1]), int(fields[2]))
         else:
             raise ValueError(f"{path}:{number}: cannot read '{line}'")
-    if end != (len(credits), len(lanes)):
-        raise ValueError(f"{path}: closing line {end} does not match {len(credits)} draws, {len(lanes)} lanes")
-    return lanes, lane_draws, credits
+    if end != (len(credits), len(lanes)) or len(errors) != len(credits):
+        raise ValueError(f"{path}: closing line {end} does not match {len(credits)} draws, {len(lanes)} lanes "
+                         f"and ERROR bits of {len(errors)} draws")
+    return lanes, lane_draws, credits, errors
 
 
 def lane_text(m, value):
@@ -117,8 +140,8 @@ def main():
     sys.path.insert(0, str(args.model.resolve()))
     m = importlib.import_module("crs_model")
     try:
-        model_lanes, model_credits = model_stream(m, args.cases)
-        mirror_lanes, lane_draws, mirror_credits = mirror_stream(args.mirror)
+        model_lanes, model_credits, model_errors = model_stream(m, args.cases)
+        mirror_lanes, lane_draws, mirror_credits, mirror_errors = mirror_stream(args.mirror)
     except (ValueError, IndexError, KeyError, AssertionError) as problem:
         print(f"model-compare FAIL: {problem}")
         return 1
@@ -137,6 +160,9 @@ def main():
                                f"mirror {mirror_credit[0]} words and {mirror_credit[1]} records")
     if len(model_credits) != len(mirror_credits):
         differences.append(f"the model returns credits of {len(model_credits)} draws, the mirror {len(mirror_credits)}")
+    for d, (model_error, mirror_error) in enumerate(zip(model_errors, mirror_errors)):
+        if model_error != mirror_error:
+            differences.append(f"draw {d} ERROR bits: model {model_error:#x}, mirror {mirror_error:#x}")
 
     for text in differences[:SHOWN]:
         print(text)
@@ -144,7 +170,9 @@ def main():
     if differences:
         print(f"model-compare FAIL: {len(differences)} differences over {summary}")
         return 1
-    print(f"model-compare: model and mirror agree on {summary} and their credits")
+    raised = sum(1 for value in mirror_errors if value)
+    print(f"model-compare: model and mirror agree on {summary}, their credits and their ERROR bits "
+          f"({raised} draws raise ERROR)")
     return 0
 
 

@@ -131,6 +131,14 @@ def generate(seed=SEED):
         place = rng.choice([0, 0, len(transfers), rng.randint(0, len(transfers))])
         transfers.insert(place, descriptor)
 
+        # A strip or fan whose descriptor comes after its records gets a record past its last one,
+        # where the last segment is long enough for a stored copy to change the output. It goes
+        # ahead of the descriptor so that the draw is not yet complete.
+        if draw.has_segments and place == len(transfers) - 1:
+            last_prim, last_index = records[-1]
+            if draw.prim_count - last_prim >= 2:
+                transfers.insert(place, f"record {number} {last_prim + 1} {(last_index + 0x100) & m.MASK32:08x} 0")
+
         # A list or empty draw now and then gets a surplus record, which must come before the draw
         # is complete: a later one would belong to the next draw of its tag.
         if not draw.has_segments and (rng.random() < 0.3 or number in (21, 22)):

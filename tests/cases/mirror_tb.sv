@@ -1,4 +1,4 @@
-// Expected lanes and credits of the testbench's mirror, on the vectors of tests/cases
+// Expected lanes, credits and ERROR bits of the testbench's mirror, on the vectors of tests/cases
 `timescale 1ns/1ps
 
 module crs_mirror_tb;
@@ -14,6 +14,7 @@ module crs_mirror_tb;
   int record_draw [$];
   logic [31:0] record_prim [$];
   logic [31:0] record_index [$];
+  bit record_last [$];
   int unsigned words_seen [MAX_DRAWS];
 
   function automatic void stop(string message);
@@ -55,6 +56,16 @@ module crs_mirror_tb;
     traffic.draw_total = d + 1;
   endfunction
 
+  // ERROR bits a draw raises, from its dropped records and its topology. Bits 0 and 2 stay clear
+  // because the mirror stops on a missing or misplaced word and on an oversized draw.
+  function automatic logic [3:0] draw_error(int unsigned d);
+    logic [3:0] bits;
+    bits = '0;
+    bits[1] = traffic.d_extra_records[d] != 0;
+    bits[3] = traffic.d_topology[d] == RESERVED_TOPOLOGY;
+    return bits;
+  endfunction
+
   initial begin
     string cases_path;
     string out_path;
@@ -76,6 +87,7 @@ module crs_mirror_tb;
     longint v;
     longint unsigned lanes;
     bit segmented;
+    bit closed;
 
     if (!$value$plusargs("cases=%s", cases_path) || !$value$plusargs("out=%s", out_path))
       stop("give +cases=FILE and +out=FILE");
@@ -113,6 +125,7 @@ module crs_mirror_tb;
           record_draw.push_back(d);
           record_prim.push_back(32'(a));
           record_index.push_back(h32);
+          record_last.push_back(b != 0);
         end
         default: stop($sformatf("line %0d: %s", line_number, line));
       endcase
@@ -132,20 +145,22 @@ module crs_mirror_tb;
         traffic.d_stale[d] = 1'b1;
     end
 
-    // records of each draw in turn; those of a list or empty draw are dropped and counted
+    // records of each draw in turn; those of a list or empty draw, or past the last, are dropped and counted
     for (int unsigned n = 0; n < traffic.draw_total; n++) begin
       if (words_seen[n] != traffic.d_words[n])
         stop($sformatf("draw %0d has %0d words of %0d", n, words_seen[n], traffic.d_words[n]));
       segmented = (traffic.d_topology[n] == STRIP || traffic.d_topology[n] == FAN) && !traffic.draw_empty(n);
       traffic.d_seg_start[n] = traffic.records_used;
+      closed = 1'b0;
       foreach (record_draw[r]) begin
         if (record_draw[r] != int'(n))
           continue;
-        if (segmented && traffic.d_seg_count[n] < SEG_RECORDS) begin
+        if (segmented && !closed && traffic.d_seg_count[n] < SEG_RECORDS) begin
           traffic.seg_prim_store[traffic.records_used] = record_prim[r];
           traffic.seg_index_store[traffic.records_used] = record_index[r];
           traffic.records_used++;
           traffic.d_seg_count[n]++;
+          closed = record_last[r];
         end else begin
           traffic.d_extra_records[n]++;
         end
@@ -168,6 +183,7 @@ module crs_mirror_tb;
         v = traffic.next_verdict(n, v + 1);
       end
       $fdisplay(out, "credit %0d %0d %0d", n, traffic.d_words[n], traffic.d_seg_count[n] + traffic.d_extra_records[n]);
+      $fdisplay(out, "error %0d %0d", n, draw_error(n));
     end
     $fdisplay(out, "end %0d %0d", traffic.draw_total, lanes);
     $fclose(out);
