@@ -129,3 +129,4 @@ clean:
 include flow/back_end.mk
 -include flow/views.mk
 include tests/scan/reach.mk
+include flow/account.mk
