@@ -13,3 +13,5 @@ trial_route_hold_margin_11,2ff6fcf with route hold margin 11,detailed route fill
 closure_2,2ff6fcf,make signoff from a clean checkout: layout GDS views whole sign-off own checks,23.5,0,8.2,0.098,0,69623,56.30,23406
 release_1_0,82ef476 (build inputs of 2ff6fcf),make signoff at the release bars from a clean checkout: layout GDS views whole sign-off own checks,23.5,0,8.2,0.098,0,69623,56.30,23406
 closure_3,ce6dc64,make signoff from a clean checkout: layout GDS views whole sign-off own checks (route hold margin 11),23.6,0,10.9,0.098,0,69867,56.34,23424
+trial_clock_gating,55164aa with synthesis clock gating (scratch),global route,16.4,0,10.4,0.0989,not routed,60149,56.6,23514
+trial_clock_gating_8,55164aa with synthesis clock gating of 8 bits or more (scratch),global route,2.8,0,11.0,0.0984,not routed,59336,55.9,23247
