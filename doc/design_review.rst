@@ -373,3 +373,103 @@ layout.
        sign-off from a clean checkout, gave SIGNOFF PASS with +7.6 ps hold
        and +32.8 ps setup). The utilization fault ``inverters_upsized`` fails the
        check at 57.03% on layout B.
+
+Review of release 1.0 for integration
+-------------------------------------
+
+Release 1.0 was read again as a chip integrator reads a hand-off: what the
+top can budget and time from the views, and what the project's own checks
+rest on. Each finding below has its failing case, its fix and the run that
+covers it. Run ``record_1_1`` is ``make signoff SIGNOFF_FLAGS=--record`` and
+run ``release_1_1`` is ``make signoff SIGNOFF_FLAGS=--release``, each from a
+clean checkout, recorded in ``runs/release_1_1.rst``. None of these changes
+the RTL, the floorplan or the layout: the layout of ``record_1_1`` equals
+that of ``closure_3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-29
+     - ``test_scan_en`` was held by case analysis in every sign-off mode (0
+       in func, bist and capture, 1 in shift), so neither its buffer tree
+       to the 13,626 scan flops nor its switch between shift and capture
+       was timed at the test clocks, and a top had nothing to budget it
+       against.
+     - medium
+     - Capture mode leaves scan enable free. It is timed against the 10 ns
+       clocks with the test ports' budget (40% of the period on ``clk``),
+       and the flow's own constraints already leave it free at 900 MHz.
+       ``make scan-enable`` reads the tree on the routed netlist at SS and
+       FF and fails on an untimed enable pin, negative setup or hold slack,
+       or a slew over the kit's 320 ps.
+     - Sign-off slack in capture at SS, TT and FF in ``record_1_1`` and
+       ``release_1_1``. ``make scan-enable`` on that layout: every one of
+       the 13,626 enable pins timed (hold on the 57 ``apb_pclk`` flops is
+       cut by the crossing exceptions), setup +5,464.6 ps, hold +62.6 ps at
+       SS and +37.4 ps at FF, tree delay 118.7 to 350.9 ps at SS, slew
+       225.1 ps at SS and 117.4 ps at FF. Sign-off fault
+       ``scan_enable_held`` puts the case analysis back and is caught.
+   * - DR-30
+     - The timing models covered functional mode only. ``test_scan_en``
+       and ``test_scan_in[0]`` had no arcs, and no model gave the scan
+       ports against the clocks that shift them at 100 MHz.
+     - medium
+     - ``make views`` also writes models of scan shift and scan capture at
+       SS, TT and FF, each in a session of its own from constraints with no
+       driving cell on the clocks. The views check holds all nine models to
+       each mode's timed and held ports and to the clock that each port's
+       arcs name, and clock-to-output must fall from SS to FF in each mode.
+       ``doc/integration.rst`` says which model serves which mode.
+     - The new views check on the release 1.0 set: FAIL, 20 problems (six
+       missing models, two missing mode constraints, and the reset types
+       below). On the new set: PASS, 17 views, 9 models in 3 modes. Sign-off
+       rebuilt group in ``record_1_1`` and ``release_1_1``.
+   * - DR-31
+     - The models wrote the release of ``rst_n`` and ``apb_presetn`` as
+       ``setup_rising`` and ``hold_rising``, and the integration notes asked
+       the top to read them as recovery and removal.
+     - low
+     - ``scripts/release_arcs.py``, a step of ``make views``, rewrites the
+       timing type of those two pins' arcs as ``recovery_rising`` and
+       ``removal_rising`` as soon as each model is written, and leaves every
+       figure as it is. The views check fails on a reset pin with a setup
+       or hold type.
+     - The views check on the release 1.0 models: four FAIL lines a model.
+       OpenSTA reads all nine rewritten models and reports the ``rst_n``
+       and ``apb_presetn`` checks as recovery and removal. ``make views``
+       in ``record_1_1`` and ``release_1_1``.
+   * - DR-32
+     - The reference model left ``ERROR`` bit 1 clear for a segment record
+       that came ahead of a list or empty draw's descriptor, and stored and
+       walked a record that came after its draw's last, where the interface
+       specification and the RTL drop it and set bit 1. The model
+       comparison did not compare ``ERROR`` at all.
+     - low
+     - The model sets bit 1 in both cases, and the dropped record's credit
+       goes back with its draw. The comparison vectors hold eight records
+       after a draw's last, and ``make model-compare`` compares the
+       ``ERROR`` bits of each draw with those that the bench's mirror
+       derives from its counts of dropped records and its topology.
+     - Four new model tests, each failing on the old model. ``make
+       model-compare``: 66 draws, their primitives, credits and ``ERROR``
+       bits agree (24 draws raise ``ERROR``); the old model gives 102
+       differences. The RTL's ``ERROR`` register is checked by the bench's
+       ``errors`` run, not by this comparison.
+   * - DR-33
+     - The sign-off fault ``macro_read_to_fail_flop`` tied the fail flop to
+       the synthesized net ``_074900_``, whose name moves with every
+       synthesis, so the next change to synthesis would have turned the
+       fault into a crash.
+     - low
+     - The fault ties the fail flop of bank 0 to the collar's macro read
+       net ``macro_rdata[63]``, an RTL name that synthesis keeps because
+       the test-mode bypass wrapper is kept (DR-19).
+     - ``make comparator-reach`` on the damaged netlist: FAIL with
+       ``rd_out[63] reaches`` the fail flop. Faults group in
+       ``record_1_1`` and ``release_1_1``.
