@@ -14,8 +14,11 @@ change to the synthesis script: clock gating on, with
 ``ICGx1_ASAP7_75t_L`` as the gate and that cell freed from the list of
 cells that synthesis may not use. ``trial_clock_gating`` gates every
 enable that synthesis finds worth a gate. ``trial_clock_gating_8`` gates
-only enables shared by eight register bits or more. The flow, its
-settings, the floorplan and the thread count (4) were those of main. No
+only enables shared by eight register bits or more.
+``trial_clock_gating_se`` is the first with each gate's test enable joined
+to ``test_scan_en`` by the scan swap step, as shifting needs, in place of
+the constant that synthesis ties it to. The flow, its settings, the
+floorplan and the thread count (4) were those of main otherwise. No
 design file of the repository was changed, and nothing of the trial is
 part of release 1.1.
 
@@ -29,34 +32,42 @@ Result
      - release 1.1 layout
      - ``trial_clock_gating``
      - ``trial_clock_gating_8``
+     - ``trial_clock_gating_se``
    * - cells at synthesis, clock gates among them
      - 61,180, none
      - 49,523, 1,744
      - 49,227, 1,471
+     - 49,523, 1,744
    * - placed cells after repair
      - 68,029
      - 57,389
      - 56,264
+     - 55,563
    * - placed cells at global route
      - 69,597
      - 60,149
      - 59,336
+     - 57,908
    * - cell area at repair, at global route (um2)
      - 23,182, 23,405
      - 22,435, 23,514
      - 22,237, 23,247
+     - 22,256, 23,410
    * - hold buffers after the clock tree
      - 426
      - 1,091
      - 1,246
+     - 1,061
    * - setup slack after the clock tree, at global route (ps)
      - +14.0, +12.3
      - +8.8, +16.4
      - -49.2, +2.8
+     - +1.0, +1.7
    * - hold slack at global route (ps)
      - +11.1
      - +10.4
      - +11.0
+     - +10.5
 
 The figures at global route count the cells and area from the flow's own
 reports and the placed DEF (``scripts/vt_mix.py`` for cells); the area
@@ -67,19 +78,20 @@ The gates are large (0.262 um2 for each ``ICGx1``, against 0.117 um2 for
 the AO32 select that a register loses), the tree builds a branch behind
 every gate, and hold repair after the tree adds 660 to 820 more buffers,
 since the gated branches arrive at other times than the free ones around
-them. Each gate's test enable is tied low in these builds, which also takes
-1,748 tie buffers; a real implementation joins those pins to
-``test_scan_en`` instead, or the gated registers cannot shift. A floor of
+them. In the first two builds each gate's test enable is tied low, which
+also takes 1,748 tie buffers, and the gated registers could not shift.
+Joining the test enables to ``test_scan_en`` removes those buffers and
+gives 57,908 cells at global route, 11,689 fewer than the release 1.1
+layout, for the same cell area and 10.6 ps less setup slack. A floor of
 eight bits a gate removed only 273 gates and cost setup after the tree.
 
 What it decided
 ---------------
 
-Clock gating is the main lever for the cell count, worth about 9,000 cells
-at global route, and it also takes the hold-loop selects and their
+Clock gating is the main lever for the cell count, worth about 11,700
+cells at global route with the test enables on scan enable, and it also takes the hold-loop selects and their
 registers' clock load out of the power. It does not lower the cell area
 until the hold cost of the gated branches is brought down, which needs
 the gates placed near their registers and the tree balanced across gated
-and free branches. The scan connection of the gates' test enables, the
-equivalence proof with gates, and sign-off on a routed layout were not
-tried.
+and free branches. Scan shift through the gated registers, the equivalence
+proof with gates, and sign-off on a routed layout were not tried.
