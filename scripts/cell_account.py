@@ -995,6 +995,21 @@ def account(args, final, synth, placed, units, window, estimates):
     out.append("\nscoreboard")
     out += ["  %-28s %8s %8s %8s %10s %9s" % tuple(row) for row in scoreboard_rows]
 
+    # register bits of one entry, by field
+    field_bits = Counter()
+    for name, instance in final_netlist.instances.items():
+        match = re.match(r"^scoreboard\.(\w+)\[(\d+)\]", name)
+        if match and match.group(1) in ENTRY_STATE and is_register(instance):
+            field_bits[match.group(1)] += 1
+    if sum(field_bits.values()) != sum(row[1] for row in entry_rows):
+        fail("entry fields hold %d registers, the entries %d" % (sum(field_bits.values()), sum(row[1] for row in entry_rows)))
+    field_rows = [[field, "%g" % (bits / count)] for field, bits in sorted(field_bits.items(), key=lambda item: (-item[1], item[0]))]
+    field_rows.append(["one entry", "%g" % (sum(field_bits.values()) / count)])
+    write_csv(os.path.join(args.out, "scoreboard_fields.csv"), ["field", "bits_per_entry"], field_rows)
+    tables.append(rst_table("Scoreboard entry registers by field (routed)", ["field", "bits an entry"], field_rows))
+    out.append("\nscoreboard entry registers by field")
+    out += ["  %-28s %6s" % tuple(row) for row in field_rows]
+
     # 5 duplicates
     register_groups, gate_extra, gate_area = duplicates(final_netlist, classes)
     duplicate_rows = [["registers with the data and clock of another", number(sum(len(group) - 1 for group in register_groups)),
