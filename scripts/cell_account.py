@@ -701,6 +701,45 @@ def entry_table(netlist, classes, labels):
 
 # duplicates
 
+def hold_ends(netlist, classes):
+    # where each hold buffer's path ends, through buffers and inverters
+    ends = Counter()
+    macro_pins = set()
+    for name, kind in classes.items():
+        if kind != "hold buffers":
+            continue
+        instance = netlist.instances[name]
+        reached = set()
+        nets = list(netlist.output_nets(instance))
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in netlist.loads.get(net, []):
+                if load is None:
+                    reached.add("port")
+                elif classes.get(load.name) == "macro":
+                    reached.add("macro")
+                    macro_pins.add((load.name, pin, load.pins[pin].index(net)))
+                elif classes.get(load.name) in ("hold buffers", "repair buffers", "port buffers", "other buffers", "inverters"):
+                    nets.extend(netlist.output_nets(load))
+                elif is_register(load):
+                    reached.add("register")
+                else:
+                    reached.add("logic")
+        if "macro" in reached:
+            ends["a macro input"] += 1
+        elif "register" in reached:
+            ends["a register input"] += 1
+        elif "port" in reached:
+            ends["an output port"] += 1
+        else:
+            ends["logic"] += 1
+    return ends, macro_pins
+
+
 def duplicates(netlist, classes):
     registers = defaultdict(list)
     gates = defaultdict(list)
@@ -1009,6 +1048,19 @@ def account(args, final, synth, placed, units, window, estimates):
     tables.append(rst_table("Scoreboard entry registers by field (routed)", ["field", "bits an entry"], field_rows))
     out.append("\nscoreboard entry registers by field")
     out += ["  %-28s %6s" % tuple(row) for row in field_rows]
+
+    # hold buffers by the end that they hold
+    ends, macro_pins = hold_ends(final_netlist, classes)
+    hold_total = sum(1 for kind in classes.values() if kind == "hold buffers")
+    if sum(ends.values()) != hold_total:
+        fail("hold buffer ends count %d, the class %d" % (sum(ends.values()), hold_total))
+    hold_rows = [["on the path to %s" % end, number(ends[end])] for end in
+                 ("a macro input", "a register input", "an output port", "logic") if ends[end]]
+    hold_rows.append(["all hold buffers", number(hold_total)])
+    hold_rows.append(["macro input pins behind a hold buffer", number(len(macro_pins))])
+    tables.append(rst_table("Hold buffers by the end they hold (routed)", ["hold buffers", "count"], hold_rows))
+    out.append("\nhold buffers by end (routed)")
+    out += ["  %-40s %7s" % tuple(row) for row in hold_rows]
 
     # 5 duplicates
     register_groups, gate_extra, gate_area = duplicates(final_netlist, classes)
