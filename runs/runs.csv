@@ -17,3 +17,4 @@ trial_clock_gating,55164aa with synthesis clock gating (scratch),global route,16
 trial_clock_gating_8,55164aa with synthesis clock gating of 8 bits or more (scratch),global route,2.8,0,11.0,0.0984,not routed,59336,55.9,23247
 trial_clock_gating_se,55164aa with synthesis clock gating and gate test enables on scan enable (scratch),global route,1.7,0,10.5,0.0999,not routed,57908,56.3,23410
 trial_register_policy,55164aa with registers free of names and polarity (scratch),synthesis (estimate with ideal clocks),-517.2,n/a,n/a,n/a,not placed,60908,n/a,20826
+trial_clock_gating_se_routed,55164aa with synthesis clock gating and gate test enables on scan enable (scratch),detailed route lead ECO fill and GDS (flow timing only),10.1,0,11.1,0.0999,0,57954,56.32,23414

@@ -69,6 +69,40 @@ Result
      - +11.0
      - +10.5
 
+The third build was then taken on through detailed routing, the memory
+lead ECO and fill, with the flow's own settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, routed
+     - release 1.1 layout
+     - ``trial_clock_gating_se``
+   * - placed logic cells
+     - 69,867
+     - 57,954
+   * - utilization (own check)
+     - 56.34%
+     - 56.32%
+   * - setup, hold after the lead ECO (flow, extracted)
+     - +23.6 ps, +10.9 ps
+     - +10.1 ps, +11.1 ps
+   * - router violations
+     - 0
+     - 0
+   * - SLVT share
+     - 13.8%
+     - 20.2%
+   * - memory clock leads at SS (open timer)
+     - 63.1 to 74.7 ps
+     - 63.8 to 73.1 ps
+
+The routed trial is 11,913 cells smaller than the release 1.1 layout at
+the same utilization, with 13.5 ps less setup slack in the flow and more
+SLVT cells. The sign-off has read setup about 9 ps above the flow on these
+layouts, which would leave the trial near +19 ps, short of the +32 ps that
+release 1.1 keeps; the sign-off was not run on it.
+
 The figures at global route count the cells and area from the flow's own
 reports and the placed DEF (``scripts/vt_mix.py`` for cells); the area
 includes the macros.
@@ -94,4 +128,4 @@ registers' clock load out of the power. It does not lower the cell area
 until the hold cost of the gated branches is brought down, which needs
 the gates placed near their registers and the tree balanced across gated
 and free branches. Scan shift through the gated registers, the equivalence
-proof with gates, and sign-off on a routed layout were not tried.
+proof with gates, and sign-off on the routed trial were not run.
