@@ -99,7 +99,11 @@ lead ECO and fill, with the flow's own settings:
 
 The routed trial is 11,913 cells smaller than the release 1.1 layout at
 the same utilization, with 13.5 ps less setup slack in the flow and more
-SLVT cells. The sign-off has read setup about 9 ps above the flow on these
+SLVT cells. Its worst setup ends are the replay pair-buffer registers that
+the macro read crossbar loads (``replay.entry[472]`` at +10.1 ps, then
+``replay.head`` bits), where the release layout's worst end is the draw
+intake adder (``draw_intake.stage1_low[20]`` at +23.6 ps); the pair buffer
+loads through clock gates in the trial. The sign-off has read setup about 9 ps above the flow on these
 layouts, which would leave the trial near +19 ps, short of the +32 ps that
 release 1.1 keeps; the sign-off was not run on it.
 
