@@ -1,10 +1,10 @@
 Statement of what was run
 =========================
 
-This is what was run to sign off Kembs-CRS release 1.0, on which netlist or
+This is what was run to sign off Kembs-CRS release 1.1, on which netlist or
 layout, and with what result. Two runs signed it off, each one command on a
-clean clone with an empty ``build/``. The first, ``closure_2``, on commit
-``2ff6fcf``::
+clean clone with an empty ``build/``. The first, ``record_1_1``, on commit
+``0b16b60``::
 
    make signoff SIGNOFF_FLAGS=--record
 
@@ -13,41 +13,38 @@ installed sign-off command once in full::
 
    signoff run signoff/kembs_crs.toml -j 4 --out build/signoff/release --record
 
-and ran the project's own checks beside it. The second, ``release_1_0``, on
-commit ``82ef476``, after the recorded figures had been committed::
+and ran the project's own checks beside it. The second, ``release_1_1``, on
+commit ``34357a6``, after the recorded figures had been committed::
 
    make signoff SIGNOFF_FLAGS=--release
 
 did the same again at the release bars: it rebuilt the layout from
 synthesis, ran ``signoff run signoff/kembs_crs.toml -j 4 --out
 build/signoff/release --release``, which compares every figure with
-``runs/signoff.csv``, and ran every own check again. Its layout is that of
-``closure_2``: the same 69,623 cells, utilization, slack and leads, and the
-same layout picture byte for byte. Both runs are recorded in
-``runs/release_1_0.rst``. The sign-off command's verdict is the only
+``runs/signoff.csv``, and ran every own check again. Both runs are recorded
+in ``runs/release_1_1.rst``. The sign-off command's verdict is the only
 sign-off; the own checks cover targets that it does not measure. The
-commits from ``2ff6fcf`` to ``82ef476`` change documents, the run records
-and one comment in the route settings, nothing that the build reads.
+layout of both runs equals that of ``closure_3`` (route hold margin of 11
+ps), and the RTL is that of ``95713aa``.
 
-The verdict of ``closure_2`` was SIGNOFF PASS, with 30 groups passing and
-four with nothing to judge, and every own check passed. The verdict of
-``release_1_0`` was SIGNOFF PASS at the release bars, with 31 groups
-passing (the record group compared 23 of 23 figures, and the faults group
-caught 9 of 9 planted defects, the release-only one included) and three
-with nothing to judge, and every own check passed again (12 of 12, 6,502 s
-in all).
+The verdict of ``record_1_1`` was SIGNOFF PASS, with 29 groups passing and
+five with nothing to judge (lock among them, because that clone lay where
+no locked copy was in reach), and every own check passed (13 of 13).
+The verdict of ``release_1_1`` was SIGNOFF PASS at the release bars, with
+31 groups passing (the record group compared 23 of 23 figures, and the
+faults group caught 10 of 10 planted defects, the release-only one
+included) and three with nothing to judge. The report says ``"release":
+true`` with nothing in its not-run list, and every own check passed again
+(13 of 13, 4,157 s in all).
 
-After the release, the route hold margin went from 8 to 11 ps, and run
-``closure_3`` (``runs/closure_3``) signed that layout off with the same
-command line as ``closure_2``, on commit ``ce6dc64``: SIGNOFF PASS with the
-same group counts as ``closure_2`` and every own check passing. That run
-is not part of release 1.0 and had no release run.
+Release 1.0 (commit ``82ef476``) was signed off in the same way by runs
+``closure_2`` and ``release_1_0`` (``runs/release_1_0.rst``).
 
 Sign-off groups
 ---------------
 
 The items of each group are listed in ``build/signoff/release/report.json``
-of each run. The table gives ``release_1_0``; ``closure_2`` had the same
+of each run. The table gives ``release_1_1``; ``record_1_1`` had the same
 counts except where its column says otherwise. The modes are func, bist, shift and capture, and the corners
 SS, TT and FF.
 
@@ -63,10 +60,11 @@ SS, TT and FF.
      - the configuration freezes nothing
    * - lock
      - PASS
-     - 2 of 2 items passed (files and limits equal the locked copy)
+     - 3 of 3 items passed (files, pending rows and limits agree with the
+       locked copy; ``record_1_1``: N/A, no locked copy in reach)
    * - rebuilt
      - PASS
-     - 4 of 4 items passed
+     - 10 of 10 items passed (the LEF and nine timing models)
    * - size
      - PASS
      - 2 of 2 items passed
@@ -156,18 +154,18 @@ SS, TT and FF.
      - 3 of 3 items passed
    * - faults
      - PASS
-     - 9 of 9 items passed, the release-only memory-lead fault included
-       (``closure_2``: 8 of 8, without it)
+     - 10 of 10 items passed, the release-only memory-lead fault included
+       (``record_1_1``: 9 of 9, without it)
    * - record
      - PASS
      - 23 of 23 items passed: the figures equal ``runs/signoff.csv``
-       (``closure_2``: N/A, 21 figures written, not compared)
+       (``record_1_1``: N/A, 21 figures written, not compared)
 
 Own checks
 ----------
 
 These ran in both runs, each on the files of its own build, with the same
-results; the cycle counts and lengths below are those of ``release_1_0``.
+results; the cycle counts and lengths below are those of ``record_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +197,18 @@ results; the cycle counts and lengths below are those of ``release_1_0``.
      - routed netlist, through the APB port of the whole block
    * - memory clock leads
      - ``make memory-leads``
-     - 20 leads from 62.5 to 75.0 ps at SS, inside 60 to 80
+     - 20 leads from 63.1 to 74.7 ps at SS, inside 60 to 80
+     - final netlist and the flow's extraction, open timer
+   * - scan enable tree
+     - ``make scan-enable``
+     - capture mode at SS and FF: all 13,626 enable pins timed, setup
+       +5,464.6 ps, hold +62.6 ps at SS and +37.4 ps at FF, tree delay
+       118.7 to 350.9 ps and slew 225.1 ps at SS
      - final netlist and the flow's extraction, open timer
    * - reference model against the bench's mirror
      - ``make model-compare``
-     - 66 draws, 7,419 primitives and their credits agree
+     - 66 draws, 7,419 primitives, their credits and their ``ERROR`` bits
+       agree (24 draws raise ``ERROR``)
      - ``tests/cases/cases.txt``
    * - four-state reset
      - ``make xcheck``
@@ -215,11 +220,11 @@ results; the cycle counts and lengths below are those of ``release_1_0``.
      - final DEF
    * - Vt mix
      - ``scripts/vt_mix.py``
-     - SLVT 13.8% of 69,623 cells
+     - SLVT 13.8% of 69,867 cells
      - final DEF
    * - utilization
      - ``scripts/utilization.py``
-     - 56.30%, inside 56% within 0.5 points
+     - 56.34%, inside 56% within 0.5 points
      - final DEF
 
 Not run, and estimates
@@ -230,7 +235,7 @@ Not run, and estimates
   derates the macros by 10%, and their power is the specification's 3 mW
   each.
 - DRC ran the flow's KLayout deck on 90 of the die's 450 windows
-  (the command draws a sample of them); 54,177 markers lie in rules that stock
+  (the command draws a sample of them); 54,256 markers lie in rules that stock
   blocks break too and are not judged. The macros are black boxes taken as
   their LEF pins.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
@@ -245,11 +250,12 @@ Not run, and estimates
   stability are left to the bench. Two reset crossings are listed with a
   reason and not verified.
 - The sign-off fault marked for a release (the memory-lead fault) ran in
-  ``release_1_0`` only.
-- An earlier release run, the sign-off command at the release bars on the
-  build of ``closure_2`` (commit ``a7a8f98``), was cut off by a machine
-  shutdown while its last groups ran; it gave no verdict and counts for
-  nothing. ``release_1_0`` replaced it on a new machine.
+  the release runs only.
+- The models of the test modes leave out the crossing bounds, so their
+  ``apb_pclk`` arcs of ``test_scan_en`` and ``rst_n`` are same-edge checks,
+  stricter than the block's own constraints.
+- Scan enable is timed in capture mode only; shift holds it high by case
+  analysis, and func and bist hold it low.
 - The scan chain description, the SDC, netlist, SPEF and GDS views are
   checked by ``make views`` (``scripts/check_views.py``) but are not
   compared with a committed copy; only the LEF and Liberty views are.

@@ -13,6 +13,8 @@ trial_route_hold_margin_11,2ff6fcf with route hold margin 11,detailed route fill
 closure_2,2ff6fcf,make signoff from a clean checkout: layout GDS views whole sign-off own checks,23.5,0,8.2,0.098,0,69623,56.30,23406
 release_1_0,82ef476 (build inputs of 2ff6fcf),make signoff at the release bars from a clean checkout: layout GDS views whole sign-off own checks,23.5,0,8.2,0.098,0,69623,56.30,23406
 closure_3,ce6dc64,make signoff from a clean checkout: layout GDS views whole sign-off own checks (route hold margin 11),23.6,0,10.9,0.098,0,69867,56.34,23424
+record_1_1,0b16b60,make signoff --record from a clean checkout: layout GDS views whole sign-off own checks,23.6,0,10.9,0.098,0,69867,56.34,23424
+release_1_1,34357a6 (layout of 0b16b60),make signoff at the release bars from a clean checkout: layout GDS views whole sign-off own checks,23.6,0,10.9,0.098,0,69867,56.34,23424
 trial_clock_gating,55164aa with synthesis clock gating (scratch),global route,16.4,0,10.4,0.0989,not routed,60149,56.6,23514
 trial_clock_gating_8,55164aa with synthesis clock gating of 8 bits or more (scratch),global route,2.8,0,11.0,0.0984,not routed,59336,55.9,23247
 trial_clock_gating_se,55164aa with synthesis clock gating and gate test enables on scan enable (scratch),global route,1.7,0,10.5,0.0999,not routed,57908,56.3,23410
