@@ -50,6 +50,8 @@ cells at the same utilization and +10.1 ps of setup in the flow, against
 registers of their names and polarity saved only 272 cells at synthesis
 ([runs/trial_register_policy](runs/trial_register_policy/README.rst)).
 These are groundwork for recovering area; none of them changes the design.
+The commits after `34357a6` add these records, the account's tables and
+the release's own records, nothing that the build or the sign-off reads.
 
 **RTL freeze.** The RTL was frozen at commit `de5d9ef`, and the core was
 then sized for 56% utilization and fixed at 288.36 x 144.18 um (die
