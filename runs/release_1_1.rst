@@ -52,9 +52,9 @@ The clone lay in a scratch folder outside the working checkout's parent,
 so the lock group had no locked copy to compare and was not applicable;
 the release run below lay beside the working checkout and compared it. The
 layout took 448 s from synthesis to GDS and views, and the sign-off command
-5,203 s at four jobs::
+5,203 s at four jobs (the lock group's line, N/A, is left out of the
+excerpt)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      10 of 10 items passed, 17 s
    PASS  slack        96 of 96 items passed, 1898 s
    PASS  ir           2 of 2 items passed, 2392 s
