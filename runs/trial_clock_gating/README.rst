@@ -131,5 +131,13 @@ cells at global route with the test enables on scan enable, and it also takes th
 registers' clock load out of the power. It does not lower the cell area
 until the hold cost of the gated branches is brought down, which needs
 the gates placed near their registers and the tree balanced across gated
-and free branches. Scan shift through the gated registers, the equivalence
-proof with gates, and sign-off on the routed trial were not run.
+and free branches.
+
+Two of the project's own checks were run on the third build as they stand.
+``make scan-shift`` on its routed netlist passed: 16 chains of 851 and 852
+flops shift as described, and 224 ``clk`` and 32 ``apb_pclk`` captures left
+no unknown bit, so the gates pass the clock while shifting. ``make
+equivalence`` on its placed and repaired netlist, the proof that CI runs,
+found it EQUIVALENT to the RTL with scan enable held low. The sign-off was
+not run on the trial, and neither were the memory-test simulation and the
+other own checks.
