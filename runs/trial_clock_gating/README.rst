@@ -133,11 +133,14 @@ until the hold cost of the gated branches is brought down, which needs
 the gates placed near their registers and the tree balanced across gated
 and free branches.
 
-Two of the project's own checks were run on the third build as they stand.
+Four of the project's own checks were run on the third build as they
+stand.
 ``make scan-shift`` on its routed netlist passed: 16 chains of 851 and 852
 flops shift as described, and 224 ``clk`` and 32 ``apb_pclk`` captures left
 no unknown bit, so the gates pass the clock while shifting. ``make
 equivalence`` on its placed and repaired netlist, the proof that CI runs,
-found it EQUIVALENT to the RTL with scan enable held low. The sign-off was
-not run on the trial, and neither were the memory-test simulation and the
-other own checks.
+found it EQUIVALENT to the RTL with scan enable held low. ``make
+memory-test-netlist`` passed 21 of 21 cases on the routed netlist (2,657
+cycles), and ``make comparator-reach`` passed (each of the 1,216 macro read
+bits drives only its bypass). The sign-off was not run on the trial, and
+neither were the other own checks.

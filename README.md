@@ -46,8 +46,9 @@ entry costs 426 cells against the 167 planned. A trial with load enables as
 clock gates ([runs/trial_clock_gating](runs/trial_clock_gating/README.rst))
 with the gates' test enables on scan enable, routed to GDS with 57,954
 cells at the same utilization and +10.1 ps of setup in the flow, against
-+23.6 ps for the release layout. Its scan simulation and the equivalence
-proof of its placed netlist passed; its sign-off was not run. Freeing the
++23.6 ps for the release layout. Its scan and memory-test simulations,
+the comparator check and the equivalence proof of its placed netlist
+passed; its sign-off was not run. Freeing the
 registers of their names and polarity saved only 272 cells at synthesis
 ([runs/trial_register_policy](runs/trial_register_policy/README.rst)).
 These are groundwork for recovering area; none of them changes the design.
