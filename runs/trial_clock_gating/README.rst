@@ -98,14 +98,14 @@ lead ECO and fill, with the flow's own settings:
      - 63.8 to 73.1 ps
 
 The routed trial is 11,913 cells smaller than the release 1.1 layout at
-the same utilization, with 13.5 ps less setup slack in the flow and more
-SLVT cells. Its worst setup ends are the replay pair-buffer registers that
+the same utilization, with 13.5 ps less setup slack in the flow (but not at
+sign-off, below) and more SLVT cells. Its worst setup ends are the replay pair-buffer registers that
 the macro read crossbar loads (``replay.entry[472]`` at +10.1 ps, then
 ``replay.head`` bits), where the release layout's worst end is the draw
 intake adder (``draw_intake.stage1_low[20]`` at +23.6 ps); the pair buffer
 loads through clock gates in the trial. The sign-off has read setup about 9 ps above the flow on these
-layouts, which would leave the trial near +19 ps, short of the +32 ps that
-release 1.1 keeps; the sign-off was not run on it.
+layouts, which would have left the trial near +19 ps; the sign-off's own
+slack group read +33.0 ps (below).
 
 The figures at global route count the cells and area from the flow's own
 reports and the placed DEF (``scripts/vt_mix.py`` for cells); the area
@@ -142,5 +142,45 @@ equivalence`` on its placed and repaired netlist, the proof that CI runs,
 found it EQUIVALENT to the RTL with scan enable held low. ``make
 memory-test-netlist`` passed 21 of 21 cases on the routed netlist (2,657
 cycles), and ``make comparator-reach`` passed (each of the 1,216 macro read
-bits drives only its bypass). The sign-off was not run on the trial, and
-neither were the other own checks.
+bits drives only its bypass).
+
+The sign-off's slack and power groups alone (``signoff run --only
+slack,power``) were then run on the routed trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, slack and power groups)
+     - release 1.1 (``record_1_1``)
+     - ``trial_clock_gating_se``
+   * - slack items
+     - 96 of 96
+     - 96 of 96
+   * - setup, worst end
+     - +32.8 ps, draw intake adder
+     - +33.0 ps, draw intake adder
+   * - hold, worst end
+     - +7.6 ps, mask bank 11 address, FF
+     - +9.6 ps, segment store address, FF
+   * - power at TT in the workload run
+     - 134.5 mW
+     - 133.2 mW
+   * - of which macros
+     - 111.0 mW
+     - 111.0 mW
+   * - standard cells (total less macros)
+     - 23.4 mW
+     - 22.2 mW
+   * - clock, sequential, combinational
+     - 7.1, 15.0, 1.3 mW
+     - 14.6, 6.5, 1.1 mW
+   * - leakage
+     - 2.7 mW
+     - 2.9 mW
+
+The sign-off reads the trial's setup 23 ps above the flow, where it read
+the release layout's 9 ps above, so the flow's own figure for the gated
+replay registers does not hold at sign-off. The clock group now carries
+the gates and the sequential group falls by more than half. The other
+sign-off groups and the other own checks were not run on the trial in
+this step.
