@@ -181,6 +181,27 @@ slack,power``) were then run on the routed trial:
 The sign-off reads the trial's setup 23 ps above the flow, where it read
 the release layout's 9 ps above, so the flow's own figure for the gated
 replay registers does not hold at sign-off. The clock group now carries
-the gates and the sequential group falls by more than half. The other
-sign-off groups and the other own checks were not run on the trial in
-this step.
+the gates and the sequential group falls by more than half.
+
+Last, the whole sign-off (``signoff run`` without options, 2,522 s at four
+jobs) ran on the trial in a scratch copy of the project, whose clone had no
+locked copy in reach::
+
+   PASS  slack        96 of 96 items passed, 1037 s
+   PASS  gatesim      24 of 24 items passed, 1886 s
+   PASS  clocks       32 of 32 items passed, 2268 s
+   PASS  mutants      2 of 2 items passed, 2345 s
+   PASS  faults       9 of 9 items passed, 163 s
+   FAIL  record       20 of 23 items passed, 0 s
+   SIGNOFF FAIL kembs_crs (not signed off): 28 passed; failed: rebuilt, record; not applicable: lock, frozen, antenna, levels
+
+Every group that judges the design passed, the register check (rtl) and
+the equivalence of the final netlist with the synthesized one among them.
+The two failures are the trial's own: ``rebuilt`` found no views, since
+``make views`` was not run on the trial, and ``record`` found three
+figures off the recorded ones of release 1.1 by more than 2% (synthesis
+49,503 cells against 61,160, 139,331 timed endpoints against 130,615, wire
+length 542,730 um against 600,313 um). Port register skew rose from 8.6 to
+12.2 ps and clock slew from 24.1 to 51.3 ps, both inside their limits, and
+static IR drop from 1.97% to 2.27%. The trial is not signed off and
+nothing of it is in the design.

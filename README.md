@@ -48,9 +48,10 @@ with the gates' test enables on scan enable, routed to GDS with 57,954
 cells at the same utilization and +10.1 ps of setup in the flow, against
 +23.6 ps for the release layout. Its scan and memory-test simulations,
 the comparator check and the equivalence proof of its placed netlist
-passed, and the sign-off's slack and power groups alone read setup +33.0
-ps, hold +9.6 ps and 22.2 mW in the standard cells (23.4 mW in release
-1.1); no whole sign-off was run on it. Freeing the
+passed, and a whole sign-off on it passed every group that judges the
+design (setup +33.0 ps, hold +9.6 ps, 22.2 mW in the standard cells
+against 23.4 mW) and failed only on its missing views and on figures that
+differ from release 1.1's record. Freeing the
 registers of their names and polarity saved only 272 cells at synthesis
 ([runs/trial_register_policy](runs/trial_register_policy/README.rst)).
 These are groundwork for recovering area; none of them changes the design.
