@@ -16,9 +16,9 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
 
-# Flops stay LVT, DFFHQx4 has no scan twin, scan flops and clock gates come
-# only from the layout's swap and the RTL's own instances.
-set_dont_use {DFFHQx4_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFL* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# Flops stay LVT, DFFHQx4 has no scan twin, scan flops come only from the
+# layout's swap. Clock gates are named below (set_clock_gating).
+set_dont_use {DFFHQx4_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFL* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Registers pair by name with the RTL, for the sign-off's register check.
 set_register_policy keep
@@ -30,8 +30,15 @@ link_design $::env(SYNTH_TOP)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Clock gates are instantiated by the RTL; keep them even where always enabled.
+# Clock gates instantiated by the RTL (none today) are kept even where always
+# enabled.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# A load enable that registers share becomes an integrated clock gate in
+# place of a hold-loop select per register bit (the kit has no enable flop).
+# Synthesis ties each gate's test enable low; the scan swap step joins it to
+# test_scan_en, so that every gate is open while the chains shift.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # The bypass instances and the macro read nets are kept, so that the first
 # cell on every macro output is the test-mode bypass. Without them the
