@@ -39,6 +39,47 @@ foreach inst $flops {
 }
 puts "scan swap: $swapped flops"
 
+# Clock gates from synthesis come with their test enable on a tie cell. Join
+# each to test_scan_en, so that the gates pass the clock while the chains
+# shift, and remove the tie cells that drive nothing else.
+set gates 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net ne "NULL" && $tie_net ne $scan_enable} {
+    $test_enable disconnect
+    if {[lsearch -exact $tie_nets $tie_net] < 0} {
+      lappend tie_nets $tie_net
+    }
+  }
+  $test_enable connect $scan_enable
+  incr gates
+}
+set ties 0
+foreach net $tie_nets {
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $drivers {
+      odb::dbInst_destroy $tie
+      incr ties
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $gates clock gates on test_scan_en, $ties tie cells removed"
+
 set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 puts "scan swap: $left flops without scan, the reset synchronizers' own"
 
