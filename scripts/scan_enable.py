@@ -9,7 +9,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-PINS = re.compile(r"^enable pins (\d+)$")
+PINS = re.compile(r"^enable pins (\d+), (\d+) of them on clock gates$")
 SETUP_ONLY = re.compile(r"^apb_pclk enable pins (\d+)$")
 PATHS = re.compile(r"^paths (max|min) ends (\d+) enable_pins (\d+) worst_slack (-?[\d.]+) at (\S+) "
                    r"tree_delay (-?[\d.]+) to (-?[\d.]+)$")
@@ -52,6 +52,7 @@ def judge(corner, output, status, args, problems):
                 problems.append(f"{corner}: line not understood: {line}")
                 continue
             figures["pins"] = int(match.group(1))
+            figures["gates"] = int(match.group(2))
         elif line.startswith("paths "):
             match = PATHS.match(line)
             if match:
@@ -91,7 +92,8 @@ def judge(corner, output, status, args, problems):
         if paths["timed"] != expected:
             problems.append(f"{corner}: scan enable untimed for {check} at {expected - paths['timed']} of {expected} pins")
             continue
-        print(f"{corner} {check}: {paths['ends']} endpoints, {paths['timed']} of {pins} scan enable pins, worst slack "
+        print(f"{corner} {check}: {paths['ends']} endpoints, {paths['timed']} of {pins} scan enable pins "
+              f"({figures['gates']} on clock gates), worst slack "
               f"{paths['slack']:.1f} ps at {paths['at']}, tree delay {paths['early']:.1f} to {paths['late']:.1f} ps")
         if paths["slack"] < 0:
             problems.append(f"{corner}: {check} slack {paths['slack']:.1f} ps at {paths['at']}")

@@ -27,7 +27,14 @@ foreach cell [all_registers -cells] {
     }
   }
 }
-puts "enable pins [dict size $enable_pins]"
+# The clock gates' test enables are on the same tree; each has a setup and
+# hold check against the clock at its gate.
+set gates 0
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+  dict set enable_pins [get_full_name [get_pins -of_objects $cell -filter "name == SE"]] 1
+  incr gates
+}
+puts "enable pins [dict size $enable_pins], $gates of them on clock gates"
 
 # The crossing exceptions cut hold from clk to apb_pclk, and the port is
 # timed against clk, so the apb_pclk flops' enable pins have setup only.
