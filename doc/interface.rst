@@ -158,13 +158,12 @@ Ports
      - in
      - 1
      - static
-     - test mode: memory bypass, reset synchronizer bypass, clock gates
-       open
+     - test mode: memory bypass, reset synchronizer bypass
    * - ``test_scan_en``
      - in
      - 1
      - clk
-     - scan shift enable
+     - scan shift enable; while it is 1 every clock gate is open
    * - ``test_scan_in``, ``test_scan_out``
      - in, out
      - 16, 16
