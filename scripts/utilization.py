@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Utilization of a routed DEF: standard cells, taps and macros over the core."""
+"""Utilization of a routed DEF: standard cells, taps and macros over the core.
+
+The core is the one fixed at RTL freeze, and the check fails on any other.
+The outline was sized there for 56% utilization; area recovered since then
+lowers the figure, which is reported, and the design may not grow past the
+freeze's band (56.5%) in this outline.
+"""
 
 import argparse
 import glob
@@ -9,10 +15,12 @@ import sys
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 MACROS = ("fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32")
-# The outline was sized at RTL freeze for 56% of the routed design. Later
-# repair moves the figure by a few tenths, so half a point either side passes.
-TARGET_PCT = 56.0
-TOLERANCE_PCT = 0.5
+# The core fixed at RTL freeze (534 rows of 0.27 um by 5,340 sites of 0.054 um).
+FROZEN_CORE_UM = (288.36, 144.18)
+# The outline was sized at RTL freeze for 56% of the routed design, with half
+# a point for later repair; the figure may fall below it, not rise above.
+FREEZE_PCT = 56.0
+MAX_PCT = 56.5
 NOT_COUNTED = ("FILLER", "DECAP")
 
 
@@ -75,12 +83,22 @@ def main():
             cells += sizes[master]
 
     utilization = 100.0 * (cells + macros) / core_area
-    print("core %.2f x %.2f um, %.0f um2" % ((right - left) / units, (top - bottom) / units, core_area))
+    width = (right - left) / units
+    height = (top - bottom) / units
+    print("core %.2f x %.2f um, %.0f um2" % (width, height, core_area))
     print("cells %.0f um2, macros %.0f um2" % (cells, macros))
-    if abs(utilization - TARGET_PCT) > TOLERANCE_PCT:
-        print("FAIL utilization %.2f%%, target %.0f%% within %.1f points" % (utilization, TARGET_PCT, TOLERANCE_PCT))
+    failed = False
+    if abs(width - FROZEN_CORE_UM[0]) > 0.001 or abs(height - FROZEN_CORE_UM[1]) > 0.001:
+        print("FAIL core %.2f x %.2f um, not the core fixed at RTL freeze (%.2f x %.2f um)"
+              % (width, height, FROZEN_CORE_UM[0], FROZEN_CORE_UM[1]))
+        failed = True
+    if utilization > MAX_PCT:
+        print("FAIL utilization %.2f%%, above the %.1f%% that the frozen outline allows" % (utilization, MAX_PCT))
+        failed = True
+    if failed:
         sys.exit(1)
-    print("PASS utilization %.2f%% (target %.0f%% within %.1f points)" % (utilization, TARGET_PCT, TOLERANCE_PCT))
+    print("PASS core %.2f x %.2f um as fixed at RTL freeze; utilization %.2f%% (%.0f%% at freeze, at most %.1f%%)"
+          % (width, height, utilization, FREEZE_PCT, MAX_PCT))
 
 
 if __name__ == "__main__":

@@ -161,9 +161,16 @@ needs = ["build/final/kembs_crs.def"]
 
 [[fault]]
 name = "inverters_upsized"
-build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --upsize INVx1_ASAP7_75t_R INVx3_ASAP7_75t_R"
+build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --upsize INVx1_ASAP7_75t_R INVx5_ASAP7_75t_R"
 command = "python3 scripts/utilization.py build/final/kembs_crs.def"
 says = "FAIL utilization"
+needs = ["build/final/kembs_crs.def"]
+
+[[fault]]
+name = "core_rows_cut"
+build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --drop-rows 2"
+command = "python3 scripts/utilization.py build/final/kembs_crs.def"
+says = "FAIL core"
 needs = ["build/final/kembs_crs.def"]
 
 [[fault]]

@@ -4,6 +4,8 @@
 --flip turns one macro to the south orientation (R180), --upsize swaps every
 instance of one master for another, and --slvt swaps RVT logic cells to SLVT
 until the SLVT share of the logic cells reaches the given percentage.
+--drop-rows removes the given number of rows (each with all its pieces
+between macros) from the top of the core.
 """
 
 import argparse
@@ -22,6 +24,7 @@ def main():
     group.add_argument("--flip", metavar="INSTANCE", help="instance without the escapes, such as mask_store.banks[0].collar.ram.sram.macro")
     group.add_argument("--upsize", nargs=2, metavar=("FROM", "TO"))
     group.add_argument("--slvt", type=float, metavar="PERCENT")
+    group.add_argument("--drop-rows", type=int, metavar="COUNT")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
@@ -39,6 +42,13 @@ def main():
         for index, match in components:
             if match.group(3) == args.upsize[0]:
                 lines[index] = lines[index].replace(" " + args.upsize[0] + " ", " " + args.upsize[1] + " ", 1)
+                changed += 1
+    elif args.drop_rows:
+        rows = [(index, int(line.split()[4])) for index, line in enumerate(lines) if line.startswith("ROW ")]
+        top = sorted(set(y for _, y in rows))[-args.drop_rows:]
+        for index, y in rows:
+            if y in top:
+                lines[index] = ""
                 changed += 1
     else:
         logic = [(index, match) for index, match in components
