@@ -473,3 +473,70 @@ that of ``closure_3``.
      - ``make comparator-reach`` on the damaged netlist: FAIL with
        ``rd_out[63] reaches`` the fail flop. Faults group in
        ``record_1_1`` and ``release_1_1``.
+
+Review of release 1.1 for area and power
+----------------------------------------
+
+Release 1.1 was read again for what its cells and power are spent on, by a
+cell account of its routed layout (``make cell-account``,
+``runs/cell_account``). Each finding below changed the flow or a check;
+none changes the RTL, the floorplan, the pins or the macro places. Run
+``record_1_2`` is ``make signoff SIGNOFF_FLAGS=--record`` and run
+``release_1_2`` is ``make signoff SIGNOFF_FLAGS=--release``, each from a
+clean checkout, recorded in ``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-34
+     - The kit has no flop with a load enable, so every register that
+       holds its value reads itself back through a select: in release 1.1
+       9,790 of 13,633 registers did, with 9,790 selects (7,417 of them
+       AO32) and 5,453 inverters that only fed them, and every one of
+       those registers was clocked each cycle. The layout had 69,867
+       logic cells against the estimate of about 51,000, and the standard
+       cells took 23.4 mW at TT, 15.0 of it sequential.
+     - medium
+     - Synthesis turns each load enable that registers share into an
+       ``ICGx1_ASAP7_75t_L`` clock gate ahead of them (1,744 gates). The
+       scan swap step joins each gate's test enable to ``test_scan_en``,
+       so the gated registers shift; the interface specification now says
+       that ``test_scan_en``, not ``test_mode``, opens the gates. The scan
+       enable check counts the gates' test enables among its pins.
+     - ``runs/trial_clock_gating`` and ``runs/area_recovery``. On the
+       layout of commit ``a5e4141``: ``make scan-shift`` (16 chains, every
+       flop behind a gate among them), ``make equivalence`` (EQUIVALENT),
+       ``make scan-enable`` (15,370 pins timed, 1,744 of them on gates),
+       memory test on the routed netlist and comparator reach pass.
+   * - DR-35
+     - With the gates in, synthesis at its default effort gave 49,523
+       cells and a routed layout of 57,954 with +10.1 ps of setup in the
+       flow and 20.2% SLVT; the sign-off's worst setup end stayed the draw
+       intake adder at +33.0 ps, 1 ps above the target.
+     - low
+     - Synthesis at its highest effort: 46,882 cells, the same netlist at
+       any thread count.
+     - ``runs/area_recovery``: routed 56,360 cells, 18.3% SLVT, sign-off
+       slack group +45.8 ps setup and +9.5 ps hold, 22.4 mW in the
+       standard cells.
+   * - DR-36
+     - The utilization check passed only within half a point of 56%, the
+       figure of RTL freeze, so recovered area would have failed it while
+       a core other than the frozen one passed if its fill was right.
+     - low
+     - The check judges that the rows span the frozen core (288.36 x
+       144.18 um) and that utilization stays at or below 56.5%, and
+       reports the figure. A new sign-off fault, ``core_rows_cut``,
+       removes the top two rows; ``inverters_upsized`` now upsizes to
+       ``INVx5``, since ``INVx3`` left the high-effort trial layout at
+       56.42%.
+     - ``core_rows_cut`` fails the check (``FAIL core 288.36 x 143.64
+       um``) and ``inverters_upsized`` fails it at 56.87% on the
+       highest-effort trial layout, each by hand; faults group in
+       ``record_1_2`` and ``release_1_2``.

@@ -12,8 +12,9 @@ fetch, up to four primitives a cycle. Freed mask space goes back to the
 prepass as credits.
 
 The block is one flat level, ``kembs_crs``, in ASAP7 at 900 MHz (period
-1.111 ns) at the SS corner (0.63 V, 100 C). It has about 51,000 placed cells
-and 20 SRAM macros, with memory BIST and full scan. Module names start with
+1.111 ns) at the SS corner (0.63 V, 100 C). It was estimated at about 51,000
+placed cells and places 56,360 as of release 1.2 (section Units), with 20
+SRAM macros, memory BIST and full scan. Module names start with
 ``crs_``. The ports and registers are specified bit by bit in Kembs-CRS
 interface, and the signals between units in Kembs-CRS unit interfaces. This
 document is the specification of the block as a whole, with its floorplan and
@@ -216,7 +217,33 @@ the equivalence and register checks can pair it with the RTL, so a reader of
 a register's true value needs an inverter. The scoreboard costs about 385
 cells an entry, so WINDOW = 48 gave 66,724 cells at synthesis. WINDOW is
 therefore 32, the end of the accepted range nearest the 51,000 estimate, and
-the block stays about 29% over it (see the README for the open item).
+the block stayed about 29% over it up to release 1.1 (69,867 routed cells).
+
+Release 1.2 measured size. The cell account of release 1.1 found 9,790 of
+its 13,633 registers holding their value through a select that reads them
+back, since the kit has no flop with a load enable, with 5,453 inverters
+that only feed those selects. Synthesis now puts a clock gate in front of
+the registers that share a load enable (section Clocks, resets and
+modes), and runs at its highest effort. The routed design of release 1.2
+has 56,360 logic cells (taps and fill aside), 46,862 of them from
+synthesis, 10.5% over the estimate:
+
+* 13,633 registers (13,626 scan flops) and 1,744 clock gates, which the
+  estimate of 43,000 cells before scan did not count in full: the
+  scoreboard's 32 entries alone hold 3,392 register bits;
+* 15,879 multiplexing cells (AO, AOI, OA and OAI families), of which 1,296
+  are still hold-loop selects of registers whose enable is not gated;
+* 9,462 inverters, most of them after a register (the kit's flops have an
+  inverting output only and synthesis keeps each register's polarity);
+* 4,676 buffers from the layout: 845 at the ports, 2,375 for timing and
+  load, 1,456 for hold, most of those on shift paths between registers
+  behind different gates;
+* the scoreboard at 319 cells an entry against 167 estimated: each
+  entry keeps four counters with their sums made ahead of the late word
+  and record writes (``owed``, ``nonzero_words``, ``seg_count``,
+  ``seg_dropped``), which the estimate did not foresee.
+
+The per-unit counts and classes are in ``runs/release_1_2.rst``.
 
 Retire selection is the hardest unit and is written first. In one cycle it
 looks from the head across the window, retires every complete draw ahead of
@@ -448,6 +475,20 @@ Clocks, resets and modes
      - 10 ns, in phase with ``clk``
      - ``test_mode`` 1, ``test_scan_en`` 0
 
+Clock gates. The kit has no flop with a load enable, so a register that
+holds its value reads itself back through a select. Synthesis turns each
+load enable that registers share into an integrated clock gate
+(``ICGx1_ASAP7_75t_L``) ahead of them, 1,744 gates at release 1.2, and
+keeps the select where an enable is late, serves few bits or crosses a
+timing exception. Each gate's test enable is tied low by synthesis and
+joined to ``test_scan_en`` by the scan swap step, so every gate is open
+while the chains shift, and in capture the gates work as in func. The RTL
+writes no clock gate of its own; ``crs_clock_gate`` is the wrapper for one
+that it would write, so that the RTL names no library cell. The tree
+builder balances the branches behind the gates with the free ones; the
+gates' branches arrive at other times than their free neighbours, which
+takes hold buffers on the shift paths between them (``runs/area_recovery``).
+
 Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in every
 mode. The collar select comes from one kept register in ``crs_mbist``. Func
 holds it at functional, and bist leaves it free, so the switch itself, the
@@ -493,7 +534,7 @@ stitching. The ``apb_pclk`` flops head chain 0, followed by a lockup latch
 ``scan_lockup``) before its first ``clk`` flop. The latch lies only on the
 scan path, so the stitching script places it and the RTL has no wrapper for
 it. ``test_scan_en`` gets its own buffer
-tree.
+tree, which also reaches the test enable of every clock gate.
 
 The chain length follows from the flop count, which is an estimate until the
 first synthesis.
@@ -621,6 +662,15 @@ is sized for 56 percent of that area:
 This outline is fixed from RTL freeze on, and the die area is a goal of the
 sign-off configuration. The first routed design on it (run
 ``freeze_route``) fills 56.05 percent of the core.
+
+The 56 percent belongs to RTL freeze. Later work that recovers area lowers
+the figure, and the core stays as it is, so the own utilization check
+(``scripts/utilization.py``) judges that the rows span the frozen core,
+288.36 x 144.18 um, and that the design has not grown past the band
+allowed at freeze (56.5 percent), and reports the figure. Release 1.2
+fills 56.21 percent: its clock gates are larger cells than the selects
+that they replace, so the cell area fell little while the count fell by
+13,500.
 
 Macro rows
 ~~~~~~~~~~
