@@ -509,11 +509,14 @@ clean checkout, recorded in ``runs/release_1_2.rst``.
        so the gated registers shift; the interface specification now says
        that ``test_scan_en``, not ``test_mode``, opens the gates. The scan
        enable check counts the gates' test enables among its pins.
-     - ``runs/trial_clock_gating`` and ``runs/area_recovery``. On the
-       layout of commit ``a5e4141``: ``make scan-shift`` (16 chains, every
-       flop behind a gate among them), ``make equivalence`` (EQUIVALENT),
-       ``make scan-enable`` (15,370 pins timed, 1,744 of them on gates),
-       memory test on the routed netlist and comparator reach pass.
+     - ``runs/trial_clock_gating`` and ``runs/area_recovery``. In
+       ``record_1_2``: scan shift and capture through the 16 chains (every
+       gated flop among them), the scan enable check (15,370 pins timed,
+       1,744 of them on gates, hold +41.0 ps at FF), memory test on the
+       routed netlist, comparator reach, and the sign-off's equiv (6 of 6),
+       rtl (7 of 7) and gatesim (24 of 24) groups pass; 56,360 cells,
+       standard cells 22.4 mW (clock 14.8, sequential 6.5). CI's
+       equivalence proof of the placed netlist: EQUIVALENT.
    * - DR-35
      - With the gates in, synthesis at its default effort gave 49,523
        cells and a routed layout of 57,954 with +10.1 ps of setup in the
@@ -524,7 +527,8 @@ clean checkout, recorded in ``runs/release_1_2.rst``.
        any thread count.
      - ``runs/area_recovery``: routed 56,360 cells, 18.3% SLVT, sign-off
        slack group +45.8 ps setup and +9.5 ps hold, 22.4 mW in the
-       standard cells.
+       standard cells. ``record_1_2`` gave the same figures on a clean
+       checkout (the same final DEF).
    * - DR-36
      - The utilization check passed only within half a point of 56%, the
        figure of RTL freeze, so recovered area would have failed it while
@@ -538,5 +542,6 @@ clean checkout, recorded in ``runs/release_1_2.rst``.
        56.42%.
      - ``core_rows_cut`` fails the check (``FAIL core 288.36 x 143.64
        um``) and ``inverters_upsized`` fails it at 56.87% on the
-       highest-effort trial layout, each by hand; faults group in
-       ``record_1_2`` and ``release_1_2``.
+       highest-effort trial layout, each by hand; the faults group of
+       ``record_1_2`` caught both (``FAIL core``, ``FAIL utilization``).
+       The check passes the release layout at 56.21%.

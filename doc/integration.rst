@@ -342,14 +342,17 @@ A test runs as follows.
    switch of ``test_scan_en`` against both clocks.
 4. Raise ``test_scan_en`` and shift out while the next pattern shifts in.
 
-Scan enable reaches all 13,626 scan flops and the memory enables through a
-buffer tree, which the flow builds and times at 900 MHz. The sign-off times
-it in capture mode against the 10 ns clocks, with 40% of the period as the
-port's budget on ``clk``, and ``make scan-enable`` reads the tree at SS and
-FF on the routed netlist. In the layout of release 1.1 the tree takes 118.7
-to 350.9 ps from the port to the flops at SS, with a worst slew of 225.1
-ps, and hold at the flops has 37.4 ps to spare at FF (run
-``record_1_1``). The tester may change scan enable at any time after a
+Scan enable reaches all 13,626 scan flops, the memory enables and the test
+enable of each of the 1,744 clock gates through a buffer tree, which the
+flow builds and times at 900 MHz. While it is high every clock gate is
+open, so shifting reaches every flop whatever the gates' enables hold; in
+capture the gates work as in func. The sign-off times it in capture mode
+against the 10 ns clocks, with 40% of the period as the port's budget on
+``clk``, and ``make scan-enable`` reads the tree at SS and FF on the routed
+netlist. In the layout of release 1.2 the tree takes 146.6 to 383.6 ps
+from the port to its 15,370 enable pins at SS, with a worst slew of 167.7
+ps, and hold at those pins has 41.0 ps to spare at FF (run
+``record_1_2``). The tester may change scan enable at any time after a
 clock edge, so long as it settles at the port within 4 ns of that edge.
 
 Shifting never writes a memory, because the collars hold its enables low

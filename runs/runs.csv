@@ -20,3 +20,9 @@ trial_clock_gating_8,55164aa with synthesis clock gating of 8 bits or more (scra
 trial_clock_gating_se,55164aa with synthesis clock gating and gate test enables on scan enable (scratch),global route,1.7,0,10.5,0.0999,not routed,57908,56.3,23410
 trial_register_policy,55164aa with registers free of names and polarity (scratch),synthesis (estimate with ideal clocks),-517.2,n/a,n/a,n/a,not placed,60908,n/a,20826
 trial_clock_gating_se_routed,55164aa with synthesis clock gating and gate test enables on scan enable (scratch),detailed route lead ECO fill and GDS (flow timing only),10.1,0,11.1,0.0999,0,57954,56.32,23414
+record_1_2,105e39f,make signoff --record from a clean checkout: layout GDS views whole sign-off own checks,25.8,0,11.1,0.2% of the die over capacity at global route,0,56360,56.21,23368
+area_recovery_high,93a23ab with synthesis at high effort (scratch),detailed route lead ECO fill and GDS (flow timing; sign-off slack +59.3 hold +8.9),45.1,0,11.1,not read,0,56997,56.04,23300
+area_recovery_area_high,93a23ab with synthesis at high effort for area (scratch),detailed route lead ECO fill and GDS (flow timing; sign-off slack +47.3 hold +9.0),38.6,0,11.1,not read,0,56828,56.01,23286
+area_recovery_max,932ae35 with synthesis at highest effort (scratch),detailed route lead ECO fill and GDS (flow timing; sign-off slack +45.8 hold +9.5),25.8,0,11.1,not read,0,56360,56.21,23368
+area_recovery_no_place_repair,932ae35 with high effort and placement without its own buffering (scratch),detailed route lead ECO fill and GDS (flow timing only),25.3,0,11.1,not read,0,56729,56.21,23369
+area_recovery_scan_order,93a23ab with scan chains ordered by clock gate (scratch),global route,3.0,0,8.3,not read,not routed,58301,n/a,n/a
