@@ -5,9 +5,11 @@ The cell account of release 1.1 (``runs/cell_account``) put most of the
 excess cells in hold-loop selects and the inverters that feed them, and
 ``runs/trial_clock_gating`` showed that clock gates in place of shared load
 enables remove them. This record follows what came after that trial: the
-gates taken into the flow, and four further attempts at the cell count on
-top of them, each judged at global route or on the routed layout and read
-in the cell account before it was kept or dropped.
+gates taken into the flow, and further attempts at the cell count on top
+of them: synthesis settings, placement without its own buffering and a
+scan order by clock gate, each judged at global route or on the routed
+layout and read in the cell account before it was kept or dropped, and
+one change of the scoreboard RTL, judged at synthesis.
 
 Every build ran from synthesis with the sources of commit ``93a23ab`` (the
 gates in synthesis, their test enables on ``test_scan_en``) or of
@@ -153,6 +155,49 @@ with 947 leaf buffers against 504, and the setup repair after the tree
 rebuilt more logic: 58,301 cells at global route against 57,908, setup
 +3.0 ps against +1.7 and hold +8.3 ps against +10.5. Not kept; why the
 tree grows with this order was not found.
+
+Scoreboard counters shared by write port
+----------------------------------------
+
+The account puts the scoreboard at 319 cells an entry against 167, and
+each entry makes the next values of its four counters (``owed``,
+``nonzero_words``, ``seg_count``, ``seg_dropped``, 45 bits) ahead of the
+late write selects. Since one word write and one segment record or drop
+come in a cycle, a trial RTL (in a scratch worktree of ``eb49fb2``, not
+committed) read the addressed entry by tag once per write port and made
+the next counts there, leaving the entries only the selects. The bench's
+twelve runs passed on it, and an open-tool proof matched the old and new
+module at 32 entries on all 5,592 points (and failed on the 288
+``seg_dropped`` bits of a deliberately wrong copy). At synthesis (highest
+effort):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 RTL
+     - shared counters
+   * - cells, macros included
+     - 46,882
+     - 46,829
+   * - area (um2)
+     - 20,172.7
+     - 20,115.1
+   * - clock gates, register bits behind them
+     - 1,744, 10,691
+     - 1,562, 9,763
+   * - scoreboard cells by the fan-out rule: incrementers and other logic,
+       muxing, inverters
+     - 3,353, 3,593, 1,283
+     - 1,852, 4,264, 2,189
+
+The shared form frees about 1,500 cells of incrementers, but synthesis
+then leaves the 992 bits of ``nonzero_words``, ``seg_count`` and
+``seg_dropped`` without clock gates, and their hold-loop selects and
+inverters take back about 1,400: 53 cells fewer in all, and those counters
+clocked every cycle again. The shared sums are also a new long path from
+the tag registers across all 32 entries, which only a layout would judge.
+Not kept; the counters could pay only if their gates stay.
 
 What was kept
 -------------
