@@ -1,10 +1,10 @@
 Statement of what was run
 =========================
 
-This is what was run to sign off Kembs-CRS release 1.1, on which netlist or
+This is what was run to sign off Kembs-CRS release 1.2, on which netlist or
 layout, and with what result. Two runs signed it off, each one command on a
-clean clone with an empty ``build/``. The first, ``record_1_1``, on commit
-``0b16b60``::
+clean clone with an empty ``build/``, the clone beside the working
+checkout. The first, ``record_1_2``, on commit ``105e39f``::
 
    make signoff SIGNOFF_FLAGS=--record
 
@@ -13,8 +13,8 @@ installed sign-off command once in full::
 
    signoff run signoff/kembs_crs.toml -j 4 --out build/signoff/release --record
 
-and ran the project's own checks beside it. The second, ``release_1_1``, on
-commit ``34357a6``, after the recorded figures had been committed::
+and ran the project's own checks beside it. The second, ``release_1_2``, on
+commit ``eb49fb2``, after the recorded figures had been committed::
 
    make signoff SIGNOFF_FLAGS=--release
 
@@ -22,29 +22,31 @@ did the same again at the release bars: it rebuilt the layout from
 synthesis, ran ``signoff run signoff/kembs_crs.toml -j 4 --out
 build/signoff/release --release``, which compares every figure with
 ``runs/signoff.csv``, and ran every own check again. Both runs are recorded
-in ``runs/release_1_1.rst``. The sign-off command's verdict is the only
-sign-off; the own checks cover targets that it does not measure. The
-layout of both runs equals that of ``closure_3`` (route hold margin of 11
-ps), and the RTL is that of ``95713aa``.
+in ``runs/release_1_2.rst``. The sign-off command's verdict is the only
+sign-off; the own checks cover targets that it does not measure. The RTL
+is that of ``95713aa``; the layout has clock gates from synthesis and
+synthesis at its highest effort (DR-34, DR-35).
 
-The verdict of ``record_1_1`` was SIGNOFF PASS, with 29 groups passing and
-five with nothing to judge (lock among them, because that clone lay where
-no locked copy was in reach), and every own check passed (13 of 13).
-The verdict of ``release_1_1`` was SIGNOFF PASS at the release bars, with
+The verdict of ``record_1_2`` was SIGNOFF PASS, with 30 groups passing and
+four with nothing to judge (record among them, which writes the figures
+in a record run), and every own check passed (13 of 13, 2,764 s in all).
+The verdict of ``release_1_2`` was SIGNOFF PASS at the release bars, with
 31 groups passing (the record group compared 23 of 23 figures, and the
-faults group caught 10 of 10 planted defects, the release-only one
+faults group caught 11 of 11 planted defects, the release-only one
 included) and three with nothing to judge. The report says ``"release":
 true`` with nothing in its not-run list, and every own check passed again
-(13 of 13, 4,157 s in all).
+(13 of 13, 2,895 s in all). The final DEF of both runs is the same.
 
-Release 1.0 (commit ``82ef476``) was signed off in the same way by runs
-``closure_2`` and ``release_1_0`` (``runs/release_1_0.rst``).
+Releases 1.1 (commit ``34357a6``) and 1.0 (commit ``82ef476``) were signed
+off in the same way by runs ``record_1_1`` and ``release_1_1``
+(``runs/release_1_1.rst``) and ``closure_2`` and ``release_1_0``
+(``runs/release_1_0.rst``).
 
 Sign-off groups
 ---------------
 
 The items of each group are listed in ``build/signoff/release/report.json``
-of each run. The table gives ``release_1_1``; ``record_1_1`` had the same
+of each run. The table gives ``release_1_2``; ``record_1_2`` had the same
 counts except where its column says otherwise. The modes are func, bist, shift and capture, and the corners
 SS, TT and FF.
 
@@ -61,7 +63,7 @@ SS, TT and FF.
    * - lock
      - PASS
      - 3 of 3 items passed (files, pending rows and limits agree with the
-       locked copy; ``record_1_1``: N/A, no locked copy in reach)
+       locked copy)
    * - rebuilt
      - PASS
      - 10 of 10 items passed (the LEF and nine timing models)
@@ -154,18 +156,18 @@ SS, TT and FF.
      - 3 of 3 items passed
    * - faults
      - PASS
-     - 10 of 10 items passed, the release-only memory-lead fault included
-       (``record_1_1``: 9 of 9, without it)
+     - 11 of 11 items passed, the release-only memory-lead fault included
+       (``record_1_2``: 10 of 10, without it)
    * - record
      - PASS
      - 23 of 23 items passed: the figures equal ``runs/signoff.csv``
-       (``record_1_1``: N/A, 21 figures written, not compared)
+       (``record_1_2``: N/A, 21 figures written, not compared)
 
 Own checks
 ----------
 
 These ran in both runs, each on the files of its own build, with the same
-results; the cycle counts and lengths below are those of ``record_1_1``.
+results; the cycle counts and lengths below are those of ``record_1_2``.
 
 .. list-table::
    :header-rows: 1
@@ -197,13 +199,14 @@ results; the cycle counts and lengths below are those of ``record_1_1``.
      - routed netlist, through the APB port of the whole block
    * - memory clock leads
      - ``make memory-leads``
-     - 20 leads from 63.1 to 74.7 ps at SS, inside 60 to 80
+     - 20 leads from 66.5 to 76.7 ps at SS, inside 60 to 80
      - final netlist and the flow's extraction, open timer
    * - scan enable tree
      - ``make scan-enable``
-     - capture mode at SS and FF: all 13,626 enable pins timed, setup
-       +5,464.6 ps, hold +62.6 ps at SS and +37.4 ps at FF, tree delay
-       118.7 to 350.9 ps and slew 225.1 ps at SS
+     - capture mode at SS and FF: all 15,370 enable pins timed (13,626
+       flops, 1,744 clock gates), setup +5,474.1 ps, hold +63.7 ps at SS
+       and +41.0 ps at FF, tree delay 146.6 to 383.6 ps and slew 167.7 ps
+       at SS
      - final netlist and the flow's extraction, open timer
    * - reference model against the bench's mirror
      - ``make model-compare``
@@ -220,11 +223,12 @@ results; the cycle counts and lengths below are those of ``record_1_1``.
      - final DEF
    * - Vt mix
      - ``scripts/vt_mix.py``
-     - SLVT 13.8% of 69,867 cells
+     - SLVT 18.3% of 56,360 cells
      - final DEF
    * - utilization
      - ``scripts/utilization.py``
-     - 56.34%, inside 56% within 0.5 points
+     - the rows span the frozen core, 288.36 x 144.18 um; utilization
+       56.21%, at most 56.5%
      - final DEF
 
 Not run, and estimates
@@ -235,7 +239,7 @@ Not run, and estimates
   derates the macros by 10%, and their power is the specification's 3 mW
   each.
 - DRC ran the flow's KLayout deck on 90 of the die's 450 windows
-  (the command draws a sample of them); 54,256 markers lie in rules that stock
+  (the command draws a sample of them); 56,774 markers lie in rules that stock
   blocks break too and are not judged. The macros are black boxes taken as
   their LEF pins.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to

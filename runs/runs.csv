@@ -26,3 +26,4 @@ area_recovery_area_high,93a23ab with synthesis at high effort for area (scratch)
 area_recovery_max,932ae35 with synthesis at highest effort (scratch),detailed route lead ECO fill and GDS (flow timing; sign-off slack +45.8 hold +9.5),25.8,0,11.1,not read,0,56360,56.21,23368
 area_recovery_no_place_repair,932ae35 with high effort and placement without its own buffering (scratch),detailed route lead ECO fill and GDS (flow timing only),25.3,0,11.1,not read,0,56729,56.21,23369
 area_recovery_scan_order,93a23ab with scan chains ordered by clock gate (scratch),global route,3.0,0,8.3,not read,not routed,58301,n/a,n/a
+release_1_2,eb49fb2 (layout of 105e39f),make signoff at the release bars from a clean checkout: layout GDS views whole sign-off own checks,25.8,0,11.1,0.2% of the die over capacity at global route,0,56360,56.21,23368
