@@ -13,7 +13,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(filter-out constraints/views.sdc constraints/views_%.sdc,$(wildcard constraints/*.sdc)))
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl
 
-.PHONY: all synth floorplan pdn swap place place-checked repair picture check-floorplan timing-modes ci signoff clean
+.PHONY: all synth floorplan pdn swap spares place place-checked repair picture check-floorplan timing-modes ci signoff clean
 all: repair place-checked
 
 # A stage runs again when the content of its inputs changes, or WINDOW given
@@ -78,9 +78,18 @@ $(BUILD_DIR)/swap/kembs_crs.odb: $(BUILD_DIR)/swap/inputs.sha256
 
 swap: $(BUILD_DIR)/swap/kembs_crs.odb
 
+# spare cell groups, fixed ahead of placement
+$(BUILD_DIR)/spares/inputs.sha256: FORCE $(BUILD_DIR)/swap/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/swap/kembs_crs.odb $(FLOW_COMMON) flow/spares.tcl flow/settings/spares.tcl)
+
+$(BUILD_DIR)/spares/kembs_crs.odb: $(BUILD_DIR)/spares/inputs.sha256
+	$(call run_layout,spares,spares.tcl)
+
+spares: $(BUILD_DIR)/spares/kembs_crs.odb
+
 # global placement and scan stitching
-$(BUILD_DIR)/place/inputs.sha256: FORCE $(BUILD_DIR)/swap/kembs_crs.odb
-	$(call inputs_hash,$(BUILD_DIR)/swap/kembs_crs.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl)
+$(BUILD_DIR)/place/inputs.sha256: FORCE $(BUILD_DIR)/spares/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/spares/kembs_crs.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl)
 
 $(BUILD_DIR)/place/kembs_crs.odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call run_layout,place,place.tcl)
@@ -125,7 +134,7 @@ signoff:
 	scripts/signoff.sh
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/swap $(BUILD_DIR)/place $(BUILD_DIR)/repair
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/swap $(BUILD_DIR)/spares $(BUILD_DIR)/place $(BUILD_DIR)/repair
 include flow/back_end.mk
 -include flow/views.mk
 include tests/scan/reach.mk

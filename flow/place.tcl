@@ -3,7 +3,7 @@
 source flow/load.tcl
 source flow/settings/place.tcl
 
-load_stage swap
+load_stage spares
 
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
