@@ -19,6 +19,7 @@ PLAN_CELLS_PER_ENTRY = 167
 # layout-made buffers, by the name prefixes of the repair and tree commands
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
+SPARE = re.compile(r"^spare_g\d+_")
 REPAIR_BUFFER = re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew|gate_clone|place)\d+$")
 
 # and-or select families; the A2O1A1 and O2A1O1 compounds stay with other logic
@@ -27,7 +28,7 @@ MUX_FAMILY = re.compile(r"^(AO|AOI|OA|OAI)\d+")
 REGISTER_CLASSES = ("scan flops", "plain flops", "latches")
 CLASSES = REGISTER_CLASSES + (
     "inverters", "port buffers", "repair buffers", "hold buffers", "clock tree buffers", "other buffers",
-    "clock gates", "other clock cells", "muxing", "other logic")
+    "clock gates", "other clock cells", "muxing", "other logic", "spare cells")
 
 # scoreboard state kept once for every window entry
 ENTRY_STATE = (
@@ -395,6 +396,8 @@ def classify(netlist):
         shape = single_input(lib)
         if lib.kind == "macro":
             kind = "macro"
+        elif SPARE.match(instance.name):
+            kind = "spare cells"
         elif lib.kind == "flop":
             kind = "scan flops" if lib.scan else "plain flops"
         elif lib.kind == "latch":

@@ -9,6 +9,7 @@ from collections import defaultdict
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 SETTINGS = "flow/settings/floorplan.tcl"
+SPARE_SETTINGS = "flow/settings/spares.tcl"
 
 BANK = "fakeram_256x64"
 DESCRIPTOR = "fakeram7_128x64"
@@ -28,7 +29,17 @@ POWER_LAYERS = {"M8", "M9"}
 CHAIN_COUNT = 16
 CHAIN_BALANCE = 0.10
 
+# spare cells: groups on the planned grid, and the distance from any logic
+# cell to the middle of its nearest group, in um (doc/plan.rst, Spare cells)
+SPARE_GROUPS = 41
+SPARE_REACH_CONTROL = 25.0
+SPARE_REACH_OTHER = 40.0
+SPARE_CONTROL_BANKS = 6
+SPARE_NAME = re.compile(r"^spare_g(\d+)_(\w+)$")
+NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
+
 failures = []
+statuses = {}
 
 
 def fail(message):
@@ -84,6 +95,7 @@ def read_def(path):
         location = None
         if placed:
             location = (int(placed.group(2)) / units, int(placed.group(3)) / units, placed.group(4))
+            statuses[words[1]] = placed.group(1)
         components[words[1]] = (words[2], location)
 
     pins = {}
@@ -278,6 +290,7 @@ def main():
         if not POWER_LAYERS <= special_layers.get(net, set()):
             fail("%s has no mesh on M8 and M9" % net)
 
+    check_spares(components, nets, macros, core, sizes)
     check_chains(components, pins, nets, macros, core)
 
     if failures:
@@ -288,6 +301,105 @@ def main():
 
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
+
+
+def read_spare_settings():
+    settings = read_settings(SPARE_SETTINGS)
+    with open(SPARE_SETTINGS) as handle:
+        text = handle.read()
+    match = re.search(r"set spare_group_cells \{(.*?)\}", text, re.S)
+    if not match:
+        raise SystemExit("FAIL no spare_group_cells in " + SPARE_SETTINGS)
+    words = match.group(1).split()
+    members = dict(zip(words[0::2], words[1::2]))
+    members["tie"] = settings["spare_tie_cell"]
+    return members
+
+
+def check_spares(components, nets, macros, core, sizes):
+    members = read_spare_settings()
+    groups = defaultdict(dict)
+    for name, (master, location) in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[int(match.group(1))][match.group(2)] = (name, master, location)
+    cells = sum(len(group) for group in groups.values())
+    logic = [name for name, (master, _) in components.items()
+             if master not in MACRO_COUNTS and not master.startswith(NOT_LOGIC) and not SPARE_NAME.match(name)]
+    print("spare cells: %d in %d groups, %.2f%% of %d logic cells" % (cells, len(groups), 100.0 * cells / max(1, len(logic)), len(logic)))
+    if len(groups) != SPARE_GROUPS:
+        fail("%d spare groups, expected %d" % (len(groups), SPARE_GROUPS))
+
+    # contents, masters and fixed places
+    pin_nets = {}
+    drivers = {}
+    loads = defaultdict(int)
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_nets[(inst, pin)] = net
+            if pin in OUTPUT_PINS:
+                drivers[net] = (inst, pin)
+            else:
+                loads[net] += 1
+    centres = []
+    for index, group in sorted(groups.items()):
+        if set(group) != set(members):
+            fail("spare group %02d holds %s, expected %s" % (index, " ".join(sorted(group)), " ".join(sorted(members))))
+        for role, (name, master, location) in group.items():
+            if role in members and master != members[role]:
+                fail("spare %s is %s, planned %s" % (name, master, members[role]))
+            if location is None or statuses.get(name) != "FIXED":
+                fail("spare %s is not fixed in place" % name)
+        tie = group.get("tie")
+        tie_net = pin_nets.get((tie[0], "L")) if tie else None
+        for role, (name, master, location) in group.items():
+            if role == "tie" or role not in members:
+                continue
+            flop = master.startswith("SDFH")
+            for (inst, pin), net in pin_nets.items():
+                if inst != name:
+                    continue
+                if pin in OUTPUT_PINS:
+                    if not flop and loads[net]:
+                        fail("spare %s drives %s" % (name, net))
+                elif flop and pin in ("CLK", "SE", "SI"):
+                    continue
+                elif net != tie_net:
+                    fail("spare %s pin %s is on %s, not its group's tie" % (name, pin, net))
+        placed = [box(location, sizes[master]) for name, master, location in group.values() if location and master in sizes]
+        if placed:
+            centres.append(((min(b[0] for b in placed) + max(b[2] for b in placed)) / 2,
+                            (min(b[1] for b in placed) + max(b[3] for b in placed)) / 2))
+
+    # spread: every logic cell within reach of a group
+    if not centres:
+        fail("no spare group is placed")
+        return
+    south = sorted((o for master, o, _ in macros.values() if master == BANK and o[1] - core[1] < EDGE_TOLERANCE), key=lambda o: o[0])
+    north = [o for master, o, _ in macros.values() if master == BANK and core[3] - o[3] < EDGE_TOLERANCE]
+    if len(south) < SPARE_CONTROL_BANKS or not north:
+        fail("macro rows not found for the spare zones")
+        return
+    band = (max(o[3] for o in south), min(o[1] for o in north))
+    control_east = south[SPARE_CONTROL_BANKS - 1][2]
+    west_column = min(o[0] for _, o, _ in macros.values())
+    worst = {"control": (0.0, None), "other": (0.0, None)}
+    for name in logic:
+        master, location = components[name]
+        if location is None or master not in sizes:
+            continue
+        outline = box(location, sizes[master])
+        x = (outline[0] + outline[2]) / 2
+        y = (outline[1] + outline[3]) / 2
+        zone = "control" if x < west_column or (x < control_east and band[0] <= y <= band[1]) else "other"
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if distance > worst[zone][0]:
+            worst[zone] = (distance, name)
+    for zone, reach in (("control", SPARE_REACH_CONTROL), ("other", SPARE_REACH_OTHER)):
+        distance, name = worst[zone]
+        print("spare reach, %s zone: %.1f um at most (limit %.0f)" % (zone, distance, reach))
+        if distance > reach:
+            fail("logic cell %s lies %.1f um from the nearest spare group, over %.0f um" % (name, distance, reach))
 
 
 def check_chains(components, pins, nets, macros, core):
@@ -402,6 +514,10 @@ def check_chains(components, pins, nets, macros, core):
     if apb_flops - heads:
         fail("%d apb_pclk scan flops are not ahead of the lockup latch, such as %s" % (len(apb_flops - heads), sorted(apb_flops - heads)[0]))
 
+    spare_flops = {name for name in scan_flops if SPARE_NAME.match(name)}
+    print("spare flops on the chains: %d of %d" % (len(spare_flops & seen), len(spare_flops)))
+    if spare_flops - seen:
+        fail("spare flop %s is on no chain" % sorted(spare_flops - seen)[0])
     missing = scan_flops - seen
     if missing:
         fail("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))

@@ -18,6 +18,7 @@ LATCH = re.compile(r"^D[HL]Lx")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICGx")
+SPARE = re.compile(r"^spare_g\d+_")
 DIRECTIONS = ("input", "output", "inout")
 DECLARATION_WORDS = {"wire", "reg", "logic", "signed", "unsigned", "var", "tri"}
 
@@ -147,7 +148,8 @@ def write_handoff(path, top, netlist, chains, instances):
         "# apb_presetn held high. Every flop takes its rising clock edge and drives",
         "# the next scan input from QN, so the data inverts at each flop.",
         "# Flop 0 is next to the scan input and is the last to be loaded. A lockup",
-        "# latch takes no shift cycle.",
+        "# latch takes no shift cycle. The spare flops (spare_gNN_flopK) hold their",
+        "# data input low, so each of them captures 0.",
         f"chains {sum(1 for chain in chains if chain is not None)}",
     ]
     for index, chain in enumerate(chains):
@@ -366,6 +368,8 @@ def main():
     unchained = [name for name in scan_flops if name not in owner]
     if unchained:
         fail(f"{len(unchained)} scan flops are in no chain, such as {', '.join(unchained[:3])}")
+    spares = [name for name in scan_flops if SPARE.match(name)]
+    print(f"spare flops in the chains: {sum(1 for name in spares if name in owner)} of {len(spares)}")
     unscanned = [name for name in plain_flops if not ASYNC_FLOP.match(master_of(name))]
     if unscanned:
         fail(f"{len(unscanned)} flops without scan and without asynchronous reset, such as {', '.join(unscanned[:3])}")

@@ -66,6 +66,14 @@ what = "unread_input"
 names = ["apb_pwdata[31]", "apb_pwdata[30]", "apb_pwdata[29]", "apb_pwdata[28]", "apb_pwdata[27]", "apb_pwdata[26]", "apb_pwdata[25]", "apb_pwdata[24]", "apb_pwdata[23]", "apb_pwdata[22]", "apb_pwdata[21]", "apb_pwdata[20]", "apb_pwdata[19]", "apb_pwdata[18]", "apb_pwdata[17]", "apb_pwdata[16]", "apb_pwdata[15]", "apb_pwdata[14]", "apb_pwdata[13]", "apb_pwdata[12]", "apb_pwdata[11]", "apb_pwdata[10]", "apb_pwdata[9]", "apb_pwdata[8]", "apb_pwdata[7]", "apb_pwdata[6]", "apb_pwdata[5]", "apb_pwdata[4]"]
 reason = "the only writable fields are BIST bit 0 and ERROR bits 3 to 0"
 
+# The spare cells (instances spare_g*) need no entry here. Their outputs are
+# left open and their inputs are on their groups' tie cells, so structure
+# finds no undriven net, constant output or unread input in them, and an
+# [[allow]] entry that names them fails as matching no finding. The spare
+# flops reach nothing but the next scan input, so equiv and rtl, which
+# compare with test_scan_en held low, see no output or register that they
+# change. The floorplan check holds them to their plan.
+
 # crossings between apb_pclk and clk
 [[crossing]]
 scheme = "synchroniser"
@@ -150,6 +158,20 @@ name = "macro_flipped"
 build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --flip 'mask_store.banks[0].collar.ram.sram.macro'"
 command = "python3 scripts/check_floorplan.py build/final/kembs_crs.def"
 says = "has orientation S, not R0 or MY"
+needs = ["build/final/kembs_crs.def"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --drop-group spare_g07_"
+command = "python3 scripts/check_floorplan.py build/final/kembs_crs.def"
+says = "40 spare groups, expected 41"
+needs = ["build/final/kembs_crs.def"]
+
+[[fault]]
+name = "spare_flop_unchained"
+build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --unchain spare_g07_flop0"
+command = "python3 scripts/check_floorplan.py build/final/kembs_crs.def"
+says = "spare flop spare_g07_flop0 is on no chain"
 needs = ["build/final/kembs_crs.def"]
 
 [[fault]]

@@ -5,7 +5,10 @@
 instance of one master for another, and --slvt swaps RVT logic cells to SLVT
 until the SLVT share of the logic cells reaches the given percentage.
 --drop-rows removes the given number of rows (each with all its pieces
-between macros) from the top of the core.
+between macros) from the top of the core. --drop-group removes every
+component whose name starts with the given prefix, such as one spare group,
+and --unchain takes one scan flop out of its chain: the flop after it reads
+the flop before it, and its own scan input is left open.
 """
 
 import argparse
@@ -25,6 +28,8 @@ def main():
     group.add_argument("--upsize", nargs=2, metavar=("FROM", "TO"))
     group.add_argument("--slvt", type=float, metavar="PERCENT")
     group.add_argument("--drop-rows", type=int, metavar="COUNT")
+    group.add_argument("--drop-group", metavar="PREFIX")
+    group.add_argument("--unchain", metavar="INSTANCE")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
@@ -43,6 +48,13 @@ def main():
             if match.group(3) == args.upsize[0]:
                 lines[index] = lines[index].replace(" " + args.upsize[0] + " ", " " + args.upsize[1] + " ", 1)
                 changed += 1
+    elif args.drop_group:
+        for index, match in components:
+            if match.group(2).replace("\\", "").startswith(args.drop_group):
+                lines[index] = ""
+                changed += 1
+    elif args.unchain:
+        changed = unchain(lines, args.unchain)
     elif args.drop_rows:
         rows = [(index, int(line.split()[4])) for index, line in enumerate(lines) if line.startswith("ROW ")]
         top = sorted(set(y for _, y in rows))[-args.drop_rows:]
@@ -70,6 +82,44 @@ def main():
         handle.writelines(lines)
     os.replace(temporary, args.def_file)
     print(f"{changed} components changed in {args.def_file}")
+
+
+def unchain(lines, instance):
+    """Move the scan readers of the flop's output onto its scan input's net."""
+    start = next(index for index, line in enumerate(lines) if line.startswith("NETS "))
+    statements = []
+    for index in range(start + 1, len(lines)):
+        if lines[index].startswith("END NETS"):
+            break
+        if lines[index].lstrip().startswith("- "):
+            statements.append([index])
+        elif statements:
+            statements[-1].append(index)
+    own_input = "( %s SI )" % instance
+    own_output = "( %s QN )" % instance
+    input_net = output_net = None
+    for statement in statements:
+        text = "".join(lines[index] for index in statement)
+        if own_input in text:
+            input_net = statement
+        if own_output in text:
+            output_net = statement
+    if input_net is None or output_net is None:
+        sys.exit("error: %s has no scan input or output net" % instance)
+    readers = []
+    for index in output_net:
+        found = re.findall(r"\( \S+ SI \)", lines[index])
+        readers.extend(found)
+        for reader in found:
+            lines[index] = lines[index].replace(" " + reader, "", 1)
+    if not readers:
+        sys.exit("error: no scan reader on the output of %s" % instance)
+    first = input_net[0]
+    for index in input_net:
+        if own_input in lines[index]:
+            lines[index] = lines[index].replace(" " + own_input, "", 1)
+    lines[first] = re.sub(r"^(\s*- \S+)", lambda match: match.group(1) + " " + " ".join(readers), lines[first], count=1)
+    return len(readers) + 1
 
 
 if __name__ == "__main__":
