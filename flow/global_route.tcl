@@ -22,18 +22,20 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# repair
+# Memory leads again, on the routed wires, ahead of the repair, so that the
+# hold repair at the memory inputs sees the leads as trimmed. Trimmed after
+# it, leads that had come out short had already bought hold buffers.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_utilization $max_utilization
-
-# memory leads again, on the routed wires
 set memories [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   $inst getName
 }]]
 trim_memory_leads $memories -global_routing $macro_lead_routed $memory_lead_tolerance_routed
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_utilization $max_utilization
 
 detailed_placement
 check_placement
