@@ -67,16 +67,23 @@ gds: $(BUILD_DIR)/final/kembs_crs.gds
 clean-back-end:
 	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/detail_route $(BUILD_DIR)/lead_eco $(BUILD_DIR)/final
 
-# Memory clock leads on the final netlist and extraction, read by the open
-# timer (make memory-leads). LEADS_NETLIST and LEADS_SPEF may name damaged
-# copies, to see the check fail.
+# Memory clock leads at SS and FF, and hold at the memory inputs at FF in
+# functional mode, on the final netlist and extraction, read by the open timer
+# one corner a session (make memory-leads). LEADS_NETLIST and LEADS_SPEF may
+# name damaged copies, to see the check fail, and LEADS_LOG_DIR a folder
+# outside the build. The constraints derate the memories' delays but not their
+# checks, so the timer takes the typical 50 ps hold, and the hold slack must
+# keep the other 5 ps of the plan's 55.
 LEADS_NETLIST ?= $(BUILD_DIR)/final/kembs_crs.v
 LEADS_SPEF ?= $(BUILD_DIR)/final/kembs_crs.spef
+LEADS_LOG_DIR ?= $(BUILD_DIR)/memory_leads
 
 .PHONY: memory-leads
 memory-leads:
 	LEADS_NETLIST=$(LEADS_NETLIST) LEADS_SPEF=$(LEADS_SPEF) python3 scripts/memory_leads.py \
-	  --log $(BUILD_DIR)/memory_leads/log.txt --memories 20 --low 60 --high 80 --inputs $(LEADS_NETLIST) $(LEADS_SPEF) \
+	  --log-dir $(LEADS_LOG_DIR) --memories 20 --low 60 --high 80 \
+	  --lead-sdc constraints/flow.sdc --hold-sdc constraints/func.sdc --hold-least 5 \
+	  --inputs $(LEADS_NETLIST) $(LEADS_SPEF) \
 	  -- sta -no_init -no_splash -threads $(THREADS) -exit scripts/memory_leads.tcl
 
 # Scan enable tree in capture mode at SS and FF on the final netlist and its
