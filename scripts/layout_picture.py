@@ -3,7 +3,9 @@
 
 import argparse
 import os
+import re
 import sys
+from collections import defaultdict
 
 import klayout.db as db
 import klayout.lay as lay
@@ -15,9 +17,13 @@ CELLS = db.LayerInfo(1, 0)
 MACROS = db.LayerInfo(2, 0)
 PINS = db.LayerInfo(3, 0)
 DIE = db.LayerInfo(4, 0)
+SPARES = db.LayerInfo(5, 0)
 
 # Pins are far below a pixel, so each is drawn as a tick of this length.
 PIN_TICK = 2.5
+# A spare group is one row high, so it is drawn as a box this much larger.
+SPARE_MARGIN = 1.5
+SPARE_GROUP = re.compile(r"^(spare_g\d+)_")
 
 
 def main():
@@ -38,12 +44,23 @@ def main():
     ticks = top.shapes(layout.layer(PINS))
     top.shapes(layout.layer(DIE)).insert(db.DBox(*die))
 
-    # cells and macros
+    # cells and macros, and the spare groups on top
+    groups = defaultdict(list)
     for name, (master, location) in components.items():
         if location is None or master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         outline = db.DBox(*box(location, sizes[master]))
+        group = SPARE_GROUP.match(name)
+        if group:
+            groups[group.group(1)].append(outline)
+            continue
         (macros if master in MACRO_COUNTS else cells).insert(outline)
+    spares = top.shapes(layout.layer(SPARES))
+    for outlines in groups.values():
+        extent = db.DBox()
+        for outline in outlines:
+            extent += outline
+        spares.insert(extent.enlarged(SPARE_MARGIN, SPARE_MARGIN))
 
     # pins, as ticks pointing into the die
     for name, (layer, location, net, special) in pins.items():
@@ -70,7 +87,8 @@ def main():
             (DIE, 0x78909c, 1, 1),
             (CELLS, 0x43a047, 0, 0),
             (MACROS, 0xb0bec5, 2, 2),
-            (PINS, 0xffc107, 0, 1)):
+            (PINS, 0xffc107, 0, 1),
+            (SPARES, 0xff4081, 0, 1)):
         node = lay.LayerPropertiesNode()
         node.source = "%d/%d" % (info.layer, info.datatype)
         node.fill_color = color
