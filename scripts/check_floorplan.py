@@ -316,6 +316,20 @@ def read_spare_settings():
     return members
 
 
+def clock_source(net, drivers, pin_nets, components):
+    """Port behind the clock buffers that drive a net, or None."""
+    for _ in range(64):
+        if net is None or net not in drivers:
+            break
+        inst, pin = drivers[net]
+        if inst == "PIN":
+            return pin.replace("\\", "")
+        if not components.get(inst, ("",))[0].startswith(("BUF", "CKINV", "INV")):
+            break
+        net = pin_nets.get((inst, "A"))
+    return None
+
+
 def check_spares(components, nets, macros, core, sizes):
     members = read_spare_settings()
     groups = defaultdict(dict)
@@ -339,6 +353,8 @@ def check_spares(components, nets, macros, core, sizes):
             pin_nets[(inst, pin)] = net
             if pin in OUTPUT_PINS:
                 drivers[net] = (inst, pin)
+            elif inst == "PIN":
+                drivers.setdefault(net, (inst, pin))
             else:
                 loads[net] += 1
     centres = []
@@ -350,6 +366,9 @@ def check_spares(components, nets, macros, core, sizes):
                 fail("spare %s is %s, planned %s" % (name, master, members[role]))
             if location is None or statuses.get(name) != "FIXED":
                 fail("spare %s is not fixed in place" % name)
+        for role, (name, master, location) in group.items():
+            if master.startswith("SDFH") and clock_source(pin_nets.get((name, "CLK")), drivers, pin_nets, components) != "clk":
+                fail("spare %s is not clocked from clk" % name)
         tie = group.get("tie")
         tie_net = pin_nets.get((tie[0], "L")) if tie else None
         for role, (name, master, location) in group.items():
