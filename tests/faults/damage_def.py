@@ -7,8 +7,8 @@ until the SLVT share of the logic cells reaches the given percentage.
 --drop-rows removes the given number of rows (each with all its pieces
 between macros) from the top of the core. --drop-group removes every
 component whose name starts with the given prefix, such as one spare group,
-and --unchain takes one scan flop out of its chain: the flop after it reads
-the flop before it, and its own scan input is left open.
+and --unchain takes one scan flop out of its chain: whatever its output
+drove now reads the flop before it, and its own scan input is left open.
 """
 
 import argparse
@@ -106,14 +106,19 @@ def unchain(lines, instance):
             output_net = statement
     if input_net is None or output_net is None:
         sys.exit("error: %s has no scan input or output net" % instance)
+    # Every load of the output, a hold buffer on the way included, moves.
+    # The connections come ahead of the first "+", the wires after it.
     readers = []
     for index in output_net:
-        found = re.findall(r"\( \S+ SI \)", lines[index])
+        head = lines[index].split("+", 1)[0]
+        found = [pin for pin in re.findall(r"\( \S+ \S+ \)", head) if pin != own_output]
         readers.extend(found)
         for reader in found:
             lines[index] = lines[index].replace(" " + reader, "", 1)
+        if "+" in lines[index]:
+            break
     if not readers:
-        sys.exit("error: no scan reader on the output of %s" % instance)
+        sys.exit("error: nothing reads the output of %s" % instance)
     first = input_net[0]
     for index in input_net:
         if own_input in lines[index]:
