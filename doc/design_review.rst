@@ -545,3 +545,137 @@ clean checkout, recorded in ``runs/release_1_2.rst``.
        highest-effort trial layout, each by hand; the faults group of
        ``record_1_2`` caught both (``FAIL core``, ``FAIL utilization``).
        The check passes the release layout at 56.21%.
+
+Review of release 1.2 for metal-only changes
+--------------------------------------------
+
+Release 1.2 was read again as the base of later changes that must keep its
+base layers, and for the four mutants and the memory leads that it left
+unproved or unread. Each finding below changed the flow, a check or the
+bench; none changes the RTL, which is now locked. Run ``record_1_3`` is
+``make signoff SIGNOFF_FLAGS=--record`` and run ``release_1_3`` is ``make
+signoff SIGNOFF_FLAGS=--release``, each from a clean checkout, recorded in
+``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-37
+     - Release 1.2 has no spare cells. A fix of one control term, such as a
+       new register bit that steers the replay decision, needs at least a
+       flop, a gate and an inverter, and so new cells, new base layers and
+       a new mask set.
+     - medium
+     - 41 groups of 15 spare cells (two scan flops, NAND2 and NOR2 twice,
+       AOI and OAI 21 and 22, two inverters, two buffers and a tie cell)
+       stand on a grid derived from the macro rows, denser over the control
+       logic, and are fixed before placement (plan, Spare cells). The flops
+       are clocked from the register tree and stitched into the chains; the
+       gates and ties are dont_touch. Found while building it: a dont_touch
+       flop is not clocked by the tree builder, so the spare flops stay
+       free and the floorplan check holds them to master and place; a tie
+       net named like its tie cell broke the simulator's reading of the
+       netlist, so the net is ``spare_gNN_low``; and the sign-off's
+       structure and equivalence checks find nothing in the spares, so the
+       configuration gives them no entry (an ``[[allow]]`` entry for them
+       fails as matching no finding) and says why in a comment.
+     - The floorplan check (615 spares in 41 groups, 1.09% of the logic
+       cells, reach 23.7 um in the control zone and 37.0 um elsewhere, 82
+       of 82 spare flops on the chains and clocked from ``clk``); faults
+       ``spare_group_removed`` and ``spare_flop_unchained``; scan shift
+       through all 16 chains of 856 and 857 flops.
+   * - DR-38
+     - Sign-off mutant 4 (``crs_draw_intake.sv`` line 124): a draw of the
+       reserved topology is written into the descriptor queue as a fan (2)
+       instead of a list (0). The bench does not catch it (DR-21).
+     - low
+     - None. The replay reads a draw's topology only when the draw is
+       segmented, and a reserved draw is never segmented, so no port
+       changes. A bench check on the queue macro's write data killed the
+       mutant, but the bench may not reach inside the design, so it was not
+       kept. The mutant stays listed.
+     - ``make mutant-proofs`` job ``intake_reserved_topology``, macros as
+       boxes: a difference at bit 2 of the write data of the queue's low
+       macro, 139 s. ``make mutant-proofs-open`` job
+       ``intake_reserved_topology_memory``, queue as logic: no answer after
+       901 s, not proved. Bench on the mutant: all 12 runs pass.
+   * - DR-39
+     - Sign-off mutant 6 (``crs_replay.sv`` line 430): bit 3 of the replay's
+       count of draws in flight is held at 0, so the count wraps at 8 and
+       reads idle with eight draws in flight.
+     - low
+     - None. The count reaches the ports only through the expansion's idle
+       flag, which ``STATUS`` and the memory-test start see only together
+       with the intake's idle. Every draw in flight holds its window entry
+       until its credit walk, so the intake is not idle then. Not proved, so
+       the mutant stays listed.
+     - ``make mutant-proofs-open`` job ``replay_in_flight_bit3``: no answer
+       after 892 s at the top. Job ``replay_in_flight_bit3_module``
+       (``crs_replay`` alone): a difference at ``issue_ready`` in 17 s, from
+       a finished draw with none in flight, which the top never gives.
+       Bench on the mutant: all 12 runs pass.
+   * - DR-40
+     - Sign-off mutant 17 (``crs_desc_side.sv`` line 83): the side table
+       reads as full at 114 entries instead of 98.
+     - low
+     - None. The tag credits hold the table to 97 entries, short of both
+       thresholds (DR-21), so ``full`` stays low in both. Not proved, so the
+       mutant stays listed.
+     - ``make mutant-proofs-open`` job ``side_full_threshold``: no answer
+       after 845 s at the top. Job ``side_full_threshold_module``
+       (``crs_desc_side`` alone, window 32): a difference at ``full`` in
+       19 s after 98 pushes, which the top never gives. Bench on the
+       mutant: all 12 runs pass.
+   * - DR-41
+     - Sign-off mutant 26 (``crs_sram_256x32.sv`` line 11): the chip enable
+       of the macro of ``seg_store.collar_prim`` is held high, so the macro
+       reads in every cycle.
+     - low
+     - None in the RTL. The segment walk takes read data exactly two cycles
+       after its own read, so no port changes, and the cost is the macro's
+       read power in idle cycles. A bench check on the macros' chip enables
+       while the block is quiet killed the mutant in all 12 runs, but was
+       not kept, for the reason given in DR-38. The mutant stays listed.
+     - ``make mutant-proofs`` job ``seg_store_chip_enable``, macros as
+       boxes: a difference at the macro's chip enable, 144 s. ``make
+       mutant-proofs-open`` job ``seg_store_chip_enable_memory``, segment
+       store as logic: no answer after 900 s, not proved. Bench on the
+       mutant: all 12 runs pass.
+   * - DR-42
+     - The memory clock leads at FF were only estimated in the layout
+       stages (38 to 46 ps), where both corners share a timer session, and
+       never read on the extraction. The plan's hold budget at the macro
+       inputs rested on that estimate.
+     - low
+     - ``make memory-leads`` reads the leads at SS and at FF on the
+       extraction, one corner a timer session, and hold at every macro
+       input at FF in functional mode, and fails below +5 ps, because the
+       constraints derate the macros' delays but not their hold check, so
+       the timer takes the typical 50 ps where the plan counts 55. The plan
+       gives the measured budget (Timing budgets, Macro inputs).
+     - Run ``leads_ff_1_2`` on release 1.2: FF leads 33.9 to 43.0 ps,
+       worst macro input +12.3 ps (+7.3 against 55 ps), 18 hold buffers on
+       9 pins. The fault ``memory_lead_bypassed`` fails the check at both
+       corners. Release 1.3: see DR-43.
+   * - DR-43
+     - With the spare cells in, the register tree came out about 14 ps
+       faster, the memory pin buffers were trimmed larger to keep the SS
+       leads in their window, and the FF leads came out about 3 ps lower
+       (31.6 to 39.3 ps). The hold repair on the global routes ran before
+       the leads were trimmed there, on leads of 67 to 72 ps at SS, and
+       bought 382 hold buffers for 197 macro input pins (1,869 in all).
+     - low
+     - The global-route stage trims the leads ahead of its repair, so the
+       hold repair sees them as trimmed. The FF leads themselves stay
+       about 3 ps under release 1.2's, and the remaining buffers cover the
+       pins that the 11 ps hold margin does not reach; they sit in the
+       channels, which the plan sized for them (DR-14).
+     - The same layout with the trim first: 182 hold buffers on 92 macro
+       input pins, 1,610 in all; worst macro input hold +11.2 ps at FF
+       (``make memory-leads``).

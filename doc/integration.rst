@@ -298,8 +298,9 @@ Scan
 
 Every flop is an ``SDFHx*`` scan flop except the six stages of the three
 reset synchronizers. There are 16 chains, from ``test_scan_in[i]`` to
-``test_scan_out[i]``, of 851 or 852 flops, so one load takes 852 shift
-cycles. Every scan flop has a QN output only, so the data inverts at each
+``test_scan_out[i]``, of 856 or 857 flops, so one load takes 857 shift
+cycles. They hold the 13,626 registers and the 82 spare flops (see Spare
+cells). Every scan flop has a QN output only, so the data inverts at each
 stage.
 
 .. list-table::
@@ -309,14 +310,14 @@ stage.
      - length
      - clock segments
    * - 0
-     - 852
+     - 857
      - flops 0 to 56 on ``apb_pclk``, lockup latch ``scan_lockup``, flops 57
-       to 851 on ``clk``
-   * - 1, 2, 4, 6, 8, 9, 10, 12, 14
-     - 852
+       to 856 on ``clk``
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - 857
      - ``clk``
-   * - 3, 5, 7, 11, 13, 15
-     - 851
+   * - 3, 7, 11, 15
+     - 856
      - ``clk``
 
 The lockup latch is a ``DLLx1_ASAP7_75t_R``, open while ``apb_pclk`` is low,
@@ -342,7 +343,7 @@ A test runs as follows.
    switch of ``test_scan_en`` against both clocks.
 4. Raise ``test_scan_en`` and shift out while the next pattern shifts in.
 
-Scan enable reaches all 13,626 scan flops, the memory enables and the test
+Scan enable reaches all 13,708 scan flops, the memory enables and the test
 enable of each of the 1,744 clock gates through a buffer tree, which the
 flow builds and times at 900 MHz. While it is high every clock gate is
 open, so shifting reaches every flop whatever the gates' enables hold; in
@@ -370,14 +371,35 @@ clock segments and lockup latch, then one line per flop in shift order. Flop
 
 .. code-block:: text
 
-   chain 0 in test_scan_in[0] out test_scan_out[0] length 852 output_parity 0
+   chain 0 in test_scan_in[0] out test_scan_out[0] length 857 output_parity 0
      segment apb_pclk flops 0 to 56
      lockup scan_lockup DLLx1_ASAP7_75t_R clock apb_pclk after flop 56
-     segment clk flops 57 to 851
+     segment clk flops 57 to 856
      flop 0 apb.ack_sync_stage.meta$_DFF_P_ apb_pclk
 
 ``make scan-shift`` traces the same chains with ``scripts/scan_chains.py``
 and shifts random streams through every one of them in the simulator.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries 41 groups of spare cells for a change of
+function in the metal layers alone. Each group holds two
+``SDFHx1_ASAP7_75t_R`` flops, two ``NAND2x1``, two ``NOR2x1``, one each of
+``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and ``OAI22x1``, two ``INVx1``, a
+``BUFx2``, a ``BUFx4`` (all RVT) and a ``TIELOx1`` that holds every input of
+the group low. The outputs are open. Every instance is named
+``spare_gNN_ROLE`` (for example ``spare_g07_nand1``), and the group's tie
+net is ``spare_gNN_low``. The plan (Floorplan, Spare cells) gives the grid
+and the reach from any logic cell to its nearest group.
+
+The spare flops are clocked by ``clk`` through the register tree and sit in
+the scan chains like the registers, with their scan enable on
+``test_scan_en``. Their data input is tied low, so each captures 0 in a
+scan test. ``kembs_crs.scan`` lists them in their chains under their own
+names, so pattern generation can take them as constant flops. A change that
+takes one reconnects its data input and output in metal and leaves its
+clock and scan connections as they are.
 
 Memory test access
 ------------------

@@ -781,6 +781,119 @@ Threshold voltages
 Flops, the clock tree and most logic are LVT. SLVT goes only on paths that
 need it, at most 35 percent of cells, and RVT wherever slack allows.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the block carries spare cells, so that a late change of
+function can be made in the metal layers alone, without new base layers.
+The changes that we expect are a fix in the register map or the control
+(a new control bit is a flop and a term at the decision that it steers), a
+decode or enable term, and a flop or two to retime one. The group is built
+for those:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a control bit or a retimed signal; the kind of 11,681 of the
+       13,626 registers of release 1.2, with scan
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a two-input term, or a decode of two address bits
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a term of three or four inputs in one level, such as an enable
+       qualified by a select
+   * - ``INVx1``
+     - 2
+     - polarity, since the flops have a QN output only
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a longer net, or a net that the change loads more
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+The gates are RVT, like 68 percent of the logic cells of release 1.2. A
+group is 15 cells in one row, 7.07 um wide and 1.918 um\ :sup:`2`. The tie
+cell stands in the middle and drives the group's 28 inputs on one net
+(``spare_gNN_low``). The outputs are left open. The two flops are clocked
+from the register tree and stitched into the chains like every other
+register, so a flop that a change takes is already clocked, balanced and
+scanned. Their data input is tied low, their scan enable is on
+``test_scan_en``, and each of them captures 0 in scan.
+
+The groups stand on a grid that ``flow/spares.tcl`` derives from the
+macros as placed. The control logic (draw, survivor and segment intake,
+the side table, the scoreboard and retire selection, APB and the registers)
+lies in the west column and in the band over the first three bank columns,
+up to the east edge of bank 11 (165.4 um from the die's west edge). The
+rest of the band and the east column hold the compress, the expansion
+lanes and the output, whose datapaths a metal fix is less likely to touch.
+The channels hold the collars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - pitch at most (um)
+     - groups
+     - reach (um)
+   * - band, control part (164.3 x 60.2 um)
+     - 28 x 22
+     - 6 x 3
+     - 23.7
+   * - west column, outside the band (24 x 42 um, twice)
+     - 28 x 22
+     - 1 x 2, twice
+     - 22.5
+   * - band, east part (78.2 x 60.2 um)
+     - 46 x 31
+     - 2 x 2
+     - 34.6
+   * - east column (45.9 x 144.2 um)
+     - 46 x 31
+     - 1 x 5
+     - 37.4
+   * - macro channels (12 x 42 um)
+     - one at the middle of each
+     - 10
+     - 27.0
+
+Each zone gets the fewest columns and rows that keep its pitch, with a
+group in the middle of each cell, and the script takes the free run of
+sites nearest that point (taps and cut rows aside). The reach is the
+largest distance, across plus along the rows, from a point of the zone to
+the middle of its nearest group. We state it as 25 um in the control zone
+and 40 um elsewhere. With the plan's figure of about 1 ps per um for a long
+signal wire (Timing budgets), a spare gate in the control zone adds at most
+about 25 ps of wire to the path that it joins, which the setup target of
+the release leaves room for, while a datapath fix in the east, where a
+gate would more often need a buffer anyway, may cost 40.
+
+The size is about 1 percent of the placed cells: 1 percent of release
+1.2's 56,360 is 564 cells, and the grid above gives 41 groups, or 615
+cells (1.09 percent). They take 41 x 1.918 = 78.6 um\ :sup:`2`, 0.19
+points of utilization, so the layout stays under the utilization check's
+ceiling of 56.5 percent and the outline stays as it is. The 82 flops add
+82 clock pins of 0.48 fF each to the register tree, about 40 fF, where the
+13,626 registers present about 6.5 pF at the same pin capacitance.
+
+The groups are inserted before global placement, in a stage of their own,
+and fixed in place, so the placement, the clock tree, the repairs and the
+fill go around them. Every spare instance has the name prefix
+``spare_g``. The gates and the tie cells are set dont_touch, so no repair
+sizes, buffers or removes them, and no repair can use one. The flops stay
+free of dont_touch, because the tree builder does not clock a dont_touch
+flop. The floorplan check (``scripts/check_floorplan.py``) therefore holds
+every spare to its planned master, its fixed place, its group's tie and
+its open output, counts the groups, measures each zone's reach on every
+logic cell, and checks that each spare flop is on a chain.
+
 Timing budgets
 --------------
 
@@ -826,20 +939,57 @@ For setup the collar flop has 1,111 - 33 - 80 = 998 ps at the largest advance
 and needs about 150 ps (clock-to-output into a 5 fF pin, a short wire in the
 channel and the 55 ps macro setup).
 
-Hold is checked at the fast corner, where the advance is much smaller than
-at SS. The register tree is mostly buffer delay, which shrinks by about half
-at FF, while the memory branch has long wires whose delay does not, so an
-advance of 62 to 76 ps at SS is only 24 to 36 ps at FF. The collar flop
-(``SDFHx1``) switches in about 42 ps at FF into a macro pin, or 40 ps after
-the early derate, and the wire adds about 1 ps. The macro needs 55 ps of
-hold, the uncertainty is 8 ps, and the clock derates take 6 to 10 ps. The
-slack is then 24 + 40 + 1 - 55 - 8 - 10 = -8 ps at the smallest advance and
-36 + 40 + 1 - 55 - 8 - 6 = +8 ps at the largest, with the spread of the
-collar registers' own clock arrivals on top. So most pins meet hold without
-buffers, and a few need one or two, which the channels have room for.
-Without the early clock every one of the 1,414 pins would need about 30 ps
-of buffers. In the layout of the hold trial (runs/hold_to_margin), 1,292 of
-the 1,414 pins have no hold buffer and 122 have 226 between them.
+Hold is checked at the fast corner, where the advance is smaller than at SS.
+The register tree is mostly buffer delay, which shrinks by about half at FF,
+while the memory branch has long wires whose delay shrinks less. In the
+routed layout of release 1.2 (run ``leads_ff_1_2``), the extracted leads of
+66.5 to 76.7 ps at SS are 33.9 to 43.0 ps at FF. The table gives the budget
+at the pin with the least hold slack at FF in functional mode, write-data bit
+4 of mask bank 0, whose lead at FF is also the smallest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - lead of the macro clock at FF, over the mean of the bank's 72 collar registers
+     - +33.9
+   * - clock of the launching collar register against that mean
+     - -2.7
+   * - early register clock against late macro clock, 13.5 ps of it from the 5% derates
+     - -19.0
+   * - collar flop clock-to-output at FF (``SDFHx2``, QN into 9.7 fF, early derate)
+     - +53.3
+   * - wire to the macro pin
+     - +4.8
+   * - macro hold, 50 ps typical and 10% derate
+     - -55
+   * - uncertainty
+     - -8
+   * - slack
+     - +7.3
+
+The register and memory trees part at the clock port, so no common path
+gives any of the clock derate back. The timer reads +12.3 ps at this pin,
+because the constraints derate the macro's delays but not its hold check and
+so take the typical 50 ps. ``make memory-leads`` reads this slack at FF
+together with the leads at SS and FF, and fails below +5 ps so that the 55 ps
+stands. The FF lead has no window of its own, since hold buffers cover
+whatever a smaller lead leaves. In ``leads_ff_1_2`` all 1,414 macro input
+pins meet hold at FF, and each memory's worst pin has 12.3 to 19.8 ps as the
+timer reads it, or 7.3 to 14.8 ps against 55 ps. Hold buffers cover the
+gap at nine write-data pins of mask bank 11, whose collar flops are
+``SDFHx1`` driving the pin alone and switch in about 39 ps instead of 53 ps.
+Two buffers of about 16 ps each give those pins 29.9 to 32.2 ps, where they
+would have about 0 ps without. These 18 are the only hold buffers at macro
+inputs. Without the early clock every one of the 1,414 pins would need about
+30 ps of buffers. In the layout of the hold trial (runs/hold_to_margin),
+1,292 of the 1,414 pins have no hold buffer and 122 have 226 between them.
+
+The layout of release 1.3, with the spare cells, reads FF leads of 31.8 to
+38.9 ps and +11.2 ps at its worst macro input (+6.2 ps against 55 ps), and
+182 hold buffers on 92 macro input pins cover the rest (run ``record_1_3``,
+DR-43).
 
 Retire selection
 ~~~~~~~~~~~~~~~~
