@@ -7,16 +7,16 @@ kembs_crs,bench_latency_cycles,13
 kembs_crs,bench_pair_prims_per_cycle,3.966
 kembs_crs,bench_prims_per_cycle,3.979
 kembs_crs,bench_small_draw_cycles,1.97
-kembs_crs,cell_area_um2,10525.3
+kembs_crs,cell_area_um2,10594.6
 kembs_crs,core_area_um2,41575.7
 kembs_crs,die_area_um2,42514.7
 kembs_crs,excepted_endpoints,622
 kembs_crs,exceptions,12
-kembs_crs,hold_slack_ns,0.009506
+kembs_crs,hold_slack_ns,0.009273
 kembs_crs,max_delays_ns,11.111
 kembs_crs,period_ns,1.111
-kembs_crs,power_mw,133.416
-kembs_crs,setup_slack_ns,0.045816
+kembs_crs,power_mw,133.578
+kembs_crs,setup_slack_ns,0.053358
 kembs_crs,synth_cells,46862
-kembs_crs,timed_endpoints,139331
-kembs_crs,wire_length_um,519717
+kembs_crs,timed_endpoints,139741
+kembs_crs,wire_length_um,529576
