@@ -1,10 +1,10 @@
 Statement of what was run
 =========================
 
-This is what was run to sign off Kembs-CRS release 1.2, on which netlist or
+This is what was run to sign off Kembs-CRS release 1.3, on which netlist or
 layout, and with what result. Two runs signed it off, each one command on a
 clean clone with an empty ``build/``, the clone beside the working
-checkout. The first, ``record_1_2``, on commit ``105e39f``::
+checkout. The first, ``record_1_3``, on commit ``4c4b54d``::
 
    make signoff SIGNOFF_FLAGS=--record
 
@@ -13,8 +13,8 @@ installed sign-off command once in full::
 
    signoff run signoff/kembs_crs.toml -j 4 --out build/signoff/release --record
 
-and ran the project's own checks beside it. The second, ``release_1_2``, on
-commit ``eb49fb2``, after the recorded figures had been committed::
+and ran the project's own checks beside it. The second, ``release_1_3``, on
+commit ``9910ce6``, after the recorded figures had been committed::
 
    make signoff SIGNOFF_FLAGS=--release
 
@@ -22,31 +22,33 @@ did the same again at the release bars: it rebuilt the layout from
 synthesis, ran ``signoff run signoff/kembs_crs.toml -j 4 --out
 build/signoff/release --release``, which compares every figure with
 ``runs/signoff.csv``, and ran every own check again. Both runs are recorded
-in ``runs/release_1_2.rst``. The sign-off command's verdict is the only
+in ``runs/release_1_3.rst``. The sign-off command's verdict is the only
 sign-off; the own checks cover targets that it does not measure. The RTL
-is that of ``95713aa``; the layout has clock gates from synthesis and
-synthesis at its highest effort (DR-34, DR-35).
+is that of ``95713aa``, now locked; the layout has clock gates from
+synthesis, synthesis at its highest effort (DR-34, DR-35) and 41 groups of
+spare cells (DR-37).
 
-The verdict of ``record_1_2`` was SIGNOFF PASS, with 30 groups passing and
+The verdict of ``record_1_3`` was SIGNOFF PASS, with 30 groups passing and
 four with nothing to judge (record among them, which writes the figures
-in a record run), and every own check passed (13 of 13, 2,764 s in all).
-The verdict of ``release_1_2`` was SIGNOFF PASS at the release bars, with
+in a record run), and every own check passed (13 of 13, 2,919 s in all).
+The verdict of ``release_1_3`` was SIGNOFF PASS at the release bars, with
 31 groups passing (the record group compared 23 of 23 figures, and the
-faults group caught 11 of 11 planted defects, the release-only one
+faults group caught 13 of 13 planted defects, the release-only one
 included) and three with nothing to judge. The report says ``"release":
 true`` with nothing in its not-run list, and every own check passed again
-(13 of 13, 2,895 s in all). The final DEF of both runs is the same.
+(13 of 13, 2,765 s in all). The final DEF of both runs is the same.
 
-Releases 1.1 (commit ``34357a6``) and 1.0 (commit ``82ef476``) were signed
-off in the same way by runs ``record_1_1`` and ``release_1_1``
-(``runs/release_1_1.rst``) and ``closure_2`` and ``release_1_0``
-(``runs/release_1_0.rst``).
+Releases 1.2 (commit ``eb49fb2``), 1.1 (commit ``34357a6``) and 1.0 (commit
+``82ef476``) were signed off in the same way by runs ``record_1_2`` and
+``release_1_2`` (``runs/release_1_2.rst``), ``record_1_1`` and
+``release_1_1`` (``runs/release_1_1.rst``) and ``closure_2`` and
+``release_1_0`` (``runs/release_1_0.rst``).
 
 Sign-off groups
 ---------------
 
 The items of each group are listed in ``build/signoff/release/report.json``
-of each run. The table gives ``release_1_2``; ``record_1_2`` had the same
+of each run. The table gives ``release_1_3``; ``record_1_3`` had the same
 counts except where its column says otherwise. The modes are func, bist, shift and capture, and the corners
 SS, TT and FF.
 
@@ -62,8 +64,8 @@ SS, TT and FF.
      - the configuration freezes nothing
    * - lock
      - PASS
-     - 3 of 3 items passed (files, pending rows and limits agree with the
-       locked copy)
+     - 2 of 2 items passed (the 29 locked files, the RTL among them, and the
+       limits agree with the locked copy)
    * - rebuilt
      - PASS
      - 10 of 10 items passed (the LEF and nine timing models)
@@ -156,18 +158,18 @@ SS, TT and FF.
      - 3 of 3 items passed
    * - faults
      - PASS
-     - 11 of 11 items passed, the release-only memory-lead fault included
-       (``record_1_2``: 10 of 10, without it)
+     - 13 of 13 items passed, the release-only memory-lead fault included
+       (``record_1_3``: 12 of 12, without it)
    * - record
      - PASS
      - 23 of 23 items passed: the figures equal ``runs/signoff.csv``
-       (``record_1_2``: N/A, 21 figures written, not compared)
+       (``record_1_3``: N/A, 21 figures written, not compared)
 
 Own checks
 ----------
 
 These ran in both runs, each on the files of its own build, with the same
-results; the cycle counts and lengths below are those of ``record_1_2``.
+results; the cycle counts and lengths below are those of ``record_1_3``.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +181,7 @@ results; the cycle counts and lengths below are those of ``record_1_2``.
      - ran on
    * - scan shift and capture
      - ``make scan-shift``
-     - 16 chains of 851 and 852 flops shift as described; 224 ``clk`` and
+     - 16 chains of 856 and 857 flops shift as described; 224 ``clk`` and
        32 ``apb_pclk`` captures with every macro output unknown leave no
        unknown bit
      - routed netlist, kit cell models without delays
@@ -199,13 +201,16 @@ results; the cycle counts and lengths below are those of ``record_1_2``.
      - routed netlist, through the APB port of the whole block
    * - memory clock leads
      - ``make memory-leads``
-     - 20 leads from 66.5 to 76.7 ps at SS, inside 60 to 80
-     - final netlist and the flow's extraction, open timer
+     - 20 leads from 64.6 to 77.5 ps at SS, inside 60 to 80, and 31.8 to
+       38.9 ps at FF; hold at the 1,414 macro inputs at FF +11.2 ps, at
+       least 5, with 182 hold buffers on 92 pins
+     - final netlist and the flow's extraction, open timer, one corner a
+       session
    * - scan enable tree
      - ``make scan-enable``
-     - capture mode at SS and FF: all 15,370 enable pins timed (13,626
-       flops, 1,744 clock gates), setup +5,474.1 ps, hold +63.7 ps at SS
-       and +41.0 ps at FF, tree delay 146.6 to 383.6 ps and slew 167.7 ps
+     - capture mode at SS and FF: all 15,452 enable pins timed (13,708
+       flops, 1,744 clock gates), setup +5,488.4 ps, hold +50.6 ps at SS
+       and +29.4 ps at FF, tree delay 126.5 to 351.4 ps and slew 170.6 ps
        at SS
      - final netlist and the flow's extraction, open timer
    * - reference model against the bench's mirror
@@ -219,16 +224,19 @@ results; the cycle counts and lengths below are those of ``record_1_2``.
      - RTL
    * - floorplan and scan rules
      - ``scripts/check_floorplan.py``
-     - pass: macros, keep-outs, pin sides, layers, 16 chains within 10%
+     - pass: macros, keep-outs, pin sides, layers, 16 chains within 10%;
+       615 spare cells in 41 groups, each spare on its master, fixed place,
+       tie and open output, reach 23.7 um in the control zone and 37.0 um
+       elsewhere, 82 of 82 spare flops clocked from ``clk`` and on a chain
      - final DEF
    * - Vt mix
      - ``scripts/vt_mix.py``
-     - SLVT 18.3% of 56,360 cells
+     - SLVT 19.1% of 56,939 cells
      - final DEF
    * - utilization
      - ``scripts/utilization.py``
      - the rows span the frozen core, 288.36 x 144.18 um; utilization
-       56.21%, at most 56.5%
+       56.37%, at most 56.5%
      - final DEF
 
 Not run, and estimates
@@ -239,13 +247,13 @@ Not run, and estimates
   derates the macros by 10%, and their power is the specification's 3 mW
   each.
 - DRC ran the flow's KLayout deck on 90 of the die's 450 windows
-  (the command draws a sample of them); 56,774 markers lie in rules that stock
+  (the command draws a sample of them); 57,734 markers lie in rules that stock
   blocks break too and are not judged. The macros are black boxes taken as
   their LEF pins.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted.
 - Equivalence compares with scan enable and test mode low, without the scan
-  outputs; 29 of 42,904 compare points of the register check rest on 20,000
+  outputs; 33 of 42,964 compare points of the register check rest on 20,000
   random cycles, not a proof.
 - Power comes from the bench's workload activity without cell delays, so
   glitch power is left out.
@@ -255,6 +263,15 @@ Not run, and estimates
   reason and not verified.
 - The sign-off fault marked for a release (the memory-lead fault) ran in
   the release runs only.
+- The spare cells have no entry in the configuration, since the structure
+  and equivalence checks find nothing in them; the floorplan check holds
+  them to their plan.
+- Hold at the macro inputs: the constraints derate the macros' delays but
+  not their hold check, so the sign-off reads it against the typical 50 ps;
+  the memory-lead check reads it at FF in functional mode and asks +5 ps to
+  keep the plan's 55 ps.
+- The four surviving mutants are not proved equal to the design: the
+  equivalence checks from reset end with no answer (``tests/mutants``).
 - The models of the test modes leave out the crossing bounds, so their
   ``apb_pclk`` arcs of ``test_scan_en`` and ``rst_n`` are same-edge checks,
   stricter than the block's own constraints.

@@ -27,3 +27,7 @@ area_recovery_max,932ae35 with synthesis at highest effort (scratch),detailed ro
 area_recovery_no_place_repair,932ae35 with high effort and placement without its own buffering (scratch),detailed route lead ECO fill and GDS (flow timing only),25.3,0,11.1,not read,0,56729,56.21,23369
 area_recovery_scan_order,93a23ab with scan chains ordered by clock gate (scratch),global route,3.0,0,8.3,not read,not routed,58301,n/a,n/a
 release_1_2,eb49fb2 (layout of 105e39f),make signoff at the release bars from a clean checkout: layout GDS views whole sign-off own checks,25.8,0,11.1,0.2% of the die over capacity at global route,0,56360,56.21,23368
+spares_trim_after,1891138 with spare cells (scratch),detailed route lead ECO fill and GDS (flow timing; 1869 hold buffers),32.2,0,11.1,0.2% of the die over capacity at global route,0,57198,56.29,23401
+spares_trim_first,f26d42f with spare cells and the lead trim ahead of the global-route repair (scratch),detailed route lead ECO fill and GDS (flow timing; 1610 hold buffers),23.9,0,11.1,0.2% of the die over capacity at global route,0,56939,56.37,23438
+record_1_3,4c4b54d,make signoff --record from a clean checkout: layout GDS views whole sign-off own checks,23.9,0,11.1,0.2% of the die over capacity at global route,0,56939,56.37,23438
+release_1_3,9910ce6 (layout of 4c4b54d),make signoff at the release bars from a clean checkout: layout GDS views whole sign-off own checks,23.9,0,11.1,0.2% of the die over capacity at global route,0,56939,56.37,23438

@@ -8,47 +8,43 @@ surviving primitive to attribute fetch as three 32-bit index-buffer offsets
 and a 16-bit instance ID, four primitives a cycle. It is one flat ASAP7 block
 at 900 MHz with 20 SRAM macros behind memory-test collars, and full scan.
 
-![routed layout](runs/release_1_2.png)
+![routed layout](runs/release_1_3.png)
 
-The picture is the routed layout of release 1.2 (cells drawn without their
+The picture is the routed layout of release 1.3 (cells drawn without their
 wires): the macro rows along the north and south edges in facing pairs, the
 logic in the middle band, the draw and prepass pins on the west edge and the
-514 attribute-fetch pins on the east edge.
+514 attribute-fetch pins on the east edge. The pink boxes mark the 41 groups
+of spare cells.
 
-**Status: release 1.2, signed off.** Release 1.2 is commit `eb49fb2`.
+**Status: release 1.3, signed off.** Release 1.3 is commit `9910ce6`.
 One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
-commit (run `release_1_2`) gave SIGNOFF PASS at the release level: 31
+commit (run `release_1_3`) gave SIGNOFF PASS at the release level: 31
 groups passed, three had nothing to judge, every recorded figure compared
-equal (record 23 of 23), the eleven faults planted for the project's own
+equal (record 23 of 23), the 13 faults planted for the project's own
 checks were all caught, the release-only one included, nothing was left
 unrun, and all 13 own checks passed, with `signoff/pending` empty.
 The figures below come from `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of `105e39f` (run `record_1_2`), which gave SIGNOFF PASS
+clean checkout of `4c4b54d` (run `record_1_3`), which gave SIGNOFF PASS
 (30 groups) with every own check passing (13 of 13). Both runs are
-recorded in [runs/release_1_2.rst](runs/release_1_2.rst), and
+recorded in [runs/release_1_3.rst](runs/release_1_3.rst), and
 [doc/signoff.rst](doc/signoff.rst) states what was run and what was not.
-The commits after `eb49fb2` add the release's records, the review rows'
-outcomes and the documents, nothing that the build or the sign-off reads.
-The repository keeps no tags.
+The commits after `9910ce6` add the release's records and documents,
+nothing that the build or the sign-off reads. The repository keeps no tags.
 
-**Release 1.2** recovers cells and power in the outline of release 1.1.
-Synthesis puts a clock gate ahead of the registers that share a load
-enable (1,744 gates), in place of a select per register bit that read the
-register back, since the kit has no flop with an enable; the gates' test
-enables join `test_scan_en`, so that every gate is open while the chains
-shift; and synthesis runs at its highest effort. The routed layout has
-56,360 logic cells against 69,867 in release 1.1, 22.4 mW in the standard
-cells against 23.4, and +45.8 ps of setup and +9.5 ps of hold at sign-off
-against +32.8 and +7.6. The utilization check now judges that the core is
-the frozen one and reports the figure (`doc/design_review.rst`, DR-34 to
-DR-36). The cell accounts of both layouts are in
-[runs/cell_account](runs/cell_account/README.rst) and
-[runs/cell_account_1_2](runs/cell_account_1_2/README.rst), and the
-attempts behind the release in
-[runs/trial_clock_gating](runs/trial_clock_gating/README.rst) and
-[runs/area_recovery](runs/area_recovery/README.rst). Release 1.1 is
-commit `34357a6` ([runs/release_1_1.rst](runs/release_1_1.rst)), release
-1.0 commit `82ef476` ([runs/release_1_0.rst](runs/release_1_0.rst)).
+**Release 1.3** adds 41 groups of spare cells (615 cells: scan flops,
+two-input NAND and NOR, AOI and OAI cells, inverters, buffers and a tie cell
+in each) to the layout of release 1.2, so that a later change of function
+can be made in the metal layers alone. They stand on a grid derived from the
+macro rows, denser over the control logic, so that every logic cell has a
+group within 25 um in the control zone and 40 um elsewhere; the spare flops
+are clocked from the register tree and stitched into the chains. The
+memory-lead check now reads the leads at FF on the extraction as well, and
+the four surviving mutants were run through the equivalence checker from
+reset (none proved). Setup at sign-off is +53.4 ps and hold +9.3 ps
+(`doc/design_review.rst`, DR-37 to DR-43; the plan's section Spare cells).
+Release 1.2 is commit `eb49fb2` ([runs/release_1_2.rst](runs/release_1_2.rst)),
+release 1.1 commit `34357a6` ([runs/release_1_1.rst](runs/release_1_1.rst)),
+release 1.0 commit `82ef476` ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 **RTL freeze.** The RTL was frozen at commit `de5d9ef`, and the core was
 then sized for 56% utilization and fixed at 288.36 x 144.18 um (die
@@ -60,67 +56,71 @@ each for a finding of the review of the first full pass
 wrapper, and the credit of every dropped segment record. The RTL as signed
 off is that of commit `95713aa`; the commits after it up to release 1.2
 change the synthesis and layout flow, the constraints, the views, the
-checks, the reference model and the documents.
+checks, the reference model and the documents. From release 1.3 the RTL is
+locked and must equal its locked copy.
 
 ## Targets and results
 
-The table gives release 1.2. Each figure names its run. `record_1_2` is one
+The table gives release 1.3. Each figure names its run. `record_1_3` is one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`105e39f` (layout, views, the whole sign-off and the own checks), and
-`release_1_2` the same at the release bars on `eb49fb2`; both are recorded
-in [runs/release_1_2.rst](runs/release_1_2.rst). "own" marks the project's
+`4c4b54d` (layout, views, the whole sign-off and the own checks), and
+`release_1_3` the same at the release bars on `9910ce6`; both are recorded
+in [runs/release_1_3.rst](runs/release_1_3.rst). "own" marks the project's
 own checks of that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 0.63 V, 100 C | sign-off setup slack +45.8 ps (draw intake adder), hold +9.5 ps (a scan shift path at FF), worst over modes and corners, extracted, 5% derates | `record_1_2` |
-| setup and hold in every mode, slow and fast corners | no negative slack | slack 96 of 96 items: func, bist, shift and capture at SS, TT and FF | `record_1_2` |
-| port budgets, clocks and constraints | budgets from the mean clock arrival; skew at port registers within 5% or 30 ps | clocks 32 of 32 (port register skew 11.7 ps, clock slew 29.2 ps), constrained 33 of 33, exceptions 3 of 3, sdc 39 of 39 | `record_1_2` |
-| scan shift and capture period | 100 MHz | clk and apb_pclk at 10 ns in shift and capture (sdc 39 of 39) | `record_1_2` |
-| scan enable | a buffer tree | timed in capture at 10 ns with 40% of the period as budget: 15,370 pins (13,626 flops, 1,744 clock gates), tree 146.6 to 383.6 ps and slew 167.7 ps at SS, setup +5,474.1 ps, hold +41.0 ps at FF | `record_1_2`, own |
-| macro clock lead | 60 to 80 ps before the collar registers | 66.5 to 76.7 ps at SS, extracted (bank 6 trimmed by the lead ECO) | `record_1_2`, own |
-| surviving primitives a cycle | at least 3.9 | 3.979 | `record_1_2`, bench |
-| culled primitives a cycle | at least 127 | 128.0 | `record_1_2`, bench |
-| retire head to first primitive | at most 9 cycles | 9 edges from the issue register (unit chain bench); 13 edges from the ports, bench bound 13 | `record_1_2` bench, `tests/unit` |
-| small draws | 2 cycles a draw (queue port) | 1.97 | `record_1_2`, bench |
-| placed cells | about 51,000 | 56,360 logic cells (taps and fill aside), 10.5% over; 46,862 at synthesis; where they go: `runs/cell_account_1_2` (open, see below) | `record_1_2` |
+| clock | 900 MHz at SS, 0.63 V, 100 C | sign-off setup slack +53.4 ps (draw intake adder), hold +9.3 ps (mask bank 7 write data at FF), worst over modes and corners, extracted, 5% derates | `record_1_3` |
+| setup and hold in every mode, slow and fast corners | no negative slack | slack 96 of 96 items: func, bist, shift and capture at SS, TT and FF | `record_1_3` |
+| port budgets, clocks and constraints | budgets from the mean clock arrival; skew at port registers within 5% or 30 ps | clocks 32 of 32 (port register skew 14.7 ps, clock slew 42.5 ps), constrained 33 of 33, exceptions 3 of 3, sdc 39 of 39 | `record_1_3` |
+| scan shift and capture period | 100 MHz | clk and apb_pclk at 10 ns in shift and capture (sdc 39 of 39) | `record_1_3` |
+| scan enable | a buffer tree | timed in capture at 10 ns with 40% of the period as budget: 15,452 pins (13,708 flops, 1,744 clock gates), tree 126.5 to 351.4 ps and slew 170.6 ps at SS, setup +5,488.4 ps, hold +29.4 ps at FF | `record_1_3`, own |
+| macro clock lead | 60 to 80 ps before the collar registers | 64.6 to 77.5 ps at SS, extracted; 31.8 to 38.9 ps at FF, where hold at the macro inputs reads +11.2 ps with 182 hold buffers on 92 of the 1,414 pins | `record_1_3`, own |
+| surviving primitives a cycle | at least 3.9 | 3.979 | `record_1_3`, bench |
+| culled primitives a cycle | at least 127 | 128.0 | `record_1_3`, bench |
+| retire head to first primitive | at most 9 cycles | 9 edges from the issue register (unit chain bench); 13 edges from the ports, bench bound 13 | `record_1_3` bench, `tests/unit` |
+| small draws | 2 cycles a draw (queue port) | 1.97 | `record_1_3`, bench |
+| placed cells | about 51,000 | 56,324 logic cells and 615 spare cells (taps and fill aside), 10.4% over without the spares; 46,862 at synthesis (open, see below) | `record_1_3` |
+| spare cells | about 1% of the placed cells, on a grid denser over the control logic, flops in the chains | 615 (1.09%) in 41 groups; every logic cell within 23.7 um of a group in the control zone and 37.0 um elsewhere (limits 25 and 40); 82 of 82 spare flops clocked from `clk` and on the chains | `record_1_3`, own floorplan check |
 | in-flight window | planned 48, accepted 32 to 64 | 32 | first synthesis |
-| outline | 2:1, 56% utilization at RTL freeze | core 288.36 x 144.18 um, die 42,515 um2 (goal met); 56.29% routed at freeze, 56.21% now, in the frozen core | `record_1_2`, own utilization check |
-| SLVT share | at most 35% | 18.3% | `record_1_2`, own Vt check |
-| static IR drop | 3% per rail, 3 mW per macro | VDD 2.24%, VSS 2.45% (estimate: the macros' power is the specification's 3 mW) | `record_1_2` |
-| power | none given | 133.4 mW at TT in the workload run, 111.0 of it in the macros; standard cells 22.4 mW (clock 14.8, sequential 6.5, combinational 1.0) against 23.4 in release 1.1 (estimate: macro power as above) | `record_1_2` |
-| memory test | 20 macros within 20,000 cycles; one stuck bit flags exactly its macro | 21 of 21 cases on the routed netlist through the APB port (2,657 cycles from the start write) and on the RTL (2,572) | `record_1_2`, own |
-| scan | 16 chains within 10%; macro ports controllable and observable | 16 chains of 851 and 852 flops; shift and 256 captures pass through every chain on the routed netlist; every macro output bit drives only its bypass | `record_1_2`, own |
-| function on netlists | bench passes on the synthesized and routed netlists | gatesim 24 of 24 | `record_1_2` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `record_1_2` |
-| coverage | 90% of lines and branches | 98.6% lines, 97.0% branches | `record_1_2` |
-| equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (29 of 42,904 points by 64 random runs of 20,000 cycles); CI proves the placed netlist | `record_1_2`, CI |
-| clock crossings | each listed with its scheme | 13 of 13 | `record_1_2` |
-| routing, DRC, LVS | no violation | router 0 violations; routing 6 of 6; drc 3 of 3 (56,774 markers in 15 rules that stock blocks break too, not judged; 90 of 450 windows); lvs 7 of 7 (metal traced to cell pins, no device extraction in the kit) | `record_1_2` |
-| four-state reset | no control output unknown after reset | 8 control outputs known | `record_1_2`, own |
-| reference model | agrees with the bench's mirror | 66 draws: primitives, credits and `ERROR` bits agree (24 draws raise `ERROR`) | `record_1_2`, own |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (`make views`): LEF, SDC of each mode, and port timing models of func, shift and capture at SS, TT and FF, resets as recovery and removal; LEF and Liberty in `views/` equal the rebuilt ones (rebuilt 10 of 10) | `record_1_2` |
+| outline | 2:1, 56% utilization at RTL freeze | core 288.36 x 144.18 um, die 42,515 um2 (goal met); 56.29% routed at freeze, 56.37% now with the spares, in the frozen core (at most 56.5%) | `record_1_3`, own utilization check |
+| SLVT share | at most 35% | 19.1% | `record_1_3`, own Vt check |
+| static IR drop | 3% per rail, 3 mW per macro | VDD 1.88%, VSS 2.72% (estimate: the macros' power is the specification's 3 mW) | `record_1_3` |
+| power | none given | 133.6 mW at TT in the workload run, 111.0 of it in the macros; standard cells: clock 14.9, sequential 6.6, combinational 1.1 mW; the spares' clock pins about 17 uW (estimate: macro power as above) | `record_1_3` |
+| memory test | 20 macros within 20,000 cycles; one stuck bit flags exactly its macro | 21 of 21 cases on the routed netlist through the APB port (2,657 cycles from the start write) and on the RTL (2,572) | `record_1_3`, own |
+| scan | 16 chains within 10%; macro ports controllable and observable | 16 chains of 856 and 857 flops (82 spare flops among them); shift and 256 captures pass through every chain on the routed netlist; every macro output bit drives only its bypass | `record_1_3`, own |
+| function on netlists | bench passes on the synthesized and routed netlists | gatesim 24 of 24 | `record_1_3` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; the four survivors not proved (DR-38 to DR-41) | `record_1_3`, `tests/mutants` |
+| coverage | 90% of lines and branches | 98.6% lines, 97.0% branches | `record_1_3` |
+| equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (33 of 42,964 points by 64 random runs of 20,000 cycles); CI proves the repaired netlist | `record_1_3`, CI |
+| clock crossings | each listed with its scheme | 13 of 13 | `record_1_3` |
+| routing, DRC, LVS | no violation | router 0 violations; routing 6 of 6; drc 3 of 3 (57,734 markers in 15 rules that stock blocks break too, not judged; 90 of 450 windows); lvs 7 of 7 (metal traced to cell pins, no device extraction in the kit) | `record_1_3` |
+| four-state reset | no control output unknown after reset | 8 control outputs known | `record_1_3`, own |
+| reference model | agrees with the bench's mirror | 66 draws: primitives, credits and `ERROR` bits agree (24 draws raise `ERROR`) | `record_1_3`, own |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (`make views`): LEF, SDC of each mode, and port timing models of func, shift and capture at SS, TT and FF, resets as recovery and removal; LEF and Liberty in `views/` equal the rebuilt ones (rebuilt 10 of 10) | `record_1_3` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 `doc/units.rst`, `doc/integration.rst`), the review tables with each
-finding's run and outcome (DR-01 to DR-36), the two Murphi models, the
+finding's run and outcome (DR-01 to DR-43), the two Murphi models, the
 Python reference model and its comparison with the bench's mirror, the full
 RTL, the self-checking testbench (12 runs), the constraints for func, bist,
 shift and capture, the flow from synthesis with clock gating through the
 memory lead ECO and its hold repair to GDS and the hand-off views (LEF and
-the timing models of func, shift and capture committed in `views/`), `make
-signoff` end to end from a clean checkout with SIGNOFF PASS, and releases
-1.0, 1.1 and 1.2.
+the timing models of func, shift and capture committed in `views/`), the
+spare cells and their checks, `make signoff` end to end from a clean
+checkout with SIGNOFF PASS, and releases 1.0, 1.1, 1.2 and 1.3.
 
-Open: nothing in `signoff/pending`. The placed cell count, 56,360 against
-about 51,000, stays open with its best figure (below); the other
-weaknesses below are known and listed, not waived.
+Open: nothing in `signoff/pending`. The placed cell count, 56,324 logic
+cells and 615 spares against about 51,000, stays open with its best figure
+(below); the four surviving mutants stay unproved; the other weaknesses
+below are known and listed, not waived.
 
 ## Known weaknesses
 
-- Placed logic cells: 56,360 against about 51,000 (10.5% over), at the
+- Placed logic cells: 56,324 without the 615 spare cells, against about
+  51,000 (10.4% over; release 1.2 had 56,360 and no spares), at the
   smallest accepted window (32). Attempts: clock gates from synthesis
   (69,867 to 57,954, kept), synthesis at its highest effort (to 56,360,
   kept), registers free of their names and polarity (272 fewer at
@@ -136,22 +136,31 @@ weaknesses below are known and listed, not waived.
   sums made ahead of the late word and record writes; 9,462 inverters,
   most after registers, since the kit's flops have an inverting output
   only and synthesis keeps each register's polarity; 1,456 hold buffers,
-  most on shift paths between registers behind different clock gates. The
+  most on shift paths between registers behind different clock gates. In
+  release 1.3 the same account (`make cell-account` on `record_1_3`) reads
+  9,261 inverters, 1,610 hold buffers and 319 cells a scoreboard entry. The
   RTL is that of release 1.1; nothing of the function was cut.
 - Synthesis inserts the clock gates; the RTL instantiates none.
   `crs_clock_gate` stays the wrapper for a gate that the RTL would write, so
   that the RTL names no library cell. In capture the gates work as in func,
   so a capture clocks a gated register only where its enable is 1.
-- Four mutants survive the bench (the bars are met: 26 of 30 and 20 of 20):
-  a reserved-topology draw queued as a fan, a replay in-flight counter bit,
+- Four mutants survive the bench (26 of 30 and 20 of 20, at the bars): a
+  reserved-topology draw queued as a fan, a replay in-flight counter bit,
   the side-table full threshold and a segment-store chip enable stuck on.
-  Reasoning from the RTL finds no output that they change (DR-21), but no
-  proof was run, and 26 of 30 sits at the bar, so another draw could fail.
-- Hold margin: +9.5 ps at sign-off, on a scan shift path (`desc_side`
-  stamp registers, QN to SI) at FF. The branches behind the clock gates
-  arrive at other times than their neighbours, which the hold repair
-  covers with 1,456 buffers. Flat timing at the top may read hold inside
-  the block a few ps lower.
+  Equivalence checks from reset of the whole block end with no answer after
+  about 900 s for each of them, and so does the check of the unmutated RTL
+  against its own netlist, so none is proved (DR-38 to DR-41,
+  `tests/mutants`). For the queued topology and the chip enable the checker
+  finds a difference at the memory macro pins, which no port shows. Bench
+  checks on those pins killed both, but they reach inside the design, which
+  the sign-off refuses, so they were not kept. 26 of 30 sits just above the
+  bar of 85%, so another draw could fail.
+- Hold margin: +9.3 ps at sign-off, at a macro input (mask bank 7 write
+  data) at FF. The branches behind the clock gates arrive at other times
+  than their neighbours, and the memory leads are about 3 ps shorter at FF
+  than in release 1.2, which the hold repair covers with 1,610 buffers, 182
+  of them on 92 macro input pins (DR-43). Flat timing at the top may read
+  hold inside the block a few ps lower.
 - The scan capture simulation is random (256 captures); the structural
   comparator check is the exact one. The scan and memory-test simulations
   of the netlist have no delays, so they show no hold problem from clock
@@ -163,12 +172,18 @@ weaknesses below are known and listed, not waived.
   their arcs of `test_scan_en` and `rst_n` on `apb_pclk` are same-edge
   checks, stricter than the block's own constraints; `test_mode` has no arc
   in any model and must be static (`doc/integration.rst`).
-- The memory clock lead, 66.5 to 76.7 ps at SS, is smaller at FF (38 to
-  46 ps by the flow's estimate after the clock tree; the extracted FF leads
-  were not read), so it does not hold every macro input alone, as the
-  architecture expects; 18 of the 1,456 hold buffers lie on the paths to 9
-  macro input pins (`runs/cell_account_1_2`). The plan's budget counts the
-  FF lead, and that correction has not been reviewed again.
+- The memory clock lead, 64.6 to 77.5 ps at SS, is 31.8 to 38.9 ps at FF
+  on the extraction, so it does not hold every macro input alone, as the
+  architecture expects; 182 hold buffers cover 92 of the 1,414 pins. The
+  constraints derate the macros' delays by 10% but not their hold check, so
+  the timer takes the typical 50 ps hold where the plan counts 55 ps; the
+  memory-lead check asks +5 ps of hold at FF to keep the difference, and
+  the sign-off's own hold at those pins is read against 50 ps (DR-42).
+- The sign-off configuration gives the spare cells no entry: its structure
+  and equivalence checks find nothing in them, and an `[[allow]]` entry
+  naming them fails as matching no finding (DR-37). The spare flops are
+  kept free of dont_touch, since the tree builder does not clock a
+  dont_touch flop, so only the floorplan check keeps them from a repair.
 - A segment record that arrives as its draw's tag credit goes back counts
   for the next draw with that tag (`doc/interface.rst`). The model
   comparison checks the `ERROR` bits against those that the bench's mirror
@@ -189,25 +204,25 @@ flow from synthesis through global placement and timing repair, the
 equivalence proof of that netlist against the RTL, the early constraint
 check on the placed design, the floorplan and scan rules, and the scan
 simulation and comparator check on the repaired netlist, and closes with a
-count of passed and failed steps. It took 456 s on a clean clone of
-`105e39f` on this machine (synthesis at its highest effort takes about 100
+count of passed and failed steps. It took 447 s on a clean clone of
+`4c4b54d` on this machine (synthesis at its highest effort takes about 100
 s of it).
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
-whole sign-off (2,284 s at four jobs in `record_1_2`, 46 minutes in all) with the own checks on the
+whole sign-off (2,407 s at four jobs in `record_1_3`, 49 minutes in all) with the own checks on the
 routed layout beside it, and fails if any of them fails; a failing own check
 listed in `signoff/pending` counts as open. `SIGNOFF_FLAGS` passes options
 to the sign-off command, such as `--record` or `--release`. Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth floorplan pdn swap place repair` | the flow, one stage each, each saving its database under `build/` |
+| `make synth floorplan pdn swap spares place repair` | the flow, one stage each, each saving its database under `build/` |
 | `make cts global_route detail_route lead_eco finish gds` | the back end, through the memory lead ECO to a GDS |
 | `make views` | LEF abstract, timing models of func, shift and capture at SS, TT and FF, netlist, SPEF, constraints of each mode and GDS in `build/views/`, checked |
 | `make scan-shift` | scan shift and capture through every chain on the routed netlist; traces the chains into `build/scan/chains.txt` |
 | `make comparator-reach` | the structural check of the memory-test comparators and bypasses in capture |
 | `make memory-test-netlist` | the memory test through the APB port on the routed netlist, 21 cases |
-| `make memory-leads` | the 20 memory clock leads on the final netlist and extraction |
+| `make memory-leads` | the 20 memory clock leads at SS and FF and hold at the memory inputs at FF, on the final netlist and extraction |
 | `make scan-enable` | the scan enable tree in capture mode at SS and FF on the final netlist and extraction |
 | `make cell-account` | cells and area of the routed layout by class, unit and scoreboard entry, in `build/cell_account/` |
 | `make model-compare` | the reference model against the bench's mirror on `tests/cases` |
@@ -215,6 +230,7 @@ to the sign-off command, such as `--record` or `--release`. Other targets:
 | `make xcheck` | the four-state reset check |
 | `make picture STAGE=...` | a picture of a stage's layout |
 | `make model` | the two Murphi models of the prepass protocol (outside CI) |
+| `make mutant-proofs`, `make mutant-proofs-open` | the surviving mutants against the RTL from reset in the equivalence checker (outside CI; `tests/mutants`) |
 | `scripts/bench.sh` | the testbench's twelve runs in Verilator |
 
 The project needs the installed sign-off command `signoff` (its verdict is
