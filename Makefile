@@ -139,3 +139,4 @@ include flow/back_end.mk
 -include flow/views.mk
 include tests/scan/reach.mk
 include flow/account.mk
+-include eco/eco.mk

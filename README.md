@@ -28,8 +28,10 @@ clean checkout of `4c4b54d` (run `record_1_3`), which gave SIGNOFF PASS
 (30 groups) with every own check passing (13 of 13). Both runs are
 recorded in [runs/release_1_3.rst](runs/release_1_3.rst), and
 [doc/signoff.rst](doc/signoff.rst) states what was run and what was not.
-The commits after `9910ce6` add the release's records and documents,
-nothing that the build or the sign-off reads. The repository keeps no tags.
+The commits after `9910ce6` add the release's records and documents, and
+the patches of the next change in `eco/`, which make applies only to a copy
+of the tree; nothing that the build or the sign-off of release 1.3 reads
+changed. The repository keeps no tags.
 
 **Release 1.3** adds 41 groups of spare cells (615 cells: scan flops,
 two-input NAND and NOR, AOI and OAI cells, inverters, buffers and a tie cell
@@ -116,6 +118,14 @@ Open: nothing in `signoff/pending`. The placed cell count, 56,324 logic
 cells and 615 spares against about 51,000, stays open with its best figure
 (below); the four surviving mutants stay unproved; the other weaknesses
 below are known and listed, not waived.
+
+In progress: the first metal-only change on release 1.3, a `CONTROL`
+register at 0x018 whose bit `FULL_REPLAY` makes every draw replay in full.
+Its RTL, reference model, bench and interface changes stand as patches in
+[eco/](eco/README.rst) (`make eco-bench`, `make eco-model`: 12 of 12 bench
+runs and 23 model tests pass on the patched copy). The netlist change onto
+spare cells, its layout stages and its own sign-off configuration are not
+written yet, so there is no release 1.4.
 
 ## Known weaknesses
 
@@ -230,6 +240,7 @@ to the sign-off command, such as `--record` or `--release`. Other targets:
 | `make xcheck` | the four-state reset check |
 | `make picture STAGE=...` | a picture of a stage's layout |
 | `make model` | the two Murphi models of the prepass protocol (outside CI) |
+| `make eco-source`, `make eco-bench`, `make eco-model` | the `FULL_REPLAY` patches of `eco/` applied to a copy of the tree in `build/eco/`, and its bench and model tests |
 | `make mutant-proofs`, `make mutant-proofs-open` | the surviving mutants against the RTL from reset in the equivalence checker (outside CI; `tests/mutants`) |
 | `scripts/bench.sh` | the testbench's twelve runs in Verilator |
 
