@@ -70,6 +70,26 @@ the write decode of word 6, the hold and reset of the flop, the read-back of
 bit 0 and the address decode in ``crs_apb``. These have not been counted on
 a synthesized netlist.
 
+On the release 1.3 netlist
+--------------------------
+
+We traced the net in the routed netlist of release 1.3 (run ``record_1_3``)
+and read its timing with the open timer at SS in functional mode, on that
+run's extraction and ``constraints/func.sdc``. The inverted compare is net
+``_021014_``, the output of ``OA331x1`` ``_051807_``. The ``INVx2``
+``_051808_`` turns it into ``_021015_`` (``fill_differs``), whose only load is
+the repair inverter ``rebuffer11923``, which spreads it to the 32 entries.
+A spare ``NAND2x1`` fed by ``_021014_`` and the new flop's QN, driving
+``_021015_`` in place of ``_051808_``, gives ``fill_differs | full_replay``
+with no other change. The worst path through ``_021015_`` has +174.1 ps of
+setup slack at SS (``window_fill.fill_tag[0]`` to
+``scoreboard.can_skip[1]``), so a gate and some tens of um of wire fit. The
+nearest spare groups to ``_051808_`` (82.8, 67.9 um) are ``spare_g10`` at
+17.7 um and ``spare_g11`` at 20.5 um; the register block's flops lie in the
+first south channel, nearest ``spare_g31`` (14.0 um from their centre).
+These names hold for this netlist only; a new synthesis or layout renames
+them.
+
 Patches
 -------
 
