@@ -40,3 +40,85 @@ eco-model: eco-source
 	status=$$?; \
 	cat $(ECO_DIR)/model.txt; \
 	if [ $$status -ne 0 ]; then echo "eco-model: FAIL"; exit 1; fi
+
+# design description of the patched copy, for its sign-off configuration
+eco-design: eco-source
+	python3 eco/design_json.py $(BUILD_DIR)/eco/source $(BUILD_DIR)/eco/source/design.json
+
+# The patched RTL synthesized on its own, as the reference of the layout's
+# equivalence check. It uses the release's synthesis script and constraints.
+.PHONY: eco-design eco-synth eco-layout eco-gds eco
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(BUILD_DIR)/eco/resynth \
+	  RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')"
+
+# metal-only change on release 1.3's final database
+ECO_TABLE := eco/full_replay_gates.txt
+ECO_LAYOUT := $(BUILD_DIR)/eco/final
+
+$(ECO_LAYOUT)/inputs.sha256: FORCE $(BUILD_DIR)/final/kembs_crs.odb
+	$(call inputs_hash,$(BUILD_DIR)/final/kembs_crs.odb $(ECO_TABLE) $(CONSTRAINTS) $(BACK_END_COMMON) flow/eco_metal.tcl flow/settings/route.tcl)
+
+$(ECO_LAYOUT)/kembs_crs.odb: export ECO_TABLE := $(ECO_TABLE)
+$(ECO_LAYOUT)/kembs_crs.odb: export ECO_OUT := $(ECO_LAYOUT)
+$(ECO_LAYOUT)/kembs_crs.odb: $(ECO_LAYOUT)/inputs.sha256
+	$(call run_layout,eco/final,eco_metal.tcl)
+	@grep -E '^eco: ' $(ECO_LAYOUT)/log.txt
+
+eco-layout: $(ECO_LAYOUT)/kembs_crs.odb
+
+$(ECO_LAYOUT)/gds.sha256: FORCE $(ECO_LAYOUT)/kembs_crs.odb
+	$(call inputs_hash,$(ECO_LAYOUT)/kembs_crs.def flow/gds.py)
+
+$(ECO_LAYOUT)/kembs_crs.gds: $(ECO_LAYOUT)/gds.sha256
+	$(PYTHON_EXE) flow/gds.py $(ECO_LAYOUT)/kembs_crs.def $@ > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
+	@tail -1 $(ECO_LAYOUT)/gds.log
+
+eco-gds: $(ECO_LAYOUT)/kembs_crs.gds
+
+# everything that the ECO's sign-off configuration reads
+eco: eco-design eco-synth eco-gds
+
+# Own checks of the ECO layout, on its netlist and extraction, with logs in
+# $(BUILD_DIR)/eco/checks
+ECO_CHECKS := $(BUILD_DIR)/eco/checks
+ECO_NETLIST := $(ECO_LAYOUT)/kembs_crs.v
+ECO_SPEF := $(ECO_LAYOUT)/kembs_crs.spef
+
+.PHONY: eco-scan-shift eco-comparator-reach eco-memory-test-netlist eco-memory-leads eco-scan-enable eco-model-compare eco-xcheck
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift BUILD_DIR=$(ECO_CHECKS) SCAN_NETLIST=$(ECO_NETLIST)
+
+eco-comparator-reach:
+	$(MAKE) --no-print-directory comparator-reach BUILD_DIR=$(ECO_CHECKS) REACH_NETLIST=$(ECO_NETLIST)
+
+eco-memory-test-netlist:
+	$(MAKE) --no-print-directory memory-test-netlist BUILD_DIR=$(ECO_CHECKS) BIST_NETLIST=$(ECO_NETLIST)
+
+eco-memory-leads:
+	$(MAKE) --no-print-directory memory-leads BUILD_DIR=$(ECO_CHECKS) LEADS_NETLIST=$(ECO_NETLIST) LEADS_SPEF=$(ECO_SPEF)
+
+eco-scan-enable:
+	$(MAKE) --no-print-directory scan-enable BUILD_DIR=$(ECO_CHECKS) SCAN_ENABLE_NETLIST=$(ECO_NETLIST) SCAN_ENABLE_SPEF=$(ECO_SPEF)
+
+# the patched model against the patched bench's mirror of it
+eco-model-compare: eco-source
+	@mkdir -p $(ECO_SOURCE)/tests/cases
+	@cp scripts/compare_model.py $(ECO_SOURCE)/scripts/
+	@cp tests/cases/cases.txt tests/cases/make_cases.py tests/cases/mirror_tb.sv $(ECO_SOURCE)/tests/cases/
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f $(CURDIR)/tools/cases.mk model-compare BUILD_DIR=$(abspath $(ECO_CHECKS))
+
+# four-state reset check of the patched RTL
+eco-xcheck: eco-source
+	$(MAKE) --no-print-directory xcheck BUILD_DIR=$(ECO_CHECKS) XCHECK_RTL="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')"
+
+# setup slack at SS of the paths that the change touches, before and after
+.PHONY: eco-slack
+eco-slack: $(ECO_LAYOUT)/kembs_crs.odb
+	@for stage in final eco/final; do \
+	  if [ $$stage = final ]; then pin=_051808_/Y; else pin=$$(awk '$$3 == "_021015_" { print $$1 "/" $$2 }' $(ECO_TABLE)); fi; \
+	  echo "$$stage"; \
+	  SLACK_STAGE=$$stage SLACK_SPEF=$(BUILD_DIR)/$$stage/kembs_crs.spef SLACK_FILL_PIN=$$pin ROUTER_OPTIONS=$(ROUTER_OPTIONS) \
+	    $(LAYOUT) flow/eco_slack.tcl > $(BUILD_DIR)/eco/slack_$$(basename $$stage).log 2>&1 || { tail -5 $(BUILD_DIR)/eco/slack_$$(basename $$stage).log; exit 1; }; \
+	  grep '^slack' $(BUILD_DIR)/eco/slack_$$(basename $$stage).log; \
+	done

@@ -40,6 +40,7 @@ NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
 
 failures = []
 statuses = {}
+used_spares = set()
 
 
 def fail(message):
@@ -140,9 +141,26 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
+def read_used_spares(path):
+    """Spare cells that a metal ECO table connects, which keep place and master but no tie."""
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split("#", 1)[0].split()
+            if len(fields) == 3 and SPARE_NAME.match(fields[0]):
+                used.add(fields[0])
+    return used
+
+
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: check_floorplan.py PLACED.def")
+    global used_spares
+    arguments = sys.argv[1:]
+    if len(arguments) == 3 and arguments[1] == "--eco":
+        used_spares = read_used_spares(arguments[2])
+        arguments = arguments[:1]
+    if len(arguments) != 1:
+        raise SystemExit("usage: check_floorplan.py PLACED.def [--eco TABLE]")
+    sys.argv[1:] = arguments
     settings = read_settings(SETTINGS)
     sizes = read_lef_sizes()
     units, die, components, pins, nets, special_layers, rows = read_def(sys.argv[1])
@@ -341,6 +359,11 @@ def check_spares(components, nets, macros, core, sizes):
     logic = [name for name, (master, _) in components.items()
              if master not in MACRO_COUNTS and not master.startswith(NOT_LOGIC) and not SPARE_NAME.match(name)]
     print("spare cells: %d in %d groups, %.2f%% of %d logic cells" % (cells, len(groups), 100.0 * cells / max(1, len(logic)), len(logic)))
+    if used_spares:
+        missing = sorted(name for name in used_spares if name not in components)
+        if missing:
+            fail("ECO table names spare %s, which the layout lacks" % missing[0])
+        print("spare cells in use by the ECO table: %d, %d left free" % (len(used_spares), cells - len(used_spares)))
     if len(groups) != SPARE_GROUPS:
         fail("%d spare groups, expected %d" % (len(groups), SPARE_GROUPS))
 
@@ -372,7 +395,7 @@ def check_spares(components, nets, macros, core, sizes):
         tie = group.get("tie")
         tie_net = pin_nets.get((tie[0], "L")) if tie else None
         for role, (name, master, location) in group.items():
-            if role == "tie" or role not in members:
+            if role == "tie" or role not in members or name in used_spares:
                 continue
             flop = master.startswith("SDFH")
             for (inst, pin), net in pin_nets.items():
