@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and
 reported only faults they could show, each with its failing case. DR-01 to
 DR-14 are their findings. DR-15 to DR-18 come from a second reading of the
 revised plan under the same rules. Every finding held, and the plan now
-carries each fix. The last column gives the run that covers each and its
+carries each fix. DR-44 to DR-49 were found while the FULL_REPLAY change was
+made as a metal ECO on release 1.3, by trial runs and by reading the routed
+netlist; no reviewer outside that work read them. The last column gives the run that covers each and its
 outcome on the design as it stands.
 
 .. list-table::
@@ -679,3 +681,71 @@ signoff SIGNOFF_FLAGS=--release``, each from a clean checkout, recorded in
      - The same layout with the trim first: 182 hold buffers on 92 macro
        input pins, 1,610 in all; worst macro input hold +11.2 ps at FF
        (``make memory-leads``).
+   * - DR-44
+     - With the FULL_REPLAY term at the retire selection's ``select_replay``,
+       a fully culled draw never replays, because its ``can_skip`` flag lets
+       it retire without expansion, and a draw issued as a replay without
+       its ``mismatch`` flag never returns its word credits, because the
+       credit walk reads that flag later.
+     - high
+     - The bit joins the epoch compare at the window fill and sets the
+       draw's ``mismatch`` flag, the one replay decision that retire
+       selection, the issue register, ``REPLAYS`` and the credit walk all
+       read. The retire selection path gains no gate.
+     - Bench run ``errors`` on the patched copy with the term at
+       ``select_replay``: fails on a culled draw that must replay. With the
+       term at the fill: 12 of 12 runs pass (``make eco-bench``).
+   * - DR-45
+     - A ``CONTROL`` write that lands while draws are in the window has no
+       stated reach: a draw already expanding could switch to a full replay
+       halfway, or one that took the bit could stop replaying when it is
+       cleared.
+     - medium
+     - The bit is read once per draw, as it enters the window. A write
+       reaches exactly the draws that enter after the core register takes
+       it, and every draw keeps its decision (Kembs-CRS interface, Full
+       replay, and its rows in Requests that meet).
+     - Bench run ``errors``: the bit is set while a long draw expands and
+       later draws wait, and cleared while they still wait. The waiting
+       draws replay and the draws after the clear are culled.
+   * - DR-46
+     - The spare gates are RVT cells of size 1. A ``NAND2x1`` of
+       ``spare_g10`` in place of the SLVT inverter that drove the fill
+       compare's tree took the fill path from +173.3 to +84.7 ps at SS.
+     - low
+     - The table uses the ``NAND2x1`` of ``spare_g11``, 7 um from the
+       tree's first inverter, so that the stronger compare gate drives the
+       longer wire.
+     - ``make eco-slack``: fill path +111.3 ps at SS after the change; the
+       retire selection path stays at +136.5 ps.
+   * - DR-47
+     - The router's functional ECO (update of a routed design to a new
+       netlist) maps the change onto 17 new cells, removes 12 and takes the
+       fill out, so the change would not be metal-only.
+     - medium
+     - The pins are reconnected from the gate table with the database's
+       own commands, and only the 34 touched nets are routed again.
+     - ``make eco-functional-trial`` (fails as described, tools/README.rst).
+       The ECO configuration's ``frozen`` check: base layers, pins, pin
+       order, outline, ports and clock tree unchanged, no cell added,
+       removed, moved or resized.
+   * - DR-48
+     - The floorplan check holds every spare cell to its group's tie and an
+       open output, so it fails on the ECO layout, whose used spares drive
+       logic.
+     - low
+     - The check takes the ECO's gate table (``--eco``) and leaves the
+       spares that the table names out of the tie and output rules; place,
+       master, clock and chain rules still apply to them.
+     - On the ECO layout: 49 failures without the table, passes with it,
+       16 spares in use and 599 free.
+   * - DR-49
+     - The model comparison's vectors (tests/cases) hold only port
+       transfers, so they never set ``FULL_REPLAY``, and the comparison of
+       the patched model with the bench's mirror does not reach the bit.
+     - low
+     - None in this release. The bit is covered by the patched model's own
+       tests and by the bench's ``errors`` run against the patched model's
+       rules.
+     - ``make eco-model-compare``: 66 draws agree with the bit at 0.
+       ``make eco-model``: 23 tests pass, four of them on the bit.

@@ -61,34 +61,64 @@ Forcing ``can_skip`` and ``can_issue`` instead takes a gate in each of the 32
 entries. Both failures were seen in the bench on a trial copy with the term
 at ``select_replay``.
 
-In the routed netlist ``fill_differs`` is one net, which an inverter buffers
-into a tree that reaches every entry. We expect the change to take one spare
-flop and one spare ``NAND2x1`` in place of that inverter, fed by the inverted
-``fill_differs`` and the flop's QN, with the spare ``BUFx4`` if the tree needs
-the drive. The register itself costs a few more gates in the register block:
-the write decode of word 6, the hold and reset of the flop, the read-back of
-bit 0 and the address decode in ``crs_apb``. These have not been counted on
-a synthesized netlist.
+The netlist change
+------------------
 
-On the release 1.3 netlist
---------------------------
+``full_replay_gates.txt`` is the change made gate by gate on the routed
+netlist of release 1.3: each line connects one pin of a placed cell to a net,
+or leaves it open. It uses 16 of the 615 spare cells, from the groups
+``spare_g31`` (in the first south channel, beside the register block),
+``spare_g03`` (above bank 1, beside the read multiplexer) and ``spare_g11``
+(beside the fill compare's load), and reconnects 4 cells of the old logic.
+No cell is added, removed, moved or resized. The names hold for release
+1.3's netlist only.
 
-We traced the net in the routed netlist of release 1.3 (run ``record_1_3``)
-and read its timing with the open timer at SS in functional mode, on that
-run's extraction and ``constraints/func.sdc``. The inverted compare is net
-``_021014_``, the output of ``OA331x1`` ``_051807_``. The ``INVx2``
-``_051808_`` turns it into ``_021015_`` (``fill_differs``), whose only load is
-the repair inverter ``rebuffer11923``, which spreads it to the 32 entries.
-A spare ``NAND2x1`` fed by ``_021014_`` and the new flop's QN, driving
-``_021015_`` in place of ``_051808_``, gives ``fill_differs | full_replay``
-with no other change. The worst path through ``_021015_`` has +174.1 ps of
-setup slack at SS (``window_fill.fill_tag[0]`` to
-``scoreboard.can_skip[1]``), so a gate and some tens of um of wire fit. The
-nearest spare groups to ``_051808_`` (82.8, 67.9 um) are ``spare_g10`` at
-17.7 um and ``spare_g11`` at 20.5 um; the register block's flops lie in the
-first south channel, nearest ``spare_g31`` (14.0 um from their centre).
-These names hold for this netlist only; a new synthesis or layout renames
-them.
+.. list-table::
+   :header-rows: 1
+
+   * - patch line
+     - gates
+   * - ``crs_apb``: word 6 joins ``is_core``
+     - ``spare_g31_nor0``, ``nor1``, ``nand0`` and ``inv0`` decode word 6
+       from the address register's outputs (``eco_control_addr`` and its
+       inverse). ``spare_g31_oai21`` and ``inv1`` drive ``is_core``
+       (``_021348_``) as the old decode ORed with word 6, in place of the
+       ``AND2`` ``_052146_``, whose output is left open
+   * - ``crs_regs``: ``CONTROL_ADDR`` in the read multiplexer, no read error
+     - ``spare_g31_nand1`` gives address bit 0 or bit 3, which replaces the
+       repeated bit 1 on pin A3 of the read-error gate ``_058596_``, so word
+       6 no longer reads as an error while 7, 14 and 15 still do
+   * - ``crs_regs``: ``control_write``
+     - ``spare_g31_oai22`` (as a NAND of ``access`` and ``req_write``) and
+       ``spare_g31_aoi21`` (as a NOR with the word 6 decode)
+   * - ``crs_regs``: the ``full_replay`` register, its write and reset
+     - ``spare_g31_flop0``, already clocked from ``clk`` and on scan chain
+       0, holds the bit. ``spare_g03_inv0`` inverts the write enable,
+       ``spare_g31_aoi22`` selects write data bit 0 or the held value,
+       ``spare_g03_inv1`` and ``spare_g03_nor0`` clear it on the core
+       reset, the net of the ``ERROR`` register's reset
+   * - ``crs_regs``: read-back of bit 0
+     - ``spare_g03_oai21`` ORs word 6 with the flop into bit 0 of the read
+       data, in place of the inverter ``_056241_``
+   * - ``crs_scoreboard``: ``fill_replay = fill_differs | full_replay``
+     - ``spare_g11_nand0``, fed by the inverted compare ``_021014_`` and the
+       flop's inverted output, drives ``_021015_`` in place of the inverter
+       ``_051808_``
+   * - ``kembs_crs``: the ``full_replay`` wire
+     - the flop's output net ``spare_g31_flop0_scan``, which still feeds the
+       next scan input
+
+``make eco-layout`` reconnects the pins on release 1.3's final database
+(``flow/eco_metal.tcl``), destroys the wires of the 34 nets that the table
+touches, and routes them again by the incremental global route and the
+detailed route. The three cells whose outputs are left open keep their
+inputs, as spare cells keep theirs on a tie.
+
+The spare gates are RVT cells of size 1, weaker than the SLVT inverter that
+drove the fill compare's tree. With the ``NAND2x1`` of ``spare_g10``, 35 um
+from that tree, the fill path lost 88.6 ps at SS (+173.3 to +84.7 ps); with
+that of ``spare_g11``, 7 um from it, it lost 62.0 ps (+111.3 ps), so the
+table uses ``spare_g11`` (``make eco-slack``).
 
 Patches
 -------

@@ -87,6 +87,25 @@
  Memory test
  -----------
  
+@@ -620,3 +662,18 @@
+        ``pp_credit_valid`` is low
+    * - a retire and an expansion finishing in one cycle
+      - both are returned, one beat after the other, in API order
++   * - a draw that enters the window in the cycle in which the core register
++       takes a ``CONTROL`` write
++     - the draw takes the bit as it was before the write; draws that enter
++       from the next cycle on take the new value
++   * - a ``CONTROL`` write while a draw is waiting for its words, being
++       expanded or retiring
++     - the draw keeps the decision it took when it entered the window
++   * - ``FULL_REPLAY`` at 1 for a draw whose words all carry its stamp
++     - the draw replays in full and counts once in ``REPLAYS``
++   * - ``FULL_REPLAY`` at 1 for an empty draw
++     - the draw retires without sending anything and is not counted in
++       ``REPLAYS``
++   * - a ``CONTROL`` write during a core reset
++     - ends with ``apb_pslverr`` and has no effect (see Resets); the bit is 0
++       after the reset
 --- a/doc/units.rst
 +++ b/doc/units.rst
 @@ -208,6 +208,10 @@
