@@ -10,10 +10,16 @@ ECO_RUNS := 12
 
 .PHONY: eco-source eco-bench eco-model
 
-# patched copy
+# patched copy, made again only when a patch or a copied file changes, so
+# that a sign-off run reading it is never disturbed by a later target
 # No fuzz is allowed, so a patch that no longer fits the tree fails here
 # rather than landing in the wrong place.
-eco-source:
+ECO_COPIED = $(sort $(wildcard rtl/* tb/* model/* doc/* sim/*)) scripts/bench.sh
+
+$(ECO_DIR)/source.sha256: FORCE
+	$(call inputs_hash,$(ECO_COPIED) $(ECO_PATCHES))
+
+$(ECO_DIR)/source.done: $(ECO_DIR)/source.sha256
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)/scripts
 	@cp -r rtl tb model doc sim $(ECO_SOURCE)/
@@ -22,6 +28,9 @@ eco-source:
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
 	done
+	@touch $@
+
+eco-source: $(ECO_DIR)/source.done
 
 # bench on the patched design
 eco-bench: eco-source
@@ -42,8 +51,10 @@ eco-model: eco-source
 	if [ $$status -ne 0 ]; then echo "eco-model: FAIL"; exit 1; fi
 
 # design description of the patched copy, for its sign-off configuration
-eco-design: eco-source
-	python3 eco/design_json.py $(BUILD_DIR)/eco/source $(BUILD_DIR)/eco/source/design.json
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.done design.json eco/design_json.py
+	python3 eco/design_json.py $(BUILD_DIR)/eco/source $@
+
+eco-design: $(ECO_SOURCE)/design.json
 
 # The patched RTL synthesized on its own, as the reference of the layout's
 # equivalence check. It uses the release's synthesis script and constraints.
@@ -122,3 +133,8 @@ eco-slack: $(ECO_LAYOUT)/kembs_crs.odb
 	    $(LAYOUT) flow/eco_slack.tcl > $(BUILD_DIR)/eco/slack_$$(basename $$stage).log 2>&1 || { tail -5 $(BUILD_DIR)/eco/slack_$$(basename $$stage).log; exit 1; }; \
 	  grep '^slack' $(BUILD_DIR)/eco/slack_$$(basename $$stage).log; \
 	done
+
+# picture of the area that the change touched
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/kembs_crs.odb
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_LAYOUT)/kembs_crs.def $(ECO_TABLE) $(ECO_LAYOUT)/nets.txt $(ECO_LAYOUT)/eco_area.png --width 700
