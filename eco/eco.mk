@@ -87,8 +87,20 @@ $(ECO_LAYOUT)/kembs_crs.gds: $(ECO_LAYOUT)/gds.sha256
 
 eco-gds: $(ECO_LAYOUT)/kembs_crs.gds
 
+# hand-off views of the ECO layout, to compare with those of release 1.3
+.PHONY: eco-views
+eco-views: eco-gds
+	$(MAKE) --no-print-directory views BUILD_DIR=$(BUILD_DIR)/eco/view_build VIEWS_SOURCE=$(ECO_LAYOUT) VIEWS_DIR=$(BUILD_DIR)/eco/views
+
+# The ECO layout's views differ from release 1.3's (the APB decode path and
+# the reset net's load), so release 1.4 keeps its own in views/eco.
+.PHONY: eco-views-commit
+eco-views-commit: eco-views
+	@mkdir -p views/eco
+	cp $(addprefix $(BUILD_DIR)/eco/views/,$(COMMITTED_VIEWS)) views/eco/
+
 # everything that the ECO's sign-off configuration reads
-eco: eco-design eco-synth eco-gds
+eco: eco-design eco-synth eco-gds eco-views
 
 # Own checks of the ECO layout, on its netlist and extraction, with logs in
 # $(BUILD_DIR)/eco/checks

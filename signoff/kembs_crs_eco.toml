@@ -143,3 +143,26 @@ from = ["core_reset.stable"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, whose stages are outside the chains, so nothing that a capture observes passes this path"
 
+# hand-off views of the ECO layout, kept in views/eco by make eco-views-commit
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/eco/views/*.lib"
+
+# faults for the own checks of the ECO layout, each planted in a copy
+[[fault]]
+name = "eco_flop_off_scan"
+build = "python3 tests/faults/tie_pin.py build/eco/final/kembs_crs.v spare_g31_flop0 SE 0 --out build/eco/final/kembs_crs.v"
+command = "make eco-scan-shift THREADS=1"
+says = "scan shift FAIL: chain 0"
+needs = ["build/eco/final/kembs_crs.v"]
+
+[[fault]]
+name = "eco_flop_unchained"
+build = "python3 tests/faults/damage_def.py build/eco/final/kembs_crs.def --unchain spare_g31_flop0"
+command = "python3 scripts/check_floorplan.py build/eco/final/kembs_crs.def --eco eco/full_replay_gates.txt"
+says = "spare flop spare_g31_flop0 is on no chain"
+needs = ["build/eco/final/kembs_crs.def"]
