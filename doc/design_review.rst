@@ -741,11 +741,13 @@ signoff SIGNOFF_FLAGS=--release``, each from a clean checkout, recorded in
        16 spares in use and 599 free.
    * - DR-49
      - The model comparison's vectors (tests/cases) hold only port
-       transfers, so they never set ``FULL_REPLAY``, and the comparison of
-       the patched model with the bench's mirror does not reach the bit.
+       transfers, so the comparison of the patched model with the bench's
+       mirror would never reach ``FULL_REPLAY``.
      - low
-     - None in this release. The bit is covered by the patched model's own
-       tests and by the bench's ``errors`` run against the patched model's
-       rules.
-     - ``make eco-model-compare``: 66 draws agree with the bit at 0.
-       ``make eco-model``: 23 tests pass, four of them on the bit.
+     - The patched copy's vectors carry a ``control`` line, a write of
+       ``CONTROL`` that reaches the draws whose descriptors follow it: the
+       bit is set ahead of draw 30 and cleared ahead of draw 45. The model
+       and the mirror both read it (``eco/full_replay_cases.patch``).
+     - ``make eco-model-compare``: 66 draws and 9,146 primitives agree
+       (7,419 with the bit at 0). With the mirror not taking the bit it
+       fails with 2,142 differences from draw 30.

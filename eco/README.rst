@@ -140,6 +140,10 @@ They apply in this order with ``patch -p1`` from the repository root.
      - ``REG_CONTROL`` and the expected replay of each draw, a new check
        that every draw's words are back by its tag credit, and the
        ``errors`` run's new part
+   * - ``full_replay_cases.patch``
+     - a ``control`` line in the model comparison's vectors, read by the
+       comparison script and by the bench's mirror, and the vectors with
+       the bit set for draws 30 to 44
    * - ``full_replay_doc.patch``
      - Kembs-CRS interface (Epochs, Registers, Full replay) and
        Kembs-CRS unit interfaces (Control and status)

@@ -4,7 +4,8 @@ BUILD_DIR ?= build
 
 ECO_DIR := $(abspath $(BUILD_DIR)/eco)
 ECO_SOURCE := $(ECO_DIR)/source
-ECO_PATCHES := eco/full_replay_rtl.patch eco/full_replay_model.patch eco/full_replay_bench.patch eco/full_replay_doc.patch
+ECO_PATCHES := eco/full_replay_rtl.patch eco/full_replay_model.patch eco/full_replay_bench.patch eco/full_replay_doc.patch \
+  eco/full_replay_cases.patch
 ECO_CELLS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ECO_RUNS := 12
 
@@ -14,16 +15,17 @@ ECO_RUNS := 12
 # that a sign-off run reading it is never disturbed by a later target
 # No fuzz is allowed, so a patch that no longer fits the tree fails here
 # rather than landing in the wrong place.
-ECO_COPIED = $(sort $(wildcard rtl/* tb/* model/* doc/* sim/*)) scripts/bench.sh
+ECO_COPIED = $(sort $(wildcard rtl/* tb/* model/* doc/* sim/* tests/cases/*)) scripts/bench.sh scripts/compare_model.py
 
 $(ECO_DIR)/source.sha256: FORCE
 	$(call inputs_hash,$(ECO_COPIED) $(ECO_PATCHES))
 
 $(ECO_DIR)/source.done: $(ECO_DIR)/source.sha256
 	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)/scripts
+	@mkdir -p $(ECO_SOURCE)/scripts $(ECO_SOURCE)/tests
 	@cp -r rtl tb model doc sim $(ECO_SOURCE)/
-	@cp scripts/bench.sh $(ECO_SOURCE)/scripts/
+	@cp -r tests/cases $(ECO_SOURCE)/tests/
+	@cp scripts/bench.sh scripts/compare_model.py $(ECO_SOURCE)/scripts/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
@@ -124,11 +126,9 @@ eco-memory-leads:
 eco-scan-enable:
 	$(MAKE) --no-print-directory scan-enable BUILD_DIR=$(ECO_CHECKS) SCAN_ENABLE_NETLIST=$(ECO_NETLIST) SCAN_ENABLE_SPEF=$(ECO_SPEF)
 
-# the patched model against the patched bench's mirror of it
+# the patched model against the patched bench's mirror of it, on vectors
+# that set FULL_REPLAY for draws 30 to 44
 eco-model-compare: eco-source
-	@mkdir -p $(ECO_SOURCE)/tests/cases
-	@cp scripts/compare_model.py $(ECO_SOURCE)/scripts/
-	@cp tests/cases/cases.txt tests/cases/make_cases.py tests/cases/mirror_tb.sv $(ECO_SOURCE)/tests/cases/
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f $(CURDIR)/tools/cases.mk model-compare BUILD_DIR=$(abspath $(ECO_CHECKS))
 
 # four-state reset check of the patched RTL
