@@ -145,8 +145,9 @@ They apply in this order with ``patch -p1`` from the repository root.
        comparison script and by the bench's mirror, and the vectors with
        the bit set for draws 30 to 44
    * - ``full_replay_doc.patch``
-     - Kembs-CRS interface (Epochs, Registers, Full replay) and
-       Kembs-CRS unit interfaces (Control and status)
+     - Kembs-CRS interface (Epochs, Registers, Full replay, Requests that
+       meet), Kembs-CRS unit interfaces (Control and status) and the
+       integration notes (Spare cells)
 
 The ``errors`` run reads ``CONTROL`` as 0 after reset and checks that 0x01C
 still ends with ``apb_pslverr`` in place of 0x018. It then sets the bit with
