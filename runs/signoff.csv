@@ -20,3 +20,24 @@ kembs_crs,setup_slack_ns,0.053358
 kembs_crs,synth_cells,46862
 kembs_crs,timed_endpoints,139741
 kembs_crs,wire_length_um,529576
+kembs_crs_eco,bench_bist_cycles,2570
+kembs_crs_eco,bench_culled_prims_per_cycle,128
+kembs_crs_eco,bench_cycles,3995
+kembs_crs_eco,bench_full_ring_credit_beat,4095
+kembs_crs_eco,bench_latency_cycles,13
+kembs_crs_eco,bench_pair_prims_per_cycle,3.966
+kembs_crs_eco,bench_prims_per_cycle,3.979
+kembs_crs_eco,bench_small_draw_cycles,1.97
+kembs_crs_eco,cell_area_um2,10594.6
+kembs_crs_eco,core_area_um2,41575.7
+kembs_crs_eco,die_area_um2,42514.7
+kembs_crs_eco,excepted_endpoints,628
+kembs_crs_eco,exceptions,12
+kembs_crs_eco,hold_slack_ns,0.009269
+kembs_crs_eco,max_delays_ns,11.111
+kembs_crs_eco,period_ns,1.111
+kembs_crs_eco,power_mw,133.578
+kembs_crs_eco,setup_slack_ns,0.053315
+kembs_crs_eco,synth_cells,46887
+kembs_crs_eco,timed_endpoints,139745
+kembs_crs_eco,wire_length_um,530072
