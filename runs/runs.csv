@@ -31,3 +31,6 @@ spares_trim_after,1891138 with spare cells (scratch),detailed route lead ECO fil
 spares_trim_first,f26d42f with spare cells and the lead trim ahead of the global-route repair (scratch),detailed route lead ECO fill and GDS (flow timing; 1610 hold buffers),23.9,0,11.1,0.2% of the die over capacity at global route,0,56939,56.37,23438
 record_1_3,4c4b54d,make signoff --record from a clean checkout: layout GDS views whole sign-off own checks,23.9,0,11.1,0.2% of the die over capacity at global route,0,56939,56.37,23438
 release_1_3,9910ce6 (layout of 4c4b54d),make signoff at the release bars from a clean checkout: layout GDS views whole sign-off own checks,23.9,0,11.1,0.2% of the die over capacity at global route,0,56939,56.37,23438
+eco_spare_g10,440010c with spare_g10_nand0 at the fill compare (scratch),ECO reconnection and detailed route of 34 nets; ECO sign-off trial,not recorded,not recorded,not recorded,incremental global route of the ECO nets only,0,56939,56.37,23438
+eco_spare_g11,440010c (scratch),ECO reconnection and detailed route of 34 nets (flow timing),23.9,0,11.1,incremental global route of the ECO nets only,0,56939,56.37,23438
+record_1_4,d51193b,make signoff --record from a clean checkout: base layout and ECO both signed off with own checks,23.9,0,11.1,incremental global route of the ECO nets only,0,56939,56.37,23438

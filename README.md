@@ -119,13 +119,22 @@ cells and 615 spares against about 51,000, stays open with its best figure
 (below); the four surviving mutants stay unproved; the other weaknesses
 below are known and listed, not waived.
 
-In progress: the first metal-only change on release 1.3, a `CONTROL`
-register at 0x018 whose bit `FULL_REPLAY` makes every draw replay in full.
-Its RTL, reference model, bench and interface changes stand as patches in
-[eco/](eco/README.rst) (`make eco-bench`, `make eco-model`: 12 of 12 bench
-runs and 23 model tests pass on the patched copy). The netlist change onto
-spare cells, its layout stages and its own sign-off configuration are not
-written yet, so there is no release 1.4.
+Release 1.4, recorded but not yet released: release 1.3's base layers
+with one metal-only change, a `CONTROL` register at 0x018 whose bit
+`FULL_REPLAY` makes every draw replay in full. Its RTL, model, bench and
+document changes are patches in [eco/](eco/README.rst) that make applies
+to a copy; the netlist change reconnects 16 spare cells and 4 old cells
+(53 connections, 34 nets rerouted, no cell added, removed, moved or
+resized). `signoff/kembs_crs.toml` signs off release 1.3's base layout and
+`signoff/kembs_crs_eco.toml` the ECO layout of release 1.4; `make signoff`
+runs both. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+`d51193b` (run `record_1_4`) gave SIGNOFF PASS for both (30 and 31
+groups), 26 of 26 own checks, and ECO setup +53.3 ps and hold +9.27 ps;
+its figures are recorded in `runs/signoff.csv` by `b64c461`. The release
+run on that commit has not been run (about four hours on this host), so
+release 1.4 is not yet signed off at the release bars. The record is
+[runs/release_1_4.rst](runs/release_1_4.rst). The tools that run each
+step are listed in [tools/README.rst](tools/README.rst).
 
 ## Known weaknesses
 
