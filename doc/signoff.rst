@@ -1,6 +1,18 @@
 Statement of what was run
 =========================
 
+Release 1.4 is release 1.3's base layers with the ``FULL_REPLAY`` metal-only
+change (``eco/README.rst``). Two configurations sign it off:
+``signoff/kembs_crs.toml`` judges release 1.3's base layout, rebuilt from
+the locked RTL, and ``signoff/kembs_crs_eco.toml`` judges the ECO layout
+against the patched RTL, with the same locked limits and a ``[frozen]``
+table from release 1.3's final DEF. ``make signoff`` runs both. So far only
+``make signoff SIGNOFF_FLAGS=--record`` has run for release 1.4
+(``record_1_4``, commit ``d51193b``): SIGNOFF PASS for both configurations
+and 26 of 26 own checks (``runs/release_1_4.rst``). The run at the release
+bars has not been run, so release 1.4 is not signed off at them. The rest
+of this statement covers release 1.3, whose base layout is unchanged.
+
 This is what was run to sign off Kembs-CRS release 1.3, on which netlist or
 layout, and with what result. Two runs signed it off, each one command on a
 clean clone with an empty ``build/``, the clone beside the working

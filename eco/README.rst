@@ -213,8 +213,8 @@ All with ``BUILD_DIR=/var/cache/eco_work/build`` or on scratch copies.
        write from bit 1, write on any address, decode of word 7)
      - each caught by the bench, four in ``errors`` and one in ``memtest``
 
-Not run: synthesis, equivalence, layout, timing of the new term, the netlist
-change itself, and the sign-off lock group, which fails on any patched copy
-because the RTL differs from its locked copy. The sign-off configuration's
-reason for the unread ``apb_pwdata`` bits still names only ``BIST`` and
-``ERROR`` as writable; it needs ``CONTROL`` bit 0 added when the change lands.
+These checks were run on the patches alone, before the netlist change was
+written. Synthesis, equivalence, the layout, timing and the ECO
+configuration's whole sign-off were run later, in ``record_1_4``
+(``runs/release_1_4.rst``). The ECO configuration's reason for the unread
+``apb_pwdata`` bits names ``CONTROL`` bit 0 with ``BIST`` and ``ERROR``.
