@@ -139,4 +139,3 @@ include flow/back_end.mk
 -include flow/views.mk
 include tests/scan/reach.mk
 include flow/account.mk
--include eco/eco.mk

@@ -401,6 +401,20 @@ names, so pattern generation can take them as constant flops. A change that
 takes one reconnects its data input and output in metal and leaves its
 clock and scan connections as they are.
 
+Release 1.4 makes the ``CONTROL`` register (Kembs-CRS interface, Full
+replay) from 16 of the spare cells, and leaves the layout otherwise as in
+release 1.3. The flop ``spare_g31_flop0`` holds ``FULL_REPLAY``. It stays in
+chain 0 at its place, but its data input now comes from logic, so pattern
+generation must take it as an ordinary register from this release on. The
+gates used are ``spare_g31`` NAND2, NOR2, INV (both of each), AOI21,
+OAI21, AOI22 and OAI22, ``spare_g03`` INV (both), NOR2 (one) and OAI21, and
+``spare_g11`` NAND2 (one). The other 599 spare cells, 81 of the flops among
+them, are free as before. The views of release 1.4 are kept in
+``views/eco``. They differ from release 1.3's in the minimum period of
+``apb_pclk``, which the new address decode lengthens (748 ps at SS against
+652, 374 ps at FF against 337), by under 2 ps in the release arcs of
+``rst_n``, and by a few hundredths of a femtofarad or picosecond elsewhere.
+
 Memory test access
 ------------------
 

@@ -208,6 +208,10 @@ Control and status
    * - ``retired_count[6:0]``, ``replay_pulse``
      - ``crs_scoreboard`` to ``crs_regs``
      - draws retired this cycle; a replaying draw was issued
+   * - ``full_replay``
+     - ``crs_regs`` to ``crs_scoreboard``
+     - ``CONTROL`` bit 0, ORed into the replay flag of the draw that fills
+       its entry in that cycle
    * - ``prims_sent[2:0]``, ``stall``
      - ``crs_output`` to ``crs_regs``
      - primitives in the beat accepted this cycle; ``af_valid`` high and

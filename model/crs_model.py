@@ -19,6 +19,8 @@ ERROR_SURPLUS_RECORD = 1 << 1
 ERROR_OVERSIZED = 1 << 2
 ERROR_TOPOLOGY = 1 << 3
 
+CONTROL_FULL_REPLAY = 1 << 0
+
 
 def stride(prim_count):
     if prim_count <= 64:
@@ -227,6 +229,7 @@ class DrawState:
     segments: list = field(default_factory=list)
     dropped: int = 0
     last_record: bool = False
+    full_replay: bool = False
 
     @property
     def complete(self):
@@ -249,6 +252,10 @@ class CrsModel:
     caller decides how far the block has got. Word credits are given back in
     ring order, one Credit per retired draw, which is the sum of what the block
     returns for it across its beats.
+
+    A draw enters the window once its descriptor is in and it is fewer than
+    window draws ahead of the retire head. It takes FULL_REPLAY from CONTROL
+    as it enters and keeps it.
     """
 
     def __init__(self, window=WINDOW):
@@ -263,11 +270,28 @@ class CrsModel:
         self.ring = [0] * RING_WORDS
         self.next_base = 0
         self.error = 0
+        self.control = 0
+        self.entered = 0
         self.retired = 0
         self.primitives = 0
         self.replays = 0
         self.output = []
         self.credits = []
+
+    # registers
+
+    def write_control(self, value):
+        self.control = value & CONTROL_FULL_REPLAY
+
+    def read_control(self):
+        return self.control
+
+    # window
+
+    def enter_window(self):
+        while self.entered < len(self.draws) and self.entered < self.head + self.window:
+            self.draws[self.entered].full_replay = bool(self.control & CONTROL_FULL_REPLAY)
+            self.entered += 1
 
     # draw port
 
@@ -316,6 +340,7 @@ class CrsModel:
             state.dropped = early.dropped
             state.last_record = early.last_record
         self.draws.append(state)
+        self.enter_window()
         return True
 
     def owner(self, tag):
@@ -359,6 +384,8 @@ class CrsModel:
     def replays_in_full(self, state):
         if state.draw.empty:
             return False
+        if state.full_replay:
+            return True
         return any(epoch != state.stamp % 256 for epoch in state.epochs)
 
     def draw_words(self, state):
@@ -377,6 +404,7 @@ class CrsModel:
             segments = len(state.segments) + state.dropped
             self.credits.append(Credit(words=state.words, tag=1, segments=segments))
             self.head += 1
+            self.enter_window()
         return self.output
 
 

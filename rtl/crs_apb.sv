@@ -101,7 +101,7 @@ module crs_apb (
 
   always_comb begin
     case (word_q)
-      10'd1, 10'd2, 10'd3, 10'd4, 10'd5, 10'd8, 10'd9, 10'd10, 10'd11:
+      10'd1, 10'd2, 10'd3, 10'd4, 10'd5, 10'd6, 10'd8, 10'd9, 10'd10, 10'd11:
         is_core = 1'b1;
       default:
         is_core = 1'b0;

@@ -1,8 +1,8 @@
 // Core side of the register port: it answers the handshake from crs_apb and
-// keeps the counters, the sticky error bits and the memory-test control. A
-// start holds the ports, waits four cycles for accepted transfers to land,
-// then runs the test if the block is idle and refuses it otherwise. After a
-// reset a request is served only once it has been seen low.
+// keeps the counters, the sticky error bits, CONTROL and the memory-test
+// control. A start holds the ports, waits four cycles for accepted transfers
+// to land, then runs the test if the block is idle and refuses it otherwise.
+// After a reset a request is served only once it has been seen low.
 module crs_regs #(
   parameter int WINDOW = 48
 ) (
@@ -16,6 +16,8 @@ module crs_regs #(
   output logic        ack,
   output logic [31:0] ack_rdata,
   output logic        ack_error,
+
+  output logic        full_replay,
 
   output logic        hold_ports,
   input  logic        intake_idle,
@@ -39,6 +41,7 @@ module crs_regs #(
   localparam logic [3:0] BIST_FAIL_ADDR = 4'h3;
   localparam logic [3:0] STATUS_ADDR = 4'h4;
   localparam logic [3:0] ERROR_ADDR = 4'h5;
+  localparam logic [3:0] CONTROL_ADDR = 4'h6;
   localparam logic [3:0] DRAWS_ADDR = 4'h8;
   localparam logic [3:0] PRIMS_ADDR = 4'h9;
   localparam logic [3:0] REPLAYS_ADDR = 4'hA;
@@ -57,6 +60,7 @@ module crs_regs #(
   logic        block_idle;
   logic        start_write;
   logic        error_write;
+  logic        control_write;
   logic [31:0] read_value;
   logic        read_error;
   test_state_t test_state;
@@ -109,6 +113,7 @@ module crs_regs #(
       BIST_FAIL_ADDR: read_value = {12'd0, bist_fail};
       STATUS_ADDR:    read_value = {9'd0, window_count, epoch, 6'd0, hold_ports, block_idle};
       ERROR_ADDR:     read_value = {28'd0, errors};
+      CONTROL_ADDR:   read_value = {31'd0, full_replay};
       DRAWS_ADDR:     read_value = draws;
       PRIMS_ADDR:     read_value = prims;
       REPLAYS_ADDR:   read_value = replays;
@@ -134,6 +139,16 @@ module crs_regs #(
       errors <= (errors & ~req_wdata[3:0]) | error_pulse;
     else
       errors <= errors | error_pulse;
+  end
+
+  // Control
+  assign control_write = write_access && req_addr == CONTROL_ADDR;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      full_replay <= 1'b0;
+    else if (control_write)
+      full_replay <= req_wdata[0];
   end
 
   // Counters

@@ -24,6 +24,7 @@ module crs_scoreboard #(
   input  logic [7:0]        fill_stamp,
   input  logic              fill_segmented,
   input  logic              fill_empty,
+  input  logic              full_replay,
   output logic [WINDOW-1:0] entry_open,
 
   // survivor words written into the ring
@@ -250,6 +251,7 @@ module crs_scoreboard #(
   logic [13:0] fill_entry_owed;
   logic        word_differs;
   logic        fill_differs;
+  logic        fill_replay;
   logic        fill_same_entry;
   logic [13:0] fill_owed;
   logic        fill_full;
@@ -279,6 +281,10 @@ module crs_scoreboard #(
   assign word_differs    = word_entry_have && word_epoch != word_entry_epoch;
   assign fill_differs    = fill_entry_have ? fill_stamp != fill_entry_epoch
                                            : fill_same_entry && word_epoch != fill_stamp;
+
+  // Full replay from CONTROL joins the replay flag at the fill, which every draw passes once, so retire
+  // selection, the issue and the credit walk all read one decision.
+  assign fill_replay     = fill_differs | full_replay;
 
   // Words that came before the descriptor are already off the count.
   assign fill_owed = 14'(fill_words) + fill_entry_owed - 14'(fill_same_entry);
@@ -328,7 +334,7 @@ module crs_scoreboard #(
     assign empty_next     = fill_hit ? fill_empty : empty[i];
     assign nonzero_next   = nonzero[i] | (word_hit & word_nonzero);
     assign segs_done_next = segs_done[i] | (seg_hit & seg_last);
-    assign mismatch_next  = mismatch[i] | (word_hit & word_differs) | (fill_hit & fill_differs);
+    assign mismatch_next  = mismatch[i] | (word_hit & word_differs) | (fill_hit & fill_replay);
 
     // A count past zero is a protocol error, and the draw still completes.
     assign full_next     = fill_hit ? fill_full : (word_hit ? owed_none[i] | owed_one[i] : owed_none[i]);

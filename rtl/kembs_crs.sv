@@ -400,6 +400,7 @@ module kembs_crs #(
   logic [12:0] walk_words;
   logic [8:0]  walk_segs;
   logic        window_empty;
+  logic        full_replay;
 
   crs_scoreboard #(
     .WINDOW (WINDOW)
@@ -414,6 +415,7 @@ module kembs_crs #(
     .fill_stamp        (fill_stamp),
     .fill_segmented    (fill_segmented),
     .fill_empty        (fill_empty),
+    .full_replay       (full_replay),
     .entry_open        (entry_open),
     .word_valid        (word_valid),
     .word_tag          (word_tag),
@@ -742,6 +744,7 @@ module kembs_crs #(
     .ack            (ack),
     .ack_rdata      (ack_rdata),
     .ack_error      (ack_error),
+    .full_replay    (full_replay),
     .hold_ports     (hold_ports),
     .intake_idle    (intake_idle),
     .expansion_idle (expansion_idle),

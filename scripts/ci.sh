@@ -73,11 +73,6 @@ step floorplan_rules make check-floorplan STAGE=repair
 step scan_shift make scan-shift SCAN_NETLIST="$build/repair/kembs_crs.v"
 step comparator_reach make comparator-reach REACH_NETLIST="$build/repair/kembs_crs.v"
 
-# the FULL_REPLAY patches on a copy: they apply exactly, the patched model's
-# tests pass, and the ECO configuration's design and bench checks pass
-step eco_model make eco-model
-step eco_function sh -c "make eco-design && signoff run signoff/kembs_crs_eco.toml --only lock,design,bench -j 4 --out $build/signoff/ci_eco"
-
 wait "$function_checks"
 report function
 

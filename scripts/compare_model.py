@@ -46,6 +46,9 @@ def model_stream(model_module, cases):
             owner = model.owner(d % m.WINDOW)
             model.survivor(d % m.WINDOW, offset % m.RING_WORDS, int(fields[3], 16), int(fields[4]))
             accepted = True
+        elif kind == "control" and len(fields) == 2:
+            model.write_control(int(fields[1]))
+            accepted = True
         elif kind == "record" and len(fields) == 5:
             d = int(fields[1])
             owner = model.owner(d % m.WINDOW)

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # Release sign-off: the layout to GDS, the sign-off command in full, and the
-# project's own checks of the targets that the command does not measure, for
-# release 1.3's layout and then for the ECO made on it (release 1.4).
+# project's own checks of the targets that the command does not measure.
 # Every check runs even when an earlier one fails; the last line counts them.
 # A failing own check whose name is a row of signoff/pending counts as open.
 # SIGNOFF_FLAGS passes options to the sign-off command (--record, --release).
@@ -49,7 +48,6 @@ step() {
 }
 
 # The command exits 0 on SIGNOFF OPEN too, so its verdict line decides.
-# The two configurations run one after the other, never side by side.
 signoff_verdict() {
   local log=$1
   wait "$signoff_job"
@@ -89,29 +87,6 @@ step vt_mix python3 scripts/vt_mix.py "$final"
 step utilization python3 scripts/utilization.py "$final"
 
 step signoff signoff_verdict "$log_dir/signoff_run.log"
-
-# the ECO on release 1.3's final database, the patched copy and its synthesis
-step eco_layout make eco
-
-signoff run signoff/kembs_crs_eco.toml -j 4 --out "$build/signoff/release_eco" ${SIGNOFF_FLAGS:-} \
-  > "$log_dir/eco_signoff_run.log" 2>&1 &
-signoff_job=$!
-
-# own checks on the ECO layout, with the patched model and RTL where they read one
-eco_final=$build/eco/final/kembs_crs.def
-step eco_scan_shift make eco-scan-shift
-step eco_comparator_reach make eco-comparator-reach
-step eco_memory_test_netlist make eco-memory-test-netlist
-step eco_memory_leads make eco-memory-leads
-step eco_scan_enable make eco-scan-enable
-step eco_model_compare make eco-model-compare
-step eco_reset_x make eco-xcheck
-step eco_model make eco-model
-step eco_floorplan_rules python3 scripts/check_floorplan.py "$eco_final" --eco eco/full_replay_gates.txt
-step eco_vt_mix python3 scripts/vt_mix.py "$eco_final"
-step eco_utilization python3 scripts/utilization.py "$eco_final"
-
-step eco_signoff signoff_verdict "$log_dir/eco_signoff_run.log"
 
 echo "total $(( $(date +%s) - start )) s, open:${open_items:- none}, failed:${failures:- none}"
 echo "$passed passed, $open open, $failed failed"

@@ -20,6 +20,7 @@ package crs_tb_pkg;
   localparam logic [11:0] REG_BIST_FAIL = 12'h00C;
   localparam logic [11:0] REG_STATUS = 12'h010;
   localparam logic [11:0] REG_ERROR = 12'h014;
+  localparam logic [11:0] REG_CONTROL = 12'h018;
   localparam logic [11:0] REG_DRAWS = 12'h020;
   localparam logic [11:0] REG_PRIMS = 12'h024;
   localparam logic [11:0] REG_REPLAYS = 12'h028;
@@ -184,6 +185,7 @@ package crs_tb_pkg;
     longint unsigned d_stamp [MAX_DRAWS];
     bit d_oversized [MAX_DRAWS];
     bit d_stale [MAX_DRAWS];
+    bit d_forced [MAX_DRAWS];
     bit d_replay [MAX_DRAWS];
     bit d_expanded [MAX_DRAWS];
     int unsigned d_survivors [MAX_DRAWS];
@@ -215,6 +217,9 @@ package crs_tb_pkg;
     int unsigned seg_length;
     int unsigned stale_pct;
     int unsigned reserved_pct;
+
+    // FULL_REPLAY as the draws added from now on will find it
+    bit full_replay;
 
     function bit draw_empty(int unsigned d);
       return d_prims[d] == 0 || d_insts[d] == 0;
@@ -270,7 +275,7 @@ package crs_tb_pkg;
       for (int unsigned w = 0; w < d_words[d]; w++)
         if ((mask_store[d_mask_start[d] + w] & ~valid_bits(d, w)) != 0)
           bench_fail($sformatf("bench made a verdict past prim_count in draw %0d", d));
-      d_replay[d] = d_stale[d] && !draw_empty(d);
+      d_replay[d] = (d_stale[d] || d_forced[d]) && !draw_empty(d);
       count = 0;
       d_first_v[d] = -1;
       d_last_v[d] = -1;
@@ -325,6 +330,7 @@ package crs_tb_pkg;
       d_words[d] = words;
       d_stamp[d] = markers_total;
       d_stale[d] = stale;
+      d_forced[d] = full_replay;
       d_ring_start[d] = ring_total;
       ring_total += words;
       d_phase[d] = 0;
@@ -568,6 +574,7 @@ package crs_tb_pkg;
     endfunction
 
     function void clear();
+      full_replay = 1'b0;
       draw_total = 0;
       mask_used = 0;
       records_used = 0;

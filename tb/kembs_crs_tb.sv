@@ -293,6 +293,10 @@ module kembs_crs_tb;
         fail($sformatf("tag credit for draw %0d, which the prepass has not started", k));
       if (!traffic.draw_complete(k))
         fail($sformatf("tag credit of draw %0d back before the draw was complete: %s", k, progress(k)));
+      // the draw's words, and so every older word, are back by its tag credit
+      if (words_returned < traffic.d_ring_start[k] + traffic.d_words[k])
+        fail($sformatf("tag credit of draw %0d back with %0d word credits returned, short of its last word at %0d",
+                       k, words_returned, traffic.d_ring_start[k] + traffic.d_words[k]));
       // every record taken for the draw, stored or dropped, comes back exactly once
       if (pp_credit_segs != traffic.d_seg_count[k] + traffic.d_extra_records[k])
         fail($sformatf("draw %0d returned %0d segment credits with its tag, expected %0d (%0d records stored, %0d dropped)",

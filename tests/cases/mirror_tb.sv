@@ -42,6 +42,7 @@ module crs_mirror_tb;
     traffic.d_oversized[d] = 1'b0;
     traffic.d_stamp[d] = markers;
     traffic.d_stale[d] = 1'b0;
+    traffic.d_forced[d] = traffic.full_replay;
     traffic.d_mask_start[d] = traffic.mask_used;
     if (traffic.mask_used + traffic.d_words[d] > MAX_MASK)
       stop("mask store full");
@@ -126,6 +127,11 @@ module crs_mirror_tb;
           record_prim.push_back(32'(a));
           record_index.push_back(h32);
           record_last.push_back(b != 0);
+        end
+        "control": begin
+          if ($sscanf(line, "control %d", a) != 1)
+            stop($sformatf("line %0d: %s", line_number, line));
+          traffic.full_replay = a[0];
         end
         default: stop($sformatf("line %0d: %s", line_number, line));
       endcase
