@@ -75,7 +75,12 @@ module crs_apb (
     .rst_n_out (core_run_n)
   );
 
-  assign core_in_reset = !core_run_n;
+  // The synchronizer output asserts asynchronously to apb_pclk. It is
+  // registered once here, and only this register is read below, so that an
+  // edge that meets the assertion is resolved by one flop for every branch.
+  always_ff @(posedge apb_pclk) begin
+    core_in_reset <= !core_run_n;
+  end
 
   crs_sync ack_sync_stage (
     .clk (apb_pclk),

@@ -81,6 +81,21 @@ module kembs_crs #(
   assign rst     = ~core_rst_n;
   assign apb_rst = ~apb_rst_n;
 
+  // Port handshakes. The flops reset only at the next clock edge, so the
+  // asserted core reset also holds the five outputs low at once, and no
+  // transfer is taken at the first edge of a reset.
+  logic draw_ready_q;
+  logic pp_surv_ready_q;
+  logic pp_seg_ready_q;
+  logic pp_credit_valid_q;
+  logic af_valid_q;
+
+  assign draw_ready      = draw_ready_q & core_rst_n;
+  assign pp_surv_ready   = pp_surv_ready_q & core_rst_n;
+  assign pp_seg_ready    = pp_seg_ready_q & core_rst_n;
+  assign pp_credit_valid = pp_credit_valid_q & core_rst_n;
+  assign af_valid        = af_valid_q & core_rst_n;
+
   // Scan chains are stitched in the layout.
   assign test_scan_out = '0;
 
@@ -146,7 +161,7 @@ module kembs_crs #(
     .clk                 (clk),
     .rst                 (rst),
     .draw_valid          (draw_valid),
-    .draw_ready          (draw_ready),
+    .draw_ready          (draw_ready_q),
     .draw_data           (draw_data),
     .hold_ports          (hold_ports),
     .wr_valid            (desc_wr_valid),
@@ -269,7 +284,7 @@ module kembs_crs #(
     .clk            (clk),
     .rst            (rst),
     .pp_surv_valid  (pp_surv_valid),
-    .pp_surv_ready  (pp_surv_ready),
+    .pp_surv_ready  (pp_surv_ready_q),
     .pp_surv_data   (pp_surv_data),
     .pp_surv_tag    (pp_surv_tag),
     .pp_surv_offset (pp_surv_offset),
@@ -336,7 +351,7 @@ module kembs_crs #(
     .clk           (clk),
     .rst           (rst),
     .pp_seg_valid  (pp_seg_valid),
-    .pp_seg_ready  (pp_seg_ready),
+    .pp_seg_ready  (pp_seg_ready_q),
     .pp_seg_tag    (pp_seg_tag),
     .pp_seg_prim   (pp_seg_prim),
     .pp_seg_index  (pp_seg_index),
@@ -475,7 +490,7 @@ module kembs_crs #(
     .walk_segs       (walk_segs),
     .free_valid      (free_valid),
     .free_tag        (free_tag),
-    .pp_credit_valid (pp_credit_valid),
+    .pp_credit_valid (pp_credit_valid_q),
     .pp_credit_words (pp_credit_words),
     .pp_credit_draw  (pp_credit_draw),
     .pp_credit_segs  (pp_credit_segs),
@@ -696,7 +711,7 @@ module kembs_crs #(
     .in_index1      (out_index1),
     .in_index2      (out_index2),
     .in_instance    (out_instance),
-    .af_valid       (af_valid),
+    .af_valid       (af_valid_q),
     .af_ready       (af_ready),
     .af_data        (af_data),
     .replay_idle    (replay_idle),

@@ -101,8 +101,9 @@ reason = "the core reset enters the APB domain through its own reset synchronize
 [[crossing]]
 scheme = "reset"
 from = ["core_reset.stable"]
+to = ["apb.core_reset_sync.meta", "apb.core_reset_sync.stable"]
 modes = ["func", "bist"]
-reason = "core reset synchronizer output"
+reason = "the core reset synchronizer output clears the APB side's own reset synchronizer, and reaches no other apb_pclk flop"
 
 [[crossing]]
 scheme = "other"

@@ -1256,7 +1256,10 @@
     #0.2;
     rst_n = 1'b1;
     watch_ready_rise = 1'b1;
-    wait_cycles(10);
+    // The APB side sees the core out of reset at the third apb_pclk edge
+    // after the core leaves it, which is the second clk edge after rst_n.
+    wait_cycles(2);
+    repeat (3) @(posedge apb_pclk);
     apb_expect(REG_ERROR, 32'h0, 32'hF, "ERROR after the core reset");
     apb_expect(REG_DRAWS, 32'h0, 32'hFFFF_FFFF, "DRAWS after the core reset");
     apb_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after the core reset");
