@@ -72,7 +72,8 @@ module crs_apb (
     .clk       (apb_pclk),
     .arst_n    (~core_rst),
     .test_mode (test_mode),
-    .rst_n_out (core_run_n)
+    .rst_n_out (core_run_n),
+    .sync_n    ()
   );
 
   // The synchronizer output asserts asynchronously to apb_pclk. It is

@@ -3,7 +3,8 @@ module crs_reset_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic sync_n
 );
 
   logic meta;
@@ -21,5 +22,9 @@ module crs_reset_sync (
 
   // Scan drives the reset straight from the port.
   assign rst_n_out = test_mode ? arst_n : stable;
+
+  // Synchronized reset without the scan bypass, for gates that must not
+  // wait on test_mode
+  assign sync_n = stable;
 
 endmodule

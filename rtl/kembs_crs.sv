@@ -60,6 +60,7 @@ module kembs_crs #(
 
   // Resets
   logic core_rst_n;
+  logic core_sync_n;
   logic rst;
   logic apb_rst_n;
   logic apb_rst;
@@ -68,14 +69,16 @@ module kembs_crs #(
     .clk       (clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .sync_n    (core_sync_n)
   );
 
   crs_reset_sync apb_reset (
     .clk       (apb_pclk),
     .arst_n    (apb_presetn),
     .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .rst_n_out (apb_rst_n),
+    .sync_n    ()
   );
 
   assign rst     = ~core_rst_n;
@@ -83,18 +86,19 @@ module kembs_crs #(
 
   // Port handshakes. The flops reset only at the next clock edge, so the
   // asserted core reset also holds the five outputs low at once, and no
-  // transfer is taken at the first edge of a reset.
+  // transfer is taken at the first edge of a reset. The gate takes the
+  // synchronizer stage itself, so that test_mode has no path to the ports.
   logic draw_ready_q;
   logic pp_surv_ready_q;
   logic pp_seg_ready_q;
   logic pp_credit_valid_q;
   logic af_valid_q;
 
-  assign draw_ready      = draw_ready_q & core_rst_n;
-  assign pp_surv_ready   = pp_surv_ready_q & core_rst_n;
-  assign pp_seg_ready    = pp_seg_ready_q & core_rst_n;
-  assign pp_credit_valid = pp_credit_valid_q & core_rst_n;
-  assign af_valid        = af_valid_q & core_rst_n;
+  assign draw_ready      = draw_ready_q & core_sync_n;
+  assign pp_surv_ready   = pp_surv_ready_q & core_sync_n;
+  assign pp_seg_ready    = pp_seg_ready_q & core_sync_n;
+  assign pp_credit_valid = pp_credit_valid_q & core_sync_n;
+  assign af_valid        = af_valid_q & core_sync_n;
 
   // Scan chains are stitched in the layout.
   assign test_scan_out = '0;
