@@ -66,6 +66,7 @@ step reference_model python3 model/test_crs_model.py
 step model_compare make model-compare
 step memory_test python3 tests/bist/run.py
 step reset_x make xcheck
+step apb_core_reset tests/unit/run_apb_reset.sh
 step flow make repair
 step equivalence make equivalence EQUIVALENCE_STAGE=repair
 step early signoff run signoff/kembs_crs.toml --early "$build/repair/kembs_crs.def" -j 4

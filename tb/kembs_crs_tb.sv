@@ -543,9 +543,24 @@ module kembs_crs_tb;
   int unsigned last_held_run;
   int unsigned draw_low_run;
   longint unsigned surv_waits = 0;
+  bit reset_watch = 1'b0;
+  bit reset_pulse = 1'b0;
+
+  // a core reset that holds no clock edge is seen at the next edge
+  always @(negedge rst_n)
+    reset_pulse = 1'b1;
 
   always @(posedge clk) begin : monitors
-    if (!rst_n) begin
+    // Once armed, every edge inside a core reset, and the first edge after one, must find the
+    // handshakes low, because a transfer would be taken at that edge.
+    if (reset_watch && (!rst_n || reset_pulse)
+        && (draw_ready !== 1'b0 || pp_surv_ready !== 1'b0 || pp_seg_ready !== 1'b0
+            || af_valid !== 1'b0 || pp_credit_valid !== 1'b0))
+      fail($sformatf("handshake high at edge %0d of a core reset (rst_n %b): readies %b%b%b, af_valid %b, credit %b",
+                     reset_edges + 1, rst_n, draw_ready, pp_surv_ready, pp_seg_ready, af_valid, pp_credit_valid));
+
+    if (!rst_n || reset_pulse) begin
+      reset_pulse = 1'b0;
       reset_edges++;
       since_reset = 0;
       // the synchronizer and the first registered stage take two edges
@@ -635,6 +650,10 @@ module kembs_crs_tb;
 
   // no access completes during an APB reset; its flops clear at the first edge inside it
   int unsigned apb_reset_edges = 0;
+  longint unsigned apb_edges = 0;
+
+  always @(posedge apb_pclk)
+    apb_edges++;
 
   always @(posedge apb_pclk) begin : apb_reset_monitor
     if (!apb_presetn) begin
@@ -791,8 +810,7 @@ module kembs_crs_tb;
       @(posedge clk);
       waited++;
       if (waited > limit)
-        fail($sformatf({"traffic did not finish: items %0d/%0d, started %0d/%0d, pool %0d, output draw %0d, ",
-                        "tags back %0d, words %0d/%0d, records %0d/%0d"},
+        fail($sformatf("traffic did not finish: items %0d/%0d, started %0d/%0d, pool %0d, output draw %0d, tags back %0d, words %0d/%0d, records %0d/%0d",
                        fe_next, traffic.items.size(), pp_started, traffic.draw_total, pool.size(), exp_draw,
                        tags_returned, words_returned, words_spent, segs_returned, segs_spent));
     end

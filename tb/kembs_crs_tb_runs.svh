@@ -13,6 +13,37 @@
     end
   endtask
 
+  // Output rate of the draws from first on, from their first beat to their last. With hold set the
+  // output stays closed until every descriptor, word and record of them is in. A rate below 3.9
+  // adds the figure's name to shortfall, so that every case is measured before the run fails.
+  task automatic measure_rate(input int unsigned first, input bit hold, input string name, inout string shortfall);
+    int unsigned waited;
+    real rate;
+    for (int unsigned d = first; d < traffic.draw_total; d++)
+      traffic.d_phase[d] = 4;
+    phase_first[4] = 0;
+    phase_last[4] = 0;
+    phase_prims[4] = 0;
+    if (hold) begin
+      af_ready_pct = 0;
+      waited = 0;
+      while (fe_next < traffic.items.size() || pp_started < traffic.draw_total || pool.size() > 0
+             || rec_draw < traffic.draw_total || draw_valid || pp_surv_valid || pp_seg_valid) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 5000)
+          fail($sformatf("inputs of %s never all arrived", name));
+      end
+      wait_cycles(30);
+      af_ready_pct = 100;
+    end
+    wait_quiet(20000);
+    rate = phase_rate(4);
+    $display("FIGURE %s %0.3f", name, rate);
+    if (rate < 3.9)
+      shortfall = {shortfall, " ", name};
+  endtask
+
   // lists, strips and fans with random survivors, back-pressure on every port
 
   task automatic run_mixed();
@@ -299,11 +330,28 @@
     check_registers();
   endtask
 
-  // dense pairs before a long culled stretch, and pairs of 2 and 6 survivors in turn
+  // dense pairs before a long culled stretch, pairs of 2 and 6 survivors in turn, and draws with a sparse first pair
+
+  // WINDOW list draws of 64 primitives, one word an instance, whose word pairs take the two
+  // survivor counts in turn; every input is in before the output opens
+  task automatic pair_burst(input int unsigned words, input int unsigned counts [2], input string name,
+                            inout string shortfall);
+    int unsigned d;
+    int unsigned first;
+    first = traffic.draw_total;
+    for (int unsigned n = 0; n < window; n++) begin
+      d = traffic.add_draw(LIST, 64, words, 0, 1'b0);
+      for (int unsigned pair = 0; pair < words / 2; pair++)
+        traffic.set_pair(d, pair, counts[pair % 2]);
+      traffic.finish_draw(d);
+    end
+    measure_rate(first, 1'b1, name, shortfall);
+  endtask
 
   task automatic run_pairs();
     int unsigned d;
     int unsigned waited;
+    string shortfall;
     watchdog_cycles = 30000;
     set_traffic(0, 0, 0, 50, 1);
     d = traffic.add_draw(LIST, 64, 420, 0, 1'b0);
@@ -372,6 +420,21 @@
         fail("dense draws with the output held never finished");
     end
     wait_quiet(1000);
+    check_registers();
+
+    // a draw of n survivors is owed n / 4 beats however they fall across its pairs
+    shortfall = "";
+    af_hold_cycles = 0;
+    pp_window = 32;
+    pair_burst(4, '{2, 6}, "pairs_2_6_prims_per_cycle", shortfall);
+    pair_burst(4, '{0, 8}, "pairs_0_8_prims_per_cycle", shortfall);
+    pair_burst(4, '{1, 7}, "pairs_1_7_prims_per_cycle", shortfall);
+    pair_burst(4, '{3, 5}, "pairs_3_5_prims_per_cycle", shortfall);
+    pair_burst(4, '{6, 2}, "pairs_6_2_prims_per_cycle", shortfall);
+    pair_burst(8, '{2, 6}, "pairs_2_6_2_6_prims_per_cycle", shortfall);
+    pair_burst(64, '{2, 6}, "pairs_2_6_64_words_prims_per_cycle", shortfall);
+    if (shortfall != "")
+      fail($sformatf("below 3.9 primitives a cycle:%s", shortfall));
     check_registers();
   endtask
 
@@ -490,7 +553,20 @@
     wait_quiet(2000);
   endtask
 
+  // strips and fans in turn, every verdict set, segments of the given length
+  task automatic segment_burst(input int unsigned length, input int unsigned prims, input int unsigned insts,
+                               input int unsigned draws, input bit hold, input string name,
+                               inout string shortfall);
+    int unsigned first;
+    first = traffic.draw_total;
+    traffic.seg_length = length;
+    for (int unsigned n = 0; n < draws; n++)
+      void'(traffic.add_draw(n % 2 == 0 ? STRIP : FAN, prims, insts, 1000, 1'b0));
+    measure_rate(first, hold, name, shortfall);
+  endtask
+
   task automatic run_segments();
+    string shortfall;
     int unsigned lengths [4] = '{1, 2, 16, 0};
     longint unsigned latency;
     longint unsigned worst;
@@ -553,6 +629,23 @@
     if (worst > 9 + 4)
       fail($sformatf("head-to-output latency of %0d cycles, bound 13", worst));
     check_registers();
+
+    // Segments of four primitives over many instances, with the output open throughout, then
+    // single-instance draws of eight-primitive segments queued up before the output opens. The
+    // walk must keep one record a cycle across instance and draw boundaries.
+    set_traffic(0, 0, 0, 100, 32);
+    fe_limit = 32'hFFFF_FFFF;
+    pp_start_limit = 32'hFFFF_FFFF;
+    shortfall = "";
+    segment_burst(4, 36, 16, 8, 1'b0, "instance_segs_9_prims_per_cycle", shortfall);
+    segment_burst(4, 64, 16, 4, 1'b0, "instance_segs_16_prims_per_cycle", shortfall);
+    segment_burst(4, 128, 16, 2, 1'b0, "instance_segs_32_prims_per_cycle", shortfall);
+    segment_burst(4, 256, 16, 2, 1'b0, "instance_segs_64_prims_per_cycle", shortfall);
+    segment_burst(8, 64, 1, 32, 1'b1, "draw_segs_8_prims_per_cycle", shortfall);
+    segment_burst(8, 128, 1, 16, 1'b1, "draw_segs_16_prims_per_cycle", shortfall);
+    if (shortfall != "")
+      fail($sformatf("below 3.9 primitives a cycle:%s", shortfall));
+    check_registers();
   endtask
 
   // each reset alone, in mid-traffic
@@ -583,6 +676,122 @@
     wait_apb_cycles(1);
     #2.1;
     apb_presetn = 1'b1;
+  endtask
+
+  // an access timed in apb_pclk edges, from the edge that starts it to the edge that ends it
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output longint unsigned edges);
+    longint unsigned first;
+    first = apb_edges;
+    apb_access(write, address, wdata, rdata, error);
+    edges = apb_edges - first;
+  endtask
+
+  // A STATUS read on a quiet block, cut by a core reset that falls 10 ps before apb_pclk edge k
+  // after its setup edge. In zero-delay simulation every flop sees the reset alike, so this guards
+  // only the outcome: the access ends with PSLVERR and zero or with the core's answer, and the bus
+  // answers the next accesses once the core is back.
+  task automatic status_cut_by_core_reset();
+    logic [31:0] value;
+    logic [31:0] answer;
+    bit error;
+    longint unsigned setups;
+    longint unsigned edges;
+    longint unsigned worst;
+    worst = 0;
+    for (int k = 1; k <= 7; k++) begin
+      answer = {16'd0, 8'(markers_accepted), 8'd1};
+      setups = apb_setups;
+      fork
+        apb_access(1'b0, REG_STATUS, 32'h0, value, error);
+        begin
+          wait (apb_setups != setups);
+          repeat (k - 1)
+            @(posedge apb_pclk);
+          // 10 ps ahead of the next edge of the 10 ns APB clock
+          #9.99;
+          traffic_on = 1'b0;
+          rst_n = 1'b0;
+        end
+      join
+      $display("STATUS read with the core reset 10 ps ahead of edge %0d: PSLVERR %0d, data %08h", k, error, value);
+      if (error ? value != 32'h0 : value != answer)
+        fail($sformatf("STATUS read cut by the core reset at edge %0d ended with PSLVERR %0d and data %08h",
+                       k, error, value));
+      wait_apb_cycles(2);
+      start_session();
+      #0.37;
+      rst_n = 1'b1;
+      watch_ready_rise = 1'b1;
+
+      // the APB side sees the core back after its synchronizer
+      wait_apb_cycles(3);
+      timed_access(1'b0, REG_STATUS, 32'h0, value, error, edges);
+      if (error || value != 32'h1)
+        fail($sformatf("STATUS after the core reset at edge %0d: PSLVERR %0d, data %08h", k, error, value));
+      if (edges > worst)
+        worst = edges;
+      timed_access(1'b1, REG_ERROR, 32'hF, value, error, edges);
+      if (error)
+        fail($sformatf("ERROR write after the core reset at edge %0d ended with PSLVERR", k));
+      if (edges > worst)
+        worst = edges;
+    end
+    $display("FIGURE apb_edges_after_core_reset %0d", worst);
+    if (worst > 20)
+      fail($sformatf("an APB access after a core reset took %0d apb_pclk edges, bound 20", worst));
+  endtask
+
+  // A core reset while every port is mid-transfer: rst_n falls between two clock edges and stays
+  // low, or makes a pulse that holds no edge. The port monitor samples every edge of it.
+  task automatic reset_ports_busy(input bit pulse);
+    int unsigned waited;
+    set_traffic(40, 0, 0, 100, 32);
+    traffic.seg_length = 1;
+    for (int n = 0; n < 120; n++) begin
+      if (n % 3 == 0)
+        void'(traffic.add_draw(LIST, 64, 8 + traffic.random.roll(24), 100, 1'b0));
+      else
+        void'(traffic.add_draw(n % 3 == 1 ? STRIP : FAN, 8 + traffic.random.roll(56), 1, 500, 1'b0));
+    end
+    go();
+
+    // a cycle in which draw, survivor, segment and output ports would all transfer at the next edge
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      #0.3;
+      if (draw_valid && draw_ready === 1'b1 && pp_surv_valid && pp_surv_ready === 1'b1 && pp_seg_valid
+          && pp_seg_ready === 1'b1 && af_valid === 1'b1 && af_ready)
+        break;
+      waited++;
+      if (waited > 5000)
+        fail("draw, survivor, segment and output ports were never busy together");
+    end
+    reset_watch = 1'b1;
+    rst_n = 1'b0;
+    if (pulse) begin
+      #0.4;
+      rst_n = 1'b1;
+      @(posedge clk);
+      #0.1;
+    end else begin
+      wait_cycles(6);
+    end
+    traffic_on = 1'b0;
+    wait_cycles(2);
+
+    start_session();
+    for (int n = 0; n < 40; n++)
+      void'(traffic.add_random_draw());
+    go();
+    if (!pulse) begin
+      #0.41;
+      rst_n = 1'b1;
+    end
+    watch_ready_rise = 1'b1;
+    wait_quiet(10000);
+    check_registers();
   endtask
 
   task automatic run_resets();
@@ -670,6 +879,10 @@
     wait_quiet(30000);
     check_registers();
     apb_expect(REG_BIST, 32'h0, 32'h0000_000F, "BIST after the write in reset");
+
+    status_cut_by_core_reset();
+    reset_ports_busy(1'b0);
+    reset_ports_busy(1'b1);
   endtask
 
   // memory test from APB: on an idle block, and while traffic arrives
