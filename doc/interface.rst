@@ -10,7 +10,14 @@ requests meet on one address or resource. The testbench is written from it.
 All transfers use valid and ready. A transfer happens on a rising edge of
 ``clk`` when both are high. Every input is registered at its port and every
 output comes from a flop, so a ready never depends combinationally on a valid
-in the same cycle.
+in the same cycle. The asserted core reset also holds the five handshake
+outputs low (see Resets).
+
+Once ``af_valid`` is high, the block holds it and ``af_data`` unchanged until
+``af_ready`` takes the beat, or until a core reset. On the draw, survivor and
+segment ports the block takes what is offered at the edge of the transfer and
+needs nothing held before it, so a valid may fall and its data may change
+before the transfer.
 
 Ports
 -----
@@ -228,7 +235,10 @@ Each instance of a draw takes a stride of verdict bits. The stride is
 ``prim_count`` rounded up to a power of two when ``prim_count`` is 64 or less,
 and rounded up to a multiple of 64 above that. Verdict ``v = i * stride + p``
 belongs to primitive ``p`` of instance ``i``, and sits in bit ``v mod 64`` of
-word ``v / 64`` of the draw. Bits with ``p >= prim_count`` are zero.
+word ``v / 64`` of the draw. Bits with ``p >= prim_count`` are zero, and so
+are the bits of the draw's last word past its last instance, with
+``v >= inst_count * stride`` (three instances of one primitive use bits 0 to 2
+of one word, and bits 3 to 63 are zero).
 
 A draw that is not empty takes ``ceil(inst_count * stride / 64)`` words. An
 empty draw takes exactly one word, which the prepass sends as zero, whatever
@@ -282,10 +292,11 @@ full: every primitive of every instance is sent, whatever its verdict bits.
 draws never replay. A replaying draw still waits until all of its words have
 been written.
 
-The draw port holds back a marker, with ``draw_ready`` low, while accepting it
-would put the epoch 255 or more ahead of the stamp of the oldest draw not yet
-retired. Descriptors behind that marker wait too. With no draw outstanding a
-marker is always accepted. This keeps the 8-bit compare from aliasing. The
+The draw port holds back a marker while accepting it would put the epoch 255
+or more ahead of the stamp of the oldest draw not yet retired. The port cannot
+see what it is offered, so while the epoch is 254 ahead of that stamp,
+``draw_ready`` is low for every item, descriptors included, until that draw
+retires. With no draw outstanding a marker is always accepted. This keeps the 8-bit compare from aliasing. The
 front end must pass a marker on to the prepass no earlier than the cycle in
 which our draw port accepts it; otherwise the prepass could run ahead of the
 hold-back and alias anyway.
@@ -442,12 +453,16 @@ cycle, because each lane waits until its record has been fetched.
 Registers
 ---------
 
-The APB port has no wait state of its own. ``apb_pready`` rises after a few
-cycles of each clock, because every register but ``ID`` lives in the core
-domain and is reached through a request and acknowledge handshake. Reads and
-writes of an unmapped address, and any access to a core register while the core is in
-reset, end with ``apb_pslverr`` high and ``apb_prdata`` zero, and a write then
-has no effect. The unmapped addresses are 0x01C and 0x030 to 0xFFC. Writes to
+The APB side registers its inputs, so every access has wait states. An
+access that the APB side answers itself (``ID``, an unmapped address, or a
+core register during a core reset) completes with one wait state, with
+``apb_pready`` high in the second cycle of its access phase. Every other
+register lives in the core domain and is reached through a request and
+acknowledge handshake, and an access to it completes with five or six wait
+states with ``clk`` at 900 MHz, depending on the phase between the clocks.
+Reads and writes of an unmapped address, and any access to a core register
+while the core is in reset, end with ``apb_pslverr`` high and ``apb_prdata``
+zero, and a write then has no effect. The unmapped addresses are 0x01C and 0x030 to 0xFFC. Writes to
 read-only registers are ignored without an error.
 
 .. list-table::
@@ -477,7 +492,8 @@ read-only registers are ignored without an error.
    * - 0x010
      - ``STATUS``
      - RO
-     - [0] idle, [1] ports held for the memory test, [15:8] current epoch,
+     - [0] idle, as the memory test judges it, [1] ports held for the memory
+       test, [15:8] current epoch,
        [22:16] draws in the window
    * - 0x014
      - ``ERROR``
@@ -564,7 +580,9 @@ Writing 1 to ``BIST`` bit 0 starts the memory test. The core first drops
 ``STATUS`` bit 1. Four cycles later, once transfers already accepted have
 landed in the port registers, it tests for idle: no descriptor, word or
 record in a port register, a write buffer, the queue, the window or the
-expansion, no output beat waiting, and every credit returned. If the block is
+expansion, no output beat waiting, and every credit returned. The segment
+credit of a record dropped for a tag of ``WINDOW`` or more never returns and
+does not count against idle, and an epoch marker is not work. If the block is
 idle the test runs; otherwise it is refused, ``BIST`` bit 2 is set, and the
 readies rise again. A refused start loses no transfer.
 
@@ -584,15 +602,24 @@ Resets
 ``rst_n`` and ``apb_presetn`` are independent.
 
 A core reset alone empties the core: the queue, window, ring state, segment
-state, expansion, output and counters. While it lasts ``draw_ready``,
-``pp_surv_ready``, ``pp_seg_ready``, ``af_valid`` and ``pp_credit_valid`` are
-low, so no port accepts or sends a transfer. The front end and the prepass
+state, expansion, output and counters. From the moment ``rst_n`` falls until
+the core leaves reset, ``draw_ready``, ``pp_surv_ready``, ``pp_seg_ready``,
+``af_valid`` and ``pp_credit_valid`` are low, so no port accepts or sends a
+transfer, at the first ``clk`` edge of the reset too. A pulse of ``rst_n``
+that holds no ``clk`` edge still resets the core, and the five outputs are
+low at the first edge after it. The core leaves reset at the second ``clk``
+edge after ``rst_n`` rises. The front end and the prepass
 share the core reset, so both sides restart with full credits and draw number
 0. An APB access to a core register during a core reset, or one that was
 waiting for the core when the reset came, ends at once with ``apb_pslverr``
 and reads zero. Such an access never takes effect, even after the core
 leaves reset. The core reset reaches the APB side through a synchronizer that
-asserts asynchronously, so a pulse shorter than an APB clock is not missed.
+asserts asynchronously, so a pulse shorter than an APB clock is not missed,
+and one register after it. The APB side sees the core out of reset at the
+third ``apb_pclk`` edge after the core leaves reset. An access to a core
+register whose setup phase ends before that edge still ends with
+``apb_pslverr`` and reads zero; one whose setup phase ends at that edge or
+later reaches the core.
 
 An APB reset alone clears the APB side. The core keeps running and traffic
 is not disturbed. A write that had reached the core before the APB reset

@@ -284,12 +284,12 @@ cycle, so the replay registers the request before the collars take it.
    * - 9
      - output register, ``af_valid`` high
 
-The count has no spare cycle. For a strip or fan the bound holds when the
-segment record of the first survivor is among the first four records of the
-draw, because the walk fetches them from the moment the draw completes. Each
-further record before it adds one cycle.
+The count has no spare cycle. For a strip or fan the walk fetches the
+records from the moment the draw completes, and the bound holds when the
+first four survivors lie in the first three records of the draw. Each record
+further on adds one cycle. The interface specification states this rule.
 
-Throughput is four surviving primitives a cycle in steady state. Three
+Throughput is four surviving primitives a cycle in steady state. Four
 limits apply, and the interface specification states them for verification.
 
 * Small draws. The queue port serves one access a cycle and each draw needs
@@ -299,7 +299,14 @@ limits apply, and the interface specification states them for verification.
   four survivors run at two a cycle.
 * Segments. The segment store gives one record a cycle, so strips and fans
   reach four a cycle only when their segments hold four primitives or more
-  on average. A strip of two-triangle segments runs at two a cycle.
+  on average. A strip of two-triangle segments whose records are all stored
+  runs at two a cycle. The walk buffer holds eight records and serves every
+  instance of a draw of eight records or fewer from one read.
+* Streamed records. The segment store is single-port, and a record write
+  from the segment port waits behind a walk read. Every record is written
+  once and read at least once, so while records arrive as fast as earlier
+  draws are walked, a strip or fan gets one record every two cycles. This is
+  the limit of the required macros.
 * Culled stretches. The mask is walked two words a cycle, 128 verdicts. When
   ``prim_count`` is a multiple of 64 every verdict is a primitive, so a fully
   culled stretch skips 128 primitives a cycle. Otherwise the unused bits of
@@ -515,7 +522,11 @@ through a ``crs_reset_sync`` in their own domain, and the core reset enters
 the APB domain through a third one. ``test_mode`` bypasses all three. Every
 other flop has a synchronous reset or none, so every other flop can be a
 scan flop. A core reset alone empties the core and holds every
-port of the core side idle. An APB reset alone leaves the core running. The
+port of the core side idle. The synchronous resets take effect only at the
+next edge, so the five handshake outputs are also gated by the core reset
+synchronizer's second stage, which falls as soon as ``rst_n`` does. The APB
+side registers its synchronized view of the core reset once more, so that a
+single flop decides at which edge the APB state machine sees the reset. An APB reset alone leaves the core running. The
 outcome of each reset at the ports, including an APB access that meets a
 core reset, is specified in Kembs-CRS interface, section Resets.
 
@@ -1002,8 +1013,9 @@ multiplexer and the head update. It is fixed to one cycle.
 Ports
 ~~~~~
 
-Every input is registered at its port and every output comes from a flop.
-All ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, and the
+Every input is registered at its port and every output comes from a flop,
+with the five handshake outputs also gated by the core reset (see Clocks,
+resets and modes). All ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, and the
 budgets count from the mean clock arrival at the port registers.
 
 .. list-table::

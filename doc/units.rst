@@ -223,7 +223,8 @@ through a four-phase request and acknowledge handshake: ``crs_apb`` raises
 ``crs_sync``, performs the access and raises ``ack`` with read data and error
 held; ``crs_apb`` completes the access and drops ``req``; the core drops
 ``ack``. After a core reset the core acts on ``req`` only once it has seen it
-low.
+low. ``crs_apb`` reads the core reset only through a register of its own,
+behind its ``crs_reset_sync``.
 
 Wrappers
 --------
