@@ -4,9 +4,12 @@
 // 64 nibbles clear the first four survivors, and the window moves on by one
 // pair whenever the current pair is used up, so a zero pair passes in one
 // cycle. The survivors taken are registered with their chunk ranks, and the
-// second stage finds each lane's position and decodes it. The draw's count of
-// non-zero words tells, as soon as its final non-zero word is in the window,
-// which group holds the draw's last primitive.
+// second stage finds each lane's position and decodes it. At the edge that
+// ends a draw, the next draw's first pair goes whole into the current half,
+// from the head or from the entry behind it, so that draw's first beat can
+// draw on two pairs. The draw's count of non-zero words tells, as soon as its
+// final non-zero word is in the window, which group holds the draw's last
+// primitive.
 module crs_compress (
   input  logic               clk,
   input  logic               rst,
@@ -21,6 +24,16 @@ module crs_compress (
   input  logic [11:0]        pair_word0,
   input  logic [11:0]        pair_word1,
   output logic               pair_pop,
+
+  // pair queued behind the head
+  input  logic               behind_valid,
+  input  logic [127:0]       behind_bits,
+  input  logic               behind_last,
+  input  logic [15:0]        behind_inst0,
+  input  logic [15:0]        behind_inst1,
+  input  logic [11:0]        behind_word0,
+  input  logic [11:0]        behind_word1,
+  output logic               behind_pop,
 
   // draw information head
   input  logic [2:0]         info_shift,
@@ -124,6 +137,7 @@ module crs_compress (
 
   logic         take_head;
   logic         start_draw;
+  logic         advance;
   logic [255:0] window;
 
   assign take_head  = current_valid ? (pair_valid & ~current_last) : pair_valid;
@@ -230,7 +244,6 @@ module crs_compress (
 
   // Window move and draw end
 
-  logic        advance;
   logic        draw_end;
   logic        group_has;
   logic        group_token;
@@ -239,6 +252,7 @@ module crs_compress (
   logic        last_sent_before;
   logic        stage_enable;
   logic [12:0] left_now;
+  logic [12:0] left_next;
   logic [1:0]  head_nonzero;
   logic        rest_in_window;
 
@@ -247,12 +261,33 @@ module crs_compress (
                      ((current_valid & current_last) | (take_head & pair_last));
   assign group_has = upto[63][0];
 
+  // Next draw's first pair, from the head when the draw ends in the current
+  // pair, else from the entry behind the head. A draw that starts and ends in
+  // the same cycle is left out, because the next draw's information is not
+  // yet at the head of its queue.
+  logic         head_after_last;
+  logic         next_from_head;
+  logic         next_from_behind;
+  logic         start_next;
+  logic [127:0] fresh_bits;
+  logic [1:0]   behind_nonzero;
+
+  assign head_after_last  = current_valid & current_last;
+  assign next_from_head   = advance & head_after_last & pair_valid;
+  assign next_from_behind = draw_end & take_head & behind_valid & ~start_draw;
+  assign start_next       = next_from_head | next_from_behind;
+  assign fresh_bits       = head_after_last ? pair_bits : behind_bits;
+  assign behind_nonzero   = 2'(|behind_bits[63:0]) + 2'(|behind_bits[127:64]);
+
   // Non-zero words of the draw not yet in the current pair, and whether the
   // window already holds every one of them.
   assign left_now         = start_draw ? info_nonzero_words : left;
   assign last_sent_before = start_draw ? 1'b0 : last_sent;
   assign head_nonzero     = 2'(|pair_bits[63:0]) + 2'(|pair_bits[127:64]);
   assign rest_in_window   = take_head ? (left_now == 13'(head_nonzero)) : (left_now == 13'd0);
+  assign left_next        = next_from_behind ? (info_nonzero_words - 13'(behind_nonzero))
+                                             : (((start_draw | start_next) ? info_nonzero_words : left) -
+                                                13'(head_nonzero));
 
   // A draw that ends without its count reached still sends a last flag, on a
   // token without lanes if it must, so that its end is never lost.
@@ -281,8 +316,9 @@ module crs_compress (
 
   assign stage_enable = ~group_valid | decode_ready;
 
-  assign pair_pop = stage_enable & take_head & advance;
-  assign info_pop = stage_enable & start_draw;
+  assign pair_pop   = stage_enable & advance & pair_valid;
+  assign behind_pop = stage_enable & next_from_behind;
+  assign info_pop   = stage_enable & (start_draw | start_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -290,43 +326,46 @@ module crs_compress (
       last_sent     <= 1'b0;
     end else if (stage_enable) begin
       if (advance) begin
-        current_valid <= take_head & ~draw_end;
+        current_valid <= start_next | (take_head & ~draw_end);
       end
-      if (start_draw | group_load) begin
-        last_sent <= group_load & group_last_now;
+      if (start_draw | start_next | group_load) begin
+        last_sent <= group_load & group_last_now & ~start_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_enable & advance & take_head) begin
-      left <= left_now - 13'(head_nonzero);
+    if (stage_enable & advance & pair_valid) begin
+      left <= left_next;
     end
   end
+
+  // A draw ends only with its whole window taken, so the fresh pair is ORed
+  // in and the late remainder stays on a short path to the flops.
+  logic [127:0] current_next;
+
+  assign current_next = ({128{~advance}} & remain[127:0]) |
+                        ({128{advance & take_head}} & remain[255:128]) |
+                        ({128{start_next}} & fresh_bits);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       current_bits <= 128'd0;
     end else if (stage_enable) begin
-      if (~advance)
-        current_bits <= remain[127:0];
-      else if (take_head)
-        current_bits <= remain[255:128];
-      else
-        current_bits <= 128'd0;
+      current_bits <= current_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_enable) begin
-      if (advance & take_head) begin
-        current_last  <= pair_last;
-        current_inst0 <= pair_inst0;
-        current_inst1 <= pair_inst1;
-        current_word0 <= pair_word0;
-        current_word1 <= pair_word1;
+      if (advance & pair_valid) begin
+        current_last  <= next_from_behind ? behind_last  : pair_last;
+        current_inst0 <= next_from_behind ? behind_inst0 : pair_inst0;
+        current_inst1 <= next_from_behind ? behind_inst1 : pair_inst1;
+        current_word0 <= next_from_behind ? behind_word0 : pair_word0;
+        current_word1 <= next_from_behind ? behind_word1 : pair_word1;
       end
-      if (start_draw) begin
+      if (start_draw | start_next) begin
         draw_shift      <= info_shift;
         draw_topology   <= info_topology;
         draw_replay     <= info_replay;

@@ -5,7 +5,8 @@
 // current one has gone out. A draw that replays in full reads no mask word:
 // its pairs are made at landing from the primitive and instance counts.
 // The buffer head is a register of its own, so the compress reads it
-// straight from flops.
+// straight from flops. The pair queued behind it can leave together with it,
+// when a draw ends in the head and the next draw starts with that pair.
 module crs_replay (
   input  logic         clk,
   input  logic         rst,
@@ -57,6 +58,16 @@ module crs_replay (
   output logic [11:0]  pair_word0,
   output logic [11:0]  pair_word1,
   input  logic         pair_pop,
+
+  // pair queued behind the head
+  output logic         behind_valid,
+  output logic [127:0] behind_bits,
+  output logic         behind_last,
+  output logic [15:0]  behind_inst0,
+  output logic [15:0]  behind_inst1,
+  output logic [11:0]  behind_word0,
+  output logic [11:0]  behind_word1,
+  input  logic         behind_pop,
 
   // draw information head
   output logic [2:0]   info_shift,
@@ -332,10 +343,13 @@ module crs_replay (
   logic                             head_valid;
   logic [2:0]                       write_ptr;
   logic [2:0]                       read_ptr;
+  logic [2:0]                       second_ptr;
   logic [2:0]                       queued;
   logic [2:0]                       reserved_next;
   logic                             land_head;
   logic                             refill;
+  logic                             refill_second;
+  logic [1:0]                       queue_pull;
   logic                             queue_push;
   logic [63:0]                      land0;
   logic [63:0]                      land1;
@@ -344,20 +358,28 @@ module crs_replay (
   assign land1   = stage_half[1] ? 64'd0 : (stage_virtual[1] ? made1 : mask_rd_data1);
   assign landing = {land1, land0, stage_first[1], stage_last[1], next_inst0, next_inst1, next_word0, next_word1};
 
-  assign refill    = pair_pop & (queued != 3'd0);
-  assign land_head  = stage_valid[1] & (queued == 3'd0) & (~head_valid | pair_pop);
-  assign queue_push = stage_valid[1] & ~land_head;
+  // With behind_pop the entry at read_ptr goes to the compress, and the head
+  // refills from the entry behind it.
+  assign second_ptr    = (read_ptr == 3'(QUEUED - 1)) ? 3'd0 : read_ptr + 3'd1;
+  assign refill        = pair_pop & ~behind_pop & (queued != 3'd0);
+  assign refill_second = pair_pop & behind_pop & (queued > 3'd1);
+  assign queue_pull    = 2'(refill) + 2'(behind_pop) + 2'(refill_second);
+  assign land_head     = stage_valid[1] & (~head_valid | pair_pop) &
+                         (behind_pop ? (queued == 3'd1) : (queued == 3'd0));
+  assign queue_push    = stage_valid[1] & ~land_head;
 
   always_ff @(posedge clk) begin
     if (queue_push)
       entry[write_ptr] <= landing;
     if (refill)
       head <= entry[read_ptr];
+    else if (refill_second)
+      head <= entry[second_ptr];
     else if (land_head)
       head <= landing;
   end
 
-  assign reserved_next = reserved + 3'(read_go) - 3'(pair_pop);
+  assign reserved_next = reserved + 3'(read_go) - 3'(pair_pop) - 3'(behind_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -367,18 +389,31 @@ module crs_replay (
       queued     <= 3'd0;
       reserved   <= 3'd0;
     end else begin
-      head_valid <= refill | land_head | (head_valid & ~pair_pop);
+      head_valid <= refill | refill_second | land_head | (head_valid & ~pair_pop);
       if (queue_push)
         write_ptr <= (write_ptr == 3'(QUEUED - 1)) ? 3'd0 : write_ptr + 3'd1;
-      if (refill)
-        read_ptr <= (read_ptr == 3'(QUEUED - 1)) ? 3'd0 : read_ptr + 3'd1;
-      queued   <= queued + 3'(queue_push) - 3'(refill);
+      if (queue_pull == 2'd1)
+        read_ptr <= second_ptr;
+      else if (queue_pull == 2'd2)
+        read_ptr <= (second_ptr == 3'(QUEUED - 1)) ? 3'd0 : second_ptr + 3'd1;
+      queued   <= queued + 3'(queue_push) - 3'(queue_pull);
       reserved <= reserved_next;
     end
   end
 
   assign pair_valid = head_valid;
   assign {pair_bits, pair_first, pair_last, pair_inst0, pair_inst1, pair_word0, pair_word1} = head;
+
+  // Entry behind the head. The compress takes it only behind a last pair, so
+  // its first flag is not read.
+  logic [PAIR_BITS-1:0] queue_head;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                 behind_first;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign queue_head = entry[read_ptr];
+  assign behind_valid = queued != 3'd0;
+  assign {behind_bits, behind_first, behind_last, behind_inst0, behind_inst1, behind_word0, behind_word1} = queue_head;
 
   assign landed_words = (stage_valid[1] & ~stage_virtual[1]) ? (stage_half[1] ? 2'd1 : 2'd2) : 2'd0;
 

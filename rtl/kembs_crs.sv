@@ -521,6 +521,14 @@ module kembs_crs #(
   logic [11:0]        pair_word0;
   logic [11:0]        pair_word1;
   logic               pair_pop;
+  logic               behind_valid;
+  logic [127:0]       behind_bits;
+  logic               behind_last;
+  logic [15:0]        behind_inst0;
+  logic [15:0]        behind_inst1;
+  logic [11:0]        behind_word0;
+  logic [11:0]        behind_word1;
+  logic               behind_pop;
   logic [2:0]         info_shift;
   logic [1:0]         info_topology;
   logic               info_replay;
@@ -568,6 +576,14 @@ module kembs_crs #(
     .pair_word0        (pair_word0),
     .pair_word1        (pair_word1),
     .pair_pop          (pair_pop),
+    .behind_valid      (behind_valid),
+    .behind_bits       (behind_bits),
+    .behind_last       (behind_last),
+    .behind_inst0      (behind_inst0),
+    .behind_inst1      (behind_inst1),
+    .behind_word0      (behind_word0),
+    .behind_word1      (behind_word1),
+    .behind_pop        (behind_pop),
     .info_shift        (info_shift),
     .info_topology     (info_topology),
     .info_replay       (info_replay),
@@ -633,6 +649,14 @@ module kembs_crs #(
     .pair_word0      (pair_word0),
     .pair_word1      (pair_word1),
     .pair_pop        (pair_pop),
+    .behind_valid    (behind_valid),
+    .behind_bits     (behind_bits),
+    .behind_last     (behind_last),
+    .behind_inst0    (behind_inst0),
+    .behind_inst1    (behind_inst1),
+    .behind_word0    (behind_word0),
+    .behind_word1    (behind_word1),
+    .behind_pop      (behind_pop),
     .info_shift      (info_shift),
     .info_topology   (info_topology),
     .info_replay     (info_replay),

@@ -46,6 +46,14 @@ module crs_replay_chain_dut (
   logic [11:0]       pair_word0;
   logic [11:0]       pair_word1;
   logic              pair_pop;
+  logic              behind_valid;
+  logic [127:0]      behind_bits;
+  logic              behind_last;
+  logic [15:0]       behind_inst0;
+  logic [15:0]       behind_inst1;
+  logic [11:0]       behind_word0;
+  logic [11:0]       behind_word1;
+  logic              behind_pop;
   logic [2:0]        info_shift;
   logic [1:0]        info_topology;
   logic              info_replay;
