@@ -21,8 +21,10 @@ module crs_expand (
   input  logic [11:0]       beat_draw_id,
 
   // segment walk
+  output logic              lookup_full,
   output logic [3:0]        lookup_valid,
   output logic [3:0][17:0]  lookup_prim,
+  output logic [3:0][15:0]  lookup_inst,
   input  logic [3:0]        lookup_found,
   input  logic [3:0][17:0]  lookup_first,
   input  logic [3:0][31:0]  lookup_base,
@@ -51,6 +53,7 @@ module crs_expand (
   logic [1:0]  a_topology;
   logic [31:0] a_index_base;
   logic [11:0] a_draw_id;
+  logic        a_full;
   logic [3:0]  lane_waiting;
   logic [3:0]  lane_resolved;
   logic        a_move;
@@ -81,10 +84,12 @@ module crs_expand (
       a_topology   <= beat_topology;
       a_index_base <= beat_index_base;
       a_draw_id    <= beat_draw_id;
+      a_full       <= beat_lanes[3];
     end
   end
 
   assign lookup_valid = a_valid ? lane_waiting : 4'd0;
+  assign lookup_full  = a_valid & a_strip_fan & a_full;
   assign walk_pop     = a_move & a_last & a_segmented;
 
   // Stage B
@@ -122,6 +127,7 @@ module crs_expand (
       .list_mode    (~strip_fan),
       .a_waiting    (lane_waiting[lane]),
       .a_prim       (lookup_prim[lane]),
+      .a_instance   (lookup_inst[lane]),
       .seg_found    (lookup_found[lane]),
       .seg_first    (lookup_first[lane]),
       .seg_base     (lookup_base[lane]),

@@ -13,6 +13,7 @@ module crs_expand_lane (
   // segment look-up while in stage A
   output logic        a_waiting,
   output logic [17:0] a_prim,
+  output logic [15:0] a_instance,
   input  logic        seg_found,
   input  logic [17:0] seg_first,
   input  logic [31:0] seg_base,
@@ -37,7 +38,6 @@ module crs_expand_lane (
   // Stage A
 
   logic        a_valid;
-  logic [15:0] a_instance;
   logic [19:0] a_offset0;
   logic [19:0] a_offset1;
   logic [19:0] a_offset2;

@@ -47,6 +47,9 @@ module crs_replay (
   output logic [7:0]   walk_seg_base,
   output logic [8:0]   walk_seg_count,
   input  logic         walk_room,
+  output logic         walk_info_valid,
+  output logic [15:0]  walk_first_inst,
+  output logic [15:0]  walk_inst_count,
 
   // pair buffer head
   output logic         pair_valid,
@@ -491,5 +494,9 @@ module crs_replay (
   assign walk_push      = issue_fire & (issue_seg_count != 9'd0);
   assign walk_seg_base  = issue_seg_base;
   assign walk_seg_count = issue_seg_count;
+
+  assign walk_info_valid = desc_valid[1] & desc_segmented[1];
+  assign walk_first_inst = desc_rd_data[54:39];
+  assign walk_inst_count = desc_rd_data[38:23];
 
 endmodule

@@ -1,10 +1,11 @@
 // Segment walk: fetches the segment records of strip and fan draws, one a
-// cycle, into an eight-record buffer from the moment the draw is issued, and
-// runs on into the next queued draw once a short draw has all its records.
-// For each lane it finds the record whose range holds the lane's primitive. A
-// draw with more than eight records keeps a sliding window that follows the
-// earliest unresolved lane, and starts again from record 0 when a lane has
-// moved on to the next instance.
+// cycle, into an eight-slot buffer from the moment the draw is issued, and
+// finds for each lane the record whose range holds the lane's primitive. We
+// hold a draw of up to eight records whole. A longer one keeps records 0 to 2
+// resident and cycles the other five slots over records 3 and up, so that
+// each new instance starts on the resident records while the rest is fetched
+// again. Slots that the draw's last instance has passed take the first
+// records of the next queued draw.
 module crs_seg_walk (
   input  logic              clk,
   input  logic              rst,
@@ -16,6 +17,11 @@ module crs_seg_walk (
   output logic              walk_room,
   input  logic              walk_pop,
 
+  // instances of the same draws, in order, once the descriptor is read
+  input  logic              walk_info_valid,
+  input  logic [15:0]       walk_first_inst,
+  input  logic [15:0]       walk_inst_count,
+
   // segment store read port
   output logic              seg_rd_valid,
   output logic [7:0]        seg_rd_index,
@@ -23,8 +29,10 @@ module crs_seg_walk (
   input  logic [31:0]       seg_rd_offset,
 
   // lane look-up
+  input  logic              lookup_full,
   input  logic [3:0]        lookup_valid,
   input  logic [3:0][17:0]  lookup_prim,
+  input  logic [3:0][15:0]  lookup_inst,
   output logic [3:0]        lookup_found,
   output logic [3:0][17:0]  lookup_first,
   output logic [3:0][31:0]  lookup_base
@@ -32,33 +40,49 @@ module crs_seg_walk (
 
   localparam int DRAWS   = 8;
   localparam int RECORDS = 8;
+  localparam int HEAD    = 3;
+  localparam int TAIL    = RECORDS - HEAD;
 
   // Draw queue
 
-  logic [DRAWS-1:0][7:0] queue_base;
-  logic [DRAWS-1:0][8:0] queue_count;
-  logic [2:0]            queue_write;
-  logic [2:0]            queue_read;
-  logic [3:0]            queued;
+  logic [DRAWS-1:0][7:0]  queue_base;
+  logic [DRAWS-1:0][8:0]  queue_count;
+  logic [DRAWS-1:0][15:0] queue_last;
+  logic [2:0]             queue_write;
+  logic [2:0]             queue_read;
+  logic [2:0]             info_write;
+  logic [3:0]             queued;
+  logic                   info_valid;
+  logic [15:0]            info_first;
+  logic [15:0]            info_count;
 
   always_ff @(posedge clk) begin
     if (walk_push) begin
       queue_base[queue_write]  <= walk_seg_base;
       queue_count[queue_write] <= walk_seg_count;
     end
+    if (info_valid)
+      queue_last[info_write] <= info_first + info_count - 16'd1;
+    info_first <= walk_first_inst;
+    info_count <= walk_inst_count;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write <= 3'd0;
       queue_read  <= 3'd0;
+      info_write  <= 3'd0;
+      info_valid  <= 1'b0;
       queued      <= 4'd0;
     end else begin
       if (walk_push)
         queue_write <= queue_write + 3'd1;
       if (walk_pop)
         queue_read <= queue_read + 3'd1;
-      queued <= queued + 4'(walk_push) - 4'(walk_pop);
+      if (info_valid)
+        info_write <= info_write + 3'd1;
+      info_valid <= walk_info_valid;
+      queued     <= queued + 4'(walk_push) - 4'(walk_pop);
     end
   end
 
@@ -67,73 +91,142 @@ module crs_seg_walk (
 
   // Active draw, taken straight from the push when the queue is empty
 
-  logic       active;
-  logic [7:0] active_base;
-  logic [8:0] active_count;
-  logic       next_valid;
-  logic [7:0] next_base;
-  logic [8:0] next_count;
-  logic [2:0] next_read;
+  logic        active;
+  logic [7:0]  active_base;
+  logic [8:0]  active_count;
+  logic [15:0] active_last;
+  logic        next_valid;
+  logic [7:0]  next_base;
+  logic [8:0]  next_count;
+  logic [2:0]  next_read;
 
   assign active       = (queued != 4'd0) | walk_push;
   assign active_base  = (queued != 4'd0) ? queue_base[queue_read]  : walk_seg_base;
   assign active_count = (queued != 4'd0) ? queue_count[queue_read] : walk_seg_count;
+  assign active_last  = queue_last[queue_read];
   assign next_read    = queue_read + 3'd1;
   assign next_valid   = queued > 4'd1;
   assign next_base    = queue_base[next_read];
   assign next_count   = queue_count[next_read];
 
-  // Window of records: [oldest, landed) buffered, [landed, fetched) in flight.
-  // Counts are offsets from the active draw's record 0, which sits in slot
-  // first_slot. Once every record of a short draw is fetched, the fetch runs
-  // on into the next queued draw, whose records follow in the buffer.
+  // Slots. Record r of the active draw sits in slot first_slot + r, except
+  // that a sliding draw puts records 3 and up in its five tail slots in turn.
+  // held marks a slot taken by a fetch, live one that the look-up may use,
+  // ahead one landed for the next draw.
+
+  logic [RECORDS-1:0]       held;
+  logic [RECORDS-1:0]       live;
+  logic [RECORDS-1:0]       ahead;
+  logic [RECORDS-1:0]       head;
+  logic [2:0]               first_slot;
+  logic                     sliding;
+
+  assign sliding = active_count > 9'(RECORDS);
+
+  always_comb begin
+    for (int k = 0; k < RECORDS; k++) begin
+      logic [2:0] distance;
+      distance = 3'(k) - first_slot;
+      head[k]  = sliding & (distance < 3'(HEAD));
+    end
+  end
+
+  // Fetch: the active draw first, then the next draw into free slots
 
   logic [8:0] fetched;
-  logic [9:0] landed;
-  logic [8:0] oldest;
-  logic [2:0] first_slot;
-  logic [1:0] flight;
-  logic       restart;
-  logic       evict;
-  logic       fetch;
+  logic [2:0] tail_fetch;
+  logic [8:0] next_fetched;
+  logic       final_seen;
+  logic       active_more;
+  logic       active_tail;
+  logic [2:0] active_slot;
+  logic       next_more;
+  logic       next_open;
+  logic [2:0] next_slot;
+  logic       fetch_active;
   logic       fetch_next;
-  logic       fetched_all;
-  logic       sliding;
-  logic       carry;
-  logic [8:0] span;
-  logic [8:0] next_offset;
-  logic [8:0] active_landed;
-  logic [8:0] window_fill;
+  logic       fetch;
+  logic [2:0] fetch_slot;
+  logic       wrap;
+  logic [8:0] fetch_after;
 
-  assign sliding       = active_count > 9'(RECORDS);
-  assign fetched_all   = fetched >= active_count;
-  assign carry         = fetched_all & ~sliding;
-  assign span          = fetched - oldest;
-  assign next_offset   = fetched - active_count;
-  assign active_landed = landed[9] ? 9'd0 : ((landed[8:0] > active_count) ? active_count : landed[8:0]);
-  assign window_fill   = active_landed - oldest;
+  assign active_more = fetched < active_count;
+  assign active_tail = sliding & (fetched >= 9'(HEAD));
+  assign active_slot = first_slot + (active_tail ? 3'(HEAD) + tail_fetch : fetched[2:0]);
 
-  // A read that meets a pop or a restart is issued anyway and dropped at
-  // landing, to keep the read request free of the look-up logic.
-  assign fetch_next = carry & next_valid & (next_offset < next_count);
-  assign fetch      = active & (~fetched_all | fetch_next) & (span < 9'(RECORDS));
+  // A sliding draw's tail slots are taken only once it has fetched its last
+  // record, or its own fetch could find them gone.
+  assign next_open = ~active_more | (sliding & (next_fetched < 9'(HEAD)));
+  assign next_more = (next_fetched < next_count) & (next_fetched < 9'(RECORDS));
+  assign next_slot = first_slot + (sliding ? 3'd0 : active_count[2:0]) + next_fetched[2:0];
+
+  assign fetch_active = active & active_more & ~held[active_slot];
+  assign fetch_next   = ~fetch_active & next_valid & next_open & next_more & ~held[next_slot];
+  assign fetch        = fetch_active | fetch_next;
+  assign fetch_slot   = fetch_active ? active_slot : next_slot;
 
   assign seg_rd_valid = fetch;
-  assign seg_rd_index = fetched_all ? next_base + next_offset[7:0] : active_base + fetched[7:0];
+  assign seg_rd_index = fetch_active ? active_base + fetched[7:0] : next_base + next_fetched[7:0];
+
+  // A sliding draw wraps to record 3 until a lane of its last instance has
+  // its record in the tail. Only then is the rest of that instance sure to lie
+  // ahead of the fetch.
+  assign wrap        = sliding & ~final_seen & (fetched == active_count - 9'd1);
+  assign fetch_after = wrap ? 9'(HEAD) : fetched + 9'd1;
+
+  // Reads in flight, with their slot and the slot of the record before
+
+  logic [1:0]      flight;
+  logic [1:0]      flight_next;
+  logic [1:0]      flight_end;
+  logic [1:0]      flight_start;
+  logic [1:0]      flight_chain;
+  logic [1:0][2:0] flight_slot;
+  logic [1:0][2:0] flight_prev;
+  logic            fetch_end;
+  logic            fetch_start;
+  logic            fetch_chain;
+  logic [2:0]      fetch_prev;
+
+  always_comb begin
+    if (fetch_active) begin
+      fetch_end   = fetched == active_count - 9'd1;
+      fetch_start = active_tail & (fetched == 9'(HEAD));
+      fetch_chain = fetched != 9'd0;
+      if (~active_tail)
+        fetch_prev = active_slot - 3'd1;
+      else if (fetched == 9'(HEAD))
+        fetch_prev = first_slot + 3'(HEAD - 1);
+      else
+        fetch_prev = first_slot + 3'(HEAD) + ((tail_fetch == 3'd0) ? 3'(TAIL - 1)
+                                                                    : tail_fetch - 3'd1);
+    end else begin
+      fetch_end   = next_fetched == next_count - 9'd1;
+      fetch_start = (next_count > 9'(RECORDS)) & (next_fetched == 9'(HEAD));
+      fetch_chain = next_fetched != 9'd0;
+      fetch_prev  = next_slot - 3'd1;
+    end
+  end
 
   // Buffer
 
   logic [RECORDS-1:0][17:0] record_first;
+  logic [RECORDS-1:0][17:0] record_final;
   logic [RECORDS-1:0][31:0] record_base;
-  logic [RECORDS-1:0]       present;
-  logic [RECORDS-1:0]       newest;
-  logic                     complete;
+  logic [RECORDS-1:0]       record_end;
+  logic [RECORDS-1:0]       record_start;
+  logic [RECORDS-1:0]       bounded;
   logic                     land;
   logic [2:0]               land_slot;
+  logic                     head_free;
+  logic                     bound_write;
 
-  // Reads of a popped draw come back with a negative offset and are dropped.
-  assign land      = flight[1] & ~landed[9];
-  assign land_slot = first_slot + landed[2:0];
+  assign land      = flight[1];
+  assign land_slot = flight_slot[1];
+
+  // A record is bounded once the record after it lands. A stray record 3 of
+  // a draw whose head has been handed on must leave that slot alone.
+  assign bound_write = land & flight_chain[1] & ~(flight_start[1] & ~flight_next[1] & head_free);
 
   // The base is the index offset less the first primitive, so that an index
   // is found by adding the primitive itself.
@@ -141,32 +234,40 @@ module crs_seg_walk (
     if (land) begin
       record_first[land_slot] <= seg_rd_prim[17:0];
       record_base[land_slot]  <= seg_rd_offset - seg_rd_prim;
+      record_end[land_slot]   <= flight_end[1];
+      record_start[land_slot] <= flight_start[1];
     end
+    if (bound_write)
+      record_final[flight_prev[1]] <= seg_rd_prim[17:0] - 18'd1;
   end
 
-  assign complete = active_landed == active_count;
-
-  always_comb begin
-    for (int k = 0; k < RECORDS; k++) begin
-      logic [2:0] distance;
-      distance   = 3'(k) - first_slot - oldest[2:0];
-      present[k] = {6'd0, distance} < window_fill;
-      newest[k]  = (window_fill != 9'd0) & (distance == 3'(active_landed[2:0] - oldest[2:0] - 3'd1));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bounded <= '0;
+    end else begin
+      for (int k = 0; k < RECORDS; k++) begin
+        if (land && land_slot == 3'(k))
+          bounded[k] <= 1'b0;
+        else if (bound_write && flight_prev[1] == 3'(k))
+          bounded[k] <= 1'b1;
+      end
     end
   end
 
   // Look-up
 
   logic [3:0][RECORDS-1:0] reached;
+  logic [3:0][RECORDS-1:0] below;
   logic [3:0][RECORDS-1:0] chosen;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      for (int k = 0; k < RECORDS; k++)
-        reached[lane][k] = present[k] & (record_first[k] <= lookup_prim[lane]);
-      for (int k = 0; k < RECORDS; k++)
-        chosen[lane][k] = reached[lane][k] &
-                          (newest[k] ? complete : ~reached[lane][(k + 1) % RECORDS]);
+      for (int k = 0; k < RECORDS; k++) begin
+        reached[lane][k] = record_first[k] <= lookup_prim[lane];
+        below[lane][k]   = lookup_prim[lane] <= record_final[k];
+        chosen[lane][k]  = live[k] & reached[lane][k] &
+                           (record_end[k] | (bounded[k] & below[lane][k]));
+      end
       lookup_found[lane] = |chosen[lane];
       lookup_first[lane] = 18'd0;
       lookup_base[lane]  = 32'd0;
@@ -177,54 +278,151 @@ module crs_seg_walk (
     end
   end
 
-  // Walk position: the earliest lane still waiting for its record
+  // Walk position: the earliest lane still waiting for its record. A slot
+  // covers it when the record may hold its primitive.
 
-  logic [RECORDS-1:0] target_reached;
   logic               target_valid;
-  logic [2:0]         second;
+  logic [1:0]         target;
+  logic [RECORDS-1:0] covers;
+  logic               in_head;
+  logic               final_now;
 
   always_comb begin
-    target_valid   = 1'b0;
-    target_reached = '0;
+    target_valid = 1'b0;
+    target       = 2'd0;
     for (int lane = 3; lane >= 0; lane--) begin
       if (lookup_valid[lane]) begin
-        target_valid   = 1'b1;
-        target_reached = reached[lane];
+        target_valid = 1'b1;
+        target       = 2'(lane);
+      end
+    end
+    for (int k = 0; k < RECORDS; k++)
+      covers[k] = live[k] & reached[target][k] & (record_end[k] | ~bounded[k] | below[target][k]);
+  end
+
+  assign in_head   = |(covers & head);
+  assign final_now = target_valid & (lookup_inst[target] == active_last);
+
+  // Release. The oldest slot goes once no lane still needs it, either because
+  // the waiting lane has moved past it or because lane 3 has just taken its
+  // last primitive. The second frees the slot a cycle early, which the fetch
+  // five records on needs at four primitives a record. A sliding draw's tail
+  // goes round at every instance, and a lane back on the resident records
+  // releases the tail up to record 3. A whole draw releases only in its last
+  // instance, since any other instance needs every record again.
+
+  logic [8:0] oldest;
+  logic [2:0] tail_oldest;
+  logic [2:0] oldest_slot;
+  logic       oldest_live;
+  logic       oldest_done;
+  logic       lane_done;
+  logic       lane_final;
+  logic       evict;
+  logic       release_head;
+
+  assign oldest_slot = first_slot + (sliding ? 3'(HEAD) + tail_oldest : oldest[2:0]);
+  assign oldest_live = live[oldest_slot];
+  assign oldest_done = target_valid & (in_head ? ~record_start[oldest_slot] : ~covers[oldest_slot]);
+  assign lane_done   = lookup_full & bounded[oldest_slot] &
+                       (lookup_prim[3] == record_final[oldest_slot]);
+  assign lane_final  = lookup_inst[3] == active_last;
+
+  assign evict = oldest_live & (sliding ? (lane_done | oldest_done)
+                                        : ((lane_done & lane_final) | (final_now & oldest_done)));
+
+  // A sliding draw hands its resident records on once the last instance is
+  // past them, and only once they have all landed.
+  assign release_head = sliding & final_now & ~in_head & ~head_free & ((live & head) == head);
+
+  // State
+
+  logic [8:0] next_taken;
+  logic [2:0] next_tail;
+
+  // The next draw's records 3 to 7 went to its tail slots 0 to 4.
+  assign next_taken = next_fetched + 9'(fetch_next);
+  assign next_tail  = (next_valid & (next_taken >= 9'(HEAD)) & (next_taken < 9'(RECORDS)))
+                    ? 3'(next_taken - 9'(HEAD)) : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetched      <= 9'd0;
+      tail_fetch   <= 3'd0;
+      next_fetched <= 9'd0;
+      oldest       <= 9'd0;
+      tail_oldest  <= 3'd0;
+      first_slot   <= 3'd0;
+      final_seen   <= 1'b0;
+      head_free    <= 1'b0;
+      held         <= '0;
+      live         <= '0;
+      ahead        <= '0;
+      flight       <= 2'd0;
+      flight_next  <= 2'd0;
+    end else if (walk_pop) begin
+      // the next draw's reads and records carry on, the rest is dropped
+      fetched      <= next_valid ? next_taken : 9'd0;
+      tail_fetch   <= next_tail;
+      next_fetched <= 9'd0;
+      oldest       <= 9'd0;
+      tail_oldest  <= 3'd0;
+      first_slot   <= first_slot + (sliding ? 3'd0 : active_count[2:0]);
+      final_seen   <= 1'b0;
+      head_free    <= 1'b0;
+      flight       <= {flight[0] & flight_next[0], fetch_next};
+      flight_next  <= 2'd0;
+      for (int k = 0; k < RECORDS; k++) begin
+        logic landing;
+        landing  = land & flight_next[1] & (land_slot == 3'(k));
+        live[k]  <= ahead[k] | landing;
+        ahead[k] <= 1'b0;
+        held[k]  <= ahead[k] | landing | (flight[0] & flight_next[0] & (flight_slot[0] == 3'(k))) |
+                    (fetch_next & (next_slot == 3'(k)));
+      end
+    end else begin
+      if (fetch_active) begin
+        fetched <= fetch_after;
+        if (active_tail)
+          tail_fetch <= (tail_fetch == 3'(TAIL - 1)) ? 3'd0 : tail_fetch + 3'd1;
+      end
+      if (fetch_next)
+        next_fetched <= next_fetched + 9'd1;
+      if (evict) begin
+        if (sliding)
+          tail_oldest <= (tail_oldest == 3'(TAIL - 1)) ? 3'd0 : tail_oldest + 3'd1;
+        else
+          oldest <= oldest + 9'd1;
+      end
+      if (final_now & |(covers & ~head))
+        final_seen <= 1'b1;
+      if (release_head)
+        head_free <= 1'b1;
+      flight      <= {flight[0], fetch};
+      flight_next <= {flight_next[0], fetch_next};
+      for (int k = 0; k < RECORDS; k++) begin
+        logic free;
+        free = (evict & (oldest_slot == 3'(k))) | (release_head & head[k]);
+        if (land && land_slot == 3'(k)) begin
+          live[k]  <= ~flight_next[1];
+          ahead[k] <= flight_next[1];
+        end else if (free) begin
+          live[k] <= 1'b0;
+        end
+        if (fetch && fetch_slot == 3'(k))
+          held[k] <= 1'b1;
+        else if (free)
+          held[k] <= 1'b0;
       end
     end
   end
 
-  assign second  = first_slot + oldest[2:0] + 3'd1;
-  assign evict   = sliding & target_valid & (window_fill > 9'd1) & target_reached[second];
-  assign restart = sliding & target_valid & (oldest != 9'd0) & ~|target_reached;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fetched    <= 9'd0;
-      landed     <= 10'd0;
-      oldest     <= 9'd0;
-      first_slot <= 3'd0;
-      flight     <= 2'd0;
-    end else if (walk_pop & carry) begin
-      fetched    <= fetched + 9'(fetch) - active_count;
-      landed     <= landed + 10'(flight[1]) - {1'b0, active_count};
-      oldest     <= 9'd0;
-      first_slot <= first_slot + active_count[2:0];
-      flight     <= {flight[0], fetch};
-    end else if (walk_pop | restart) begin
-      fetched    <= 9'd0;
-      landed     <= 10'd0;
-      oldest     <= 9'd0;
-      flight     <= 2'd0;
-    end else begin
-      flight <= {flight[0], fetch};
-      if (fetch)
-        fetched <= fetched + 9'd1;
-      if (flight[1])
-        landed <= landed + 10'd1;
-      if (evict)
-        oldest <= oldest + 9'd1;
-    end
+    flight_slot  <= {flight_slot[0], fetch_slot};
+    flight_prev  <= {flight_prev[0], fetch_prev};
+    flight_end   <= {flight_end[0], fetch_end};
+    flight_start <= {flight_start[0], fetch_start};
+    flight_chain <= {flight_chain[0], fetch_chain};
   end
 
 endmodule

@@ -512,6 +512,9 @@ module kembs_crs #(
   logic [8:0]         walk_seg_count;
   logic               walk_room;
   logic               walk_pop;
+  logic               walk_info_valid;
+  logic [15:0]        walk_first_inst;
+  logic [15:0]        walk_inst_count;
   logic               pair_valid;
   logic [127:0]       pair_bits;
   logic               pair_first;
@@ -567,6 +570,9 @@ module kembs_crs #(
     .walk_seg_base     (walk_seg_base),
     .walk_seg_count    (walk_seg_count),
     .walk_room         (walk_room),
+    .walk_info_valid   (walk_info_valid),
+    .walk_first_inst   (walk_first_inst),
+    .walk_inst_count   (walk_inst_count),
     .pair_valid        (pair_valid),
     .pair_bits         (pair_bits),
     .pair_first        (pair_first),
@@ -598,29 +604,36 @@ module kembs_crs #(
   );
 
   // Segment walk
+  logic             lookup_full;
   logic [3:0]       lookup_valid;
   logic [3:0][17:0] lookup_prim;
+  logic [3:0][15:0] lookup_inst;
   logic [3:0]       lookup_found;
   logic [3:0][17:0] lookup_first;
   logic [3:0][31:0] lookup_base;
 
   crs_seg_walk seg_walk (
-    .clk            (clk),
-    .rst            (rst),
-    .walk_push      (walk_push),
-    .walk_seg_base  (walk_seg_base),
-    .walk_seg_count (walk_seg_count),
-    .walk_room      (walk_room),
-    .walk_pop       (walk_pop),
-    .seg_rd_valid   (seg_rd_valid),
-    .seg_rd_index   (seg_rd_index),
-    .seg_rd_prim    (seg_rd_prim),
-    .seg_rd_offset  (seg_rd_offset),
-    .lookup_valid   (lookup_valid),
-    .lookup_prim    (lookup_prim),
-    .lookup_found   (lookup_found),
-    .lookup_first   (lookup_first),
-    .lookup_base    (lookup_base)
+    .clk             (clk),
+    .rst             (rst),
+    .walk_push       (walk_push),
+    .walk_seg_base   (walk_seg_base),
+    .walk_seg_count  (walk_seg_count),
+    .walk_room       (walk_room),
+    .walk_pop        (walk_pop),
+    .walk_info_valid (walk_info_valid),
+    .walk_first_inst (walk_first_inst),
+    .walk_inst_count (walk_inst_count),
+    .seg_rd_valid    (seg_rd_valid),
+    .seg_rd_index    (seg_rd_index),
+    .seg_rd_prim     (seg_rd_prim),
+    .seg_rd_offset   (seg_rd_offset),
+    .lookup_full     (lookup_full),
+    .lookup_valid    (lookup_valid),
+    .lookup_prim     (lookup_prim),
+    .lookup_inst     (lookup_inst),
+    .lookup_found    (lookup_found),
+    .lookup_first    (lookup_first),
+    .lookup_base     (lookup_base)
   );
 
   // Compress
@@ -707,8 +720,10 @@ module kembs_crs #(
     .beat_first_inst (beat_first_inst),
     .beat_index_base (beat_index_base),
     .beat_draw_id    (beat_draw_id),
+    .lookup_full     (lookup_full),
     .lookup_valid    (lookup_valid),
     .lookup_prim     (lookup_prim),
+    .lookup_inst     (lookup_inst),
     .lookup_found    (lookup_found),
     .lookup_first    (lookup_first),
     .lookup_base     (lookup_base),
