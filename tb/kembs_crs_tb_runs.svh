@@ -617,7 +617,9 @@
     wait_quiet(1000);
 
     // latency on an idle block: a port register, the write buffer, the bank write and the head
-    // update come ahead of the nine edges, and af_valid is seen one cycle after it is loaded
+    // update come ahead of the nine edges, and af_valid is seen one cycle after it is loaded.
+    // A hold left from the phase above would close the output, so it is cleared first.
+    af_hold_cycles = 0;
     set_traffic(0, 0, 0, 100, 1);
     worst = 0;
     for (int unsigned order = 0; order < 5; order++) begin
