@@ -4,12 +4,13 @@
 // 64 nibbles clear the first four survivors, and the window moves on by one
 // pair whenever the current pair is used up, so a zero pair passes in one
 // cycle. The survivors taken are registered with their chunk ranks, and the
-// second stage finds each lane's position and decodes it. At the edge that
-// ends a draw, the next draw's first pair goes whole into the current half,
-// from the head or from the entry behind it, so that draw's first beat can
-// draw on two pairs. The draw's count of non-zero words tells, as soon as its
-// final non-zero word is in the window, which group holds the draw's last
-// primitive.
+// second stage finds each lane's position and decodes it. Whenever a cycle
+// uses up the whole window, the pair behind the head goes whole into the
+// current half (the next draw's first pair at a draw's end, or the draw's
+// next pair), and while the stage is stalled the head pair fills an empty
+// current half, so no beat sees one pair while a second one waits. The draw's
+// count of non-zero words tells, as soon as its final non-zero word is in the
+// window, which group holds the draw's last primitive.
 module crs_compress (
   input  logic               clk,
   input  logic               rst,
@@ -58,7 +59,10 @@ module crs_compress (
   output logic               beat_segmented,
   output logic [15:0]        beat_first_inst,
   output logic [31:0]        beat_index_base,
-  output logic [11:0]        beat_draw_id
+  output logic [11:0]        beat_draw_id,
+
+  // block output waiting on its ready
+  input  logic               output_held
 );
 
   // Counts are kept as 4-bit thermometers (bit k set means at least k + 1),
@@ -251,6 +255,7 @@ module crs_compress (
   logic        group_last_now;
   logic        last_sent_before;
   logic        stage_enable;
+  logic        decode_ready;
   logic [12:0] left_now;
   logic [12:0] left_next;
   logic [1:0]  head_nonzero;
@@ -262,22 +267,47 @@ module crs_compress (
   assign group_has = upto[63][0];
 
   // Next draw's first pair, from the head when the draw ends in the current
-  // pair, else from the entry behind the head. A draw that starts and ends in
-  // the same cycle is left out, because the next draw's information is not
-  // yet at the head of its queue.
+  // pair. When the whole window goes in one cycle with the head taken, the
+  // entry behind the head follows it into the current half: the draw's next
+  // pair, or the next draw's first pair after a last head pair. A draw that
+  // starts and ends in the same cycle is left out, because the next draw's
+  // information is not yet at the head of its queue.
   logic         head_after_last;
   logic         next_from_head;
   logic         next_from_behind;
+  logic         behind_fits;
+  logic         behind_load;
   logic         start_next;
-  logic [127:0] fresh_bits;
   logic [1:0]   behind_nonzero;
 
   assign head_after_last  = current_valid & current_last;
   assign next_from_head   = advance & head_after_last & pair_valid;
-  assign next_from_behind = draw_end & take_head & behind_valid & ~start_draw;
+  assign behind_fits      = stage_enable & take_head & behind_valid & ~(pair_last & start_draw);
+  assign behind_load      = behind_fits & ~window_many;
+  assign next_from_behind = behind_load & pair_last;
   assign start_next       = next_from_head | next_from_behind;
-  assign fresh_bits       = head_after_last ? pair_bits : behind_bits;
   assign behind_nonzero   = 2'(|behind_bits[63:0]) + 2'(|behind_bits[127:64]);
+
+  // Stall fill. While the beat register or the block output is held, a
+  // draw's first pair at the head goes whole into an idle current half, and
+  // the head pair replaces an empty one of the same draw, without a group, so
+  // the first beat after the stall sees two pairs. A draw on an idle block
+  // never waits. The output is seen a cycle late, to keep the port off the
+  // stage enables.
+  logic stall_fill;
+  logic stall_start;
+  logic output_held_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      output_held_q <= 1'b0;
+    else
+      output_held_q <= output_held;
+  end
+
+  assign stall_fill  = (~decode_ready | output_held_q) & pair_valid &
+                       (current_valid ? (~current_last & ~|current_bits) : pair_first);
+  assign stall_start = stall_fill & ~current_valid;
 
   // Non-zero words of the draw not yet in the current pair, and whether the
   // window already holds every one of them.
@@ -285,9 +315,18 @@ module crs_compress (
   assign last_sent_before = start_draw ? 1'b0 : last_sent;
   assign head_nonzero     = 2'(|pair_bits[63:0]) + 2'(|pair_bits[127:64]);
   assign rest_in_window   = take_head ? (left_now == 13'(head_nonzero)) : (left_now == 13'd0);
-  assign left_next        = next_from_behind ? (info_nonzero_words - 13'(behind_nonzero))
-                                             : (((start_draw | start_next) ? info_nonzero_words : left) -
-                                                13'(head_nonzero));
+
+  // Both values of left are made from flops and the late window_many picks
+  // one at the flops, because left ends the longest path of the block.
+  logic [12:0] left_head;
+  logic [12:0] left_behind;
+  logic [2:0]  pair_nonzero;
+
+  assign pair_nonzero = 3'(head_nonzero) + 3'(behind_nonzero);
+  assign left_head    = ((start_draw | head_after_last) ? info_nonzero_words : left) - 13'(head_nonzero);
+  assign left_behind  = pair_last ? (info_nonzero_words - 13'(behind_nonzero))
+                                  : (left_now - 13'(pair_nonzero));
+  assign left_next    = ({13{behind_load}} & left_behind) | ({13{~behind_load}} & left_head);
 
   // A draw that ends without its count reached still sends a last flag, on a
   // token without lanes if it must, so that its end is never lost.
@@ -312,13 +351,13 @@ module crs_compress (
   logic [31:0]       group_index_base;
   logic [11:0]       group_draw_id;
 
-  logic decode_ready;
+  // A group can leave in a stall fill cycle, because the fill looks at the
+  // output as well as at the beat register.
+  assign stage_enable = (~group_valid | decode_ready) & ~stall_fill;
 
-  assign stage_enable = ~group_valid | decode_ready;
-
-  assign pair_pop   = stage_enable & advance & pair_valid;
-  assign behind_pop = stage_enable & next_from_behind;
-  assign info_pop   = stage_enable & (start_draw | start_next);
+  assign pair_pop   = (stage_enable & advance & pair_valid) | stall_fill;
+  assign behind_pop = behind_load;
+  assign info_pop   = (stage_enable & (start_draw | start_next)) | stall_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -331,57 +370,62 @@ module crs_compress (
       if (start_draw | start_next | group_load) begin
         last_sent <= group_load & group_last_now & ~start_next;
       end
+    end else if (stall_fill) begin
+      current_valid <= 1'b1;
+      if (stall_start) begin
+        last_sent <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_enable & advance & pair_valid) begin
+    if (pair_pop) begin
       left <= left_next;
     end
   end
 
-  // A draw ends only with its whole window taken, so the fresh pair is ORed
-  // in and the late remainder stays on a short path to the flops.
+  // The window is used up whenever a pair is ORed in, so the late remainder
+  // stays on a short path to the flops. In a stall fill the head remainder
+  // is part of the head pair, and the entry behind is not taken.
   logic [127:0] current_next;
 
   assign current_next = ({128{~advance}} & remain[127:0]) |
                         ({128{advance & take_head}} & remain[255:128]) |
-                        ({128{start_next}} & fresh_bits);
+                        ({128{next_from_head | stall_fill}} & pair_bits) |
+                        ({128{behind_load}} & behind_bits);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       current_bits <= 128'd0;
-    end else if (stage_enable) begin
+    end else if (stage_enable | stall_fill) begin
       current_bits <= current_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_enable) begin
-      if (advance & pair_valid) begin
-        current_last  <= next_from_behind ? behind_last  : pair_last;
-        current_inst0 <= next_from_behind ? behind_inst0 : pair_inst0;
-        current_inst1 <= next_from_behind ? behind_inst1 : pair_inst1;
-        current_word0 <= next_from_behind ? behind_word0 : pair_word0;
-        current_word1 <= next_from_behind ? behind_word1 : pair_word1;
-      end
-      if (start_draw | start_next) begin
-        draw_shift      <= info_shift;
-        draw_topology   <= info_topology;
-        draw_replay     <= info_replay;
-        draw_segmented  <= info_segmented;
-        draw_first_inst <= info_first_inst;
-        draw_index_base <= info_index_base;
-        draw_draw_id    <= info_draw_id;
-      end
+    if (pair_pop) begin
+      current_last  <= behind_load ? behind_last  : pair_last;
+      current_inst0 <= behind_load ? behind_inst0 : pair_inst0;
+      current_inst1 <= behind_load ? behind_inst1 : pair_inst1;
+      current_word0 <= behind_load ? behind_word0 : pair_word0;
+      current_word1 <= behind_load ? behind_word1 : pair_word1;
+    end
+    if (info_pop) begin
+      draw_shift      <= info_shift;
+      draw_topology   <= info_topology;
+      draw_replay     <= info_replay;
+      draw_segmented  <= info_segmented;
+      draw_first_inst <= info_first_inst;
+      draw_index_base <= info_index_base;
+      draw_draw_id    <= info_draw_id;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       group_valid <= 1'b0;
-    end else if (stage_enable) begin
-      group_valid <= group_load;
+    end else if (~group_valid | decode_ready) begin
+      group_valid <= stage_enable & group_load;
     end
   end
 

@@ -6,7 +6,7 @@
 // its pairs are made at landing from the primitive and instance counts.
 // The buffer head is a register of its own, so the compress reads it
 // straight from flops. The pair queued behind it can leave together with it,
-// when a draw ends in the head and the next draw starts with that pair.
+// when the compress uses up its whole window in one cycle.
 module crs_replay (
   input  logic         clk,
   input  logic         rst,
@@ -407,8 +407,8 @@ module crs_replay (
   assign pair_valid = head_valid;
   assign {pair_bits, pair_first, pair_last, pair_inst0, pair_inst1, pair_word0, pair_word1} = head;
 
-  // Entry behind the head. The compress takes it only behind a last pair, so
-  // its first flag is not read.
+  // Entry behind the head. The compress knows from the head pair whether it
+  // starts a draw, so its first flag is not read.
   logic [PAIR_BITS-1:0] queue_head;
   /* verilator lint_off UNUSEDSIGNAL */
   logic                 behind_first;

@@ -639,6 +639,7 @@ module kembs_crs #(
   // Compress
   logic             beat_valid;
   logic             beat_ready;
+  logic             output_held;
   logic [3:0]       beat_lanes;
   logic             beat_last;
   logic [3:0][15:0] beat_inst;
@@ -649,6 +650,8 @@ module kembs_crs #(
   logic [15:0]      beat_first_inst;
   logic [31:0]      beat_index_base;
   logic [11:0]      beat_draw_id;
+
+  assign output_held = af_valid_q & ~af_ready;
 
   crs_compress compress (
     .clk             (clk),
@@ -690,7 +693,8 @@ module kembs_crs #(
     .beat_segmented  (beat_segmented),
     .beat_first_inst (beat_first_inst),
     .beat_index_base (beat_index_base),
-    .beat_draw_id    (beat_draw_id)
+    .beat_draw_id    (beat_draw_id),
+    .output_held     (output_held)
   );
 
   // Expansion

@@ -67,6 +67,7 @@ module crs_replay_chain_dut (
   logic              replay_idle;
   logic              beat_valid;
   logic              beat_ready;
+  logic              output_held;
   logic [3:0]        beat_lanes;
   logic              beat_last;
   logic [3:0][15:0]  beat_inst;
@@ -99,6 +100,8 @@ module crs_replay_chain_dut (
   );
 
   crs_seg_walk u_seg_walk (.*);
+
+  assign output_held = af_valid & ~af_ready;
 
   crs_compress u_compress (.*);
 
