@@ -8,7 +8,10 @@ DR-14 are their findings. DR-15 to DR-18 come from a second reading of the
 revised plan under the same rules. Every finding held, and the plan now
 carries each fix. DR-44 to DR-49 were found while the FULL_REPLAY change was
 made as a metal ECO on release 1.3, by trial runs and by reading the routed
-netlist; no reviewer outside that work read them. The last column gives the run that covers each and its
+netlist; the bit is now in the RTL, and the ECO's own rows (DR-46 to DR-48)
+ran at commit ``b64c461``. DR-50 to DR-53 were found after release 1.3 by
+simulation at the ports and by reading the RTL. No reviewer outside that
+work read DR-44 to DR-53. The last column gives the run that covers each and its
 outcome on the design as it stands.
 
 .. list-table::
@@ -692,9 +695,9 @@ signoff SIGNOFF_FLAGS=--release``, each from a clean checkout, recorded in
        draw's ``mismatch`` flag, the one replay decision that retire
        selection, the issue register, ``REPLAYS`` and the credit walk all
        read. The retire selection path gains no gate.
-     - Bench run ``errors`` on the patched copy with the term at
-       ``select_replay``: fails on a culled draw that must replay. With the
-       term at the fill: 12 of 12 runs pass (``make eco-bench``).
+     - Bench run ``errors`` with the term at ``select_replay``: fails on a
+       culled draw that must replay (on the ECO's patched copy). With the
+       term at the fill: the bench passes.
    * - DR-45
      - A ``CONTROL`` write that lands while draws are in the window has no
        stated reach: a draw already expanding could switch to a full replay
@@ -747,7 +750,73 @@ signoff SIGNOFF_FLAGS=--release``, each from a clean checkout, recorded in
      - The patched copy's vectors carry a ``control`` line, a write of
        ``CONTROL`` that reaches the draws whose descriptors follow it: the
        bit is set ahead of draw 30 and cleared ahead of draw 45. The model
-       and the mirror both read it (``eco/full_replay_cases.patch``).
-     - ``make eco-model-compare``: 66 draws and 9,146 primitives agree
-       (7,419 with the bit at 0). With the mirror not taking the bit it
-       fails with 2,142 differences from draw 30.
+       and the mirror both read it.
+     - ``make model-compare``: 66 draws and 9,146 primitives agree (7,419
+       with the bit at 0). With the mirror not taking the bit it failed
+       with 2,142 differences from draw 30 (on the ECO's patched copy).
+   * - DR-50
+     - Traffic running on every port, ``rst_n`` falls between two ``clk``
+       edges. At the first edge the three readies and ``af_valid`` are
+       still high, because their flops reset only at that edge, so a
+       descriptor, a word and a record are taken and a beat is sent while
+       the core is in reset. A pulse of ``rst_n`` with no edge inside does
+       the same at the next edge.
+     - high
+     - The five handshake outputs are gated by the second stage of the core
+       reset synchronizer, which falls with ``rst_n``. The gate takes that
+       stage and not the scan-bypassed reset, so ``test_mode`` has no path
+       to the ports.
+     - Bench run ``resets``: every edge of a long reset and the first edge
+       after a pulse find the five outputs low (failed before the mend with
+       all five high at edge 1).
+   * - DR-51
+     - A STATUS read waits in ``PENDING`` when ``rst_n`` falls 10 ps ahead
+       of the ``apb_pclk`` edge that ends ``PENDING``. The APB side read its
+       asynchronously asserting view of the core reset as data in 38 flops,
+       so ``state`` can take the reset branch while ``req`` rises. ``req``
+       then stays high in ``IDLE``, the core never acknowledges again and
+       the APB bus hangs until ``apb_presetn``.
+     - high
+     - The view is registered once in ``apb_pclk``, and only that register
+       feeds the state machine and the response. The crossing entry of the
+       core reset names its two destination flops.
+     - ``tests/unit/run_apb_reset.sh`` (in CI): two copies of ``crs_apb``,
+       the reset 10 ps before and after the edge, must leave every register
+       of the access equal; failed before the mend (``state``, ``req``,
+       ``served``, ``apb_pready``, ``apb_pslverr`` in ``PENDING``;
+       ``apb_pslverr``, ``apb_prdata`` in ``WAITING``), passes after. Bench
+       run ``resets``: the outcome at each of seven edges and the accesses
+       after the reset.
+   * - DR-52
+     - 32 list draws of four words, the first pair holding 2 survivors and
+       the second 6, all queued before the output opens, take three beats
+       each (2.667 a cycle), because the first beat of a draw sees only its
+       first pair.
+     - medium
+     - The current half no longer starts a draw empty when a second pair is
+       there. At the edge that ends a draw, and whenever a cycle uses the
+       whole window, the pair behind the head goes whole into the current
+       half (two pairs can leave the buffer in one cycle), and while the
+       output is held a draw's first pair is loaded into an idle current
+       half without emitting. A draw on an idle block still starts on its
+       first pair alone, so its latency is unchanged.
+     - Bench run ``pairs``: seven cases of sparse first pairs, each at 3.9 a
+       cycle or more (2.667 to 3.879 before the mend).
+   * - DR-53
+     - Strips and fans of nine four-primitive records and 16 instances run
+       at 2.590 a cycle, because the segment walk fetches from record 0
+       again at every instance, and single-instance strips of 8 or 16
+       eight-primitive records lose about 3.6 cycles at every draw boundary,
+       because the next draw's fetch starts cold.
+     - medium
+     - The walk holds a draw of up to eight records whole. A longer draw
+       keeps records 0 to 2 resident and cycles five slots over records 3
+       and up, so every instance starts on resident records while the rest
+       are read again, and slots that the last instance has passed take the
+       next queued draw's first records. Each slot keeps its record's last
+       primitive, so one beat can use the end of one instance and the start
+       of the next. Nine records then take 6 reads an instance after the
+       first, not 9, which leaves the single port room for the record
+       writes.
+     - Bench run ``segments``: four instance cases and two draw cases, each
+       at 3.9 a cycle or more (2.589 to 3.720 before the mend).

@@ -437,7 +437,21 @@ The descriptor queue serves one access a cycle and each draw takes two (the
 intake write and the expansion read), so draws with fewer than eight
 survivors are limited by that port. The segment store gives one record a
 cycle, so strips and fans reach four primitives a cycle only when their
-segments hold four primitives or more on average.
+segments hold four primitives or more on average. The walk buffer holds
+eight records and serves every instance of a draw of eight records or fewer
+from one read.
+
+The segment store has one port, and a record write from the segment port
+waits behind a walk read. Every record is written once and read at least
+once, so while records arrive as fast as earlier draws are walked, a strip or
+fan gets one record every two cycles. Single-instance strips and fans of four
+records streamed from the prepass, with ``af_ready`` always high, run at 2.0
+primitives a cycle with four-primitive segments and 1.0 with two-primitive
+segments, and the same four-primitive draws at 4.0 when every record is
+stored before ``af_ready`` rises (64 and 32 draws, measured in run
+``record_1_5``). This fourth limit on throughput, beside the queue port,
+the segment length and the stride, comes from the single-port macros that
+the segment store must use.
 
 A complete draw that becomes the retire head at one clock edge has its first
 primitive loaded into the output register, with ``af_valid`` high, at most

@@ -170,7 +170,8 @@ Units
      - 1,613
    * - ``crs_seg_walk``
      - fetches the records of strip and fan draws into an eight-record
-       buffer
+       buffer, which holds a draw of up to eight records whole and keeps
+       records 0 to 2 of a longer draw resident for every instance
      - 1,200
      - 579
    * - ``crs_compress``
