@@ -1,9 +1,16 @@
 FULL_REPLAY change
 ==================
 
-The RTL is locked, so this change of function is kept as patches that are
-applied to a copy of the tree. The netlist and layout change is made later
-from spare cells.
+This folder holds the ``FULL_REPLAY`` change as it was made on release 1.3,
+whose RTL was then locked: patches applied to a copy of the tree, and a
+metal-only change of release 1.3's layout from spare cells, with its own
+sign-off configuration (``eco/kembs_crs_eco.toml``). The change is now part
+of the RTL, the model, the bench and the documents, and the layout is built
+from that RTL, so nothing here is in the build or in CI. The make targets,
+scripts and configuration below run as written at commit ``b64c461``, where
+``make signoff`` built release 1.3's layout and this ECO and signed off both
+(``record_1_4``); at that commit the configuration was
+``signoff/kembs_crs_eco.toml``.
 
 The change
 ----------
