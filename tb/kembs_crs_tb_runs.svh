@@ -576,7 +576,7 @@
     int unsigned insts;
     int unsigned density;
     bit stale;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 70000;
     set_traffic(10, 10, 30, 70, 16);
     traffic.stale_pct = 10;
     for (int n = 0; n < 40; n++) begin
@@ -613,6 +613,26 @@
         af_hold_cycles = 100;
       if (waited > 20000)
         fail("strips and fans with the output held never finished");
+    end
+    wait_quiet(1000);
+
+    // Sliding draws of nine 12-primitive records over three instances, each followed by a draw of
+    // 4-primitive records, with sparse survivors and the output often closed. A sliding draw can
+    // then read its record 3 again after the next draw's first records took the resident slots,
+    // and that read must leave the bound of the next draw's record 2 alone.
+    set_traffic(0, 0, 0, 40, 32);
+    for (int n = 0; n < 400; n++) begin
+      traffic.seg_length = 12;
+      void'(traffic.add_draw(n % 2 == 0 ? STRIP : FAN, 108, 3, 300, 1'b0));
+      traffic.seg_length = 4;
+      void'(traffic.add_draw(n % 2 == 0 ? FAN : STRIP, 24, 1, 500, 1'b0));
+    end
+    waited = 0;
+    while (!traffic_done()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40000)
+        fail("sliding draws ahead of short ones never finished");
     end
     wait_quiet(1000);
 
