@@ -1,25 +1,39 @@
 name,figure,value
+kembs_crs,bench_apb_edges_after_core_reset,7
 kembs_crs,bench_bist_cycles,2570
-kembs_crs,bench_culled_prims_per_cycle,128
-kembs_crs,bench_cycles,3995
+kembs_crs,bench_culled_prims_per_cycle,128.3
+kembs_crs,bench_cycles,3986
+kembs_crs,bench_draw_segs_16_prims_per_cycle,4
+kembs_crs,bench_draw_segs_8_prims_per_cycle,4
 kembs_crs,bench_full_ring_credit_beat,4095
+kembs_crs,bench_instance_segs_16_prims_per_cycle,4
+kembs_crs,bench_instance_segs_32_prims_per_cycle,4
+kembs_crs,bench_instance_segs_64_prims_per_cycle,3.998
+kembs_crs,bench_instance_segs_9_prims_per_cycle,3.976
 kembs_crs,bench_latency_cycles,13
-kembs_crs,bench_pair_prims_per_cycle,3.966
+kembs_crs,bench_pair_prims_per_cycle,4
+kembs_crs,bench_pairs_0_8_prims_per_cycle,4
+kembs_crs,bench_pairs_1_7_prims_per_cycle,3.938
+kembs_crs,bench_pairs_2_6_2_6_prims_per_cycle,3.969
+kembs_crs,bench_pairs_2_6_64_words_prims_per_cycle,3.996
+kembs_crs,bench_pairs_2_6_prims_per_cycle,3.938
+kembs_crs,bench_pairs_3_5_prims_per_cycle,3.938
+kembs_crs,bench_pairs_6_2_prims_per_cycle,4
 kembs_crs,bench_prims_per_cycle,3.979
 kembs_crs,bench_small_draw_cycles,1.97
-kembs_crs,cell_area_um2,10594.6
+kembs_crs,cell_area_um2,10999.3
 kembs_crs,core_area_um2,41575.7
 kembs_crs,die_area_um2,42514.7
 kembs_crs,excepted_endpoints,622
 kembs_crs,exceptions,12
-kembs_crs,hold_slack_ns,0.009273
+kembs_crs,hold_slack_ns,0.008463
 kembs_crs,max_delays_ns,11.111
 kembs_crs,period_ns,1.111
-kembs_crs,power_mw,133.578
-kembs_crs,setup_slack_ns,0.053358
-kembs_crs,synth_cells,46862
-kembs_crs,timed_endpoints,139741
-kembs_crs,wire_length_um,529576
+kembs_crs,power_mw,133.877
+kembs_crs,setup_slack_ns,0.051962
+kembs_crs,synth_cells,49752
+kembs_crs,timed_endpoints,143449
+kembs_crs,wire_length_um,563546
 kembs_crs_eco,bench_bist_cycles,2570
 kembs_crs_eco,bench_culled_prims_per_cycle,128
 kembs_crs_eco,bench_cycles,3995
