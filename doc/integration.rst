@@ -184,7 +184,10 @@ synchronous resets, which carry data only with ``test_mode`` high. These
 paths give the ``rst_n`` arcs fall constraints as well as rise constraints,
 and a timer applies both.
 
-* The assertion of either reset needs no timing of its own.
+* The assertion of either reset needs no timing of its own. The five
+  handshake outputs fall with ``rst_n``, through the clear of the core reset
+  synchronizer's second stage and one gate, without waiting for a ``clk``
+  edge. The models have no arc for this path.
 * A top that releases the reset from a flop in the block's own clock (the
   table's) must meet the arcs as they stand.
 * A top that releases it from another clock, or from a pad, may cut the

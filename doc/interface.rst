@@ -448,8 +448,8 @@ fan gets one record every two cycles. Single-instance strips and fans of four
 records streamed from the prepass, with ``af_ready`` always high, run at 2.0
 primitives a cycle with four-primitive segments and 1.0 with two-primitive
 segments, and the same four-primitive draws at 4.0 when every record is
-stored before ``af_ready`` rises (64 and 32 draws, measured in run
-``record_1_5``). This fourth limit on throughput, beside the queue port,
+stored before ``af_ready`` rises (64 and 32 draws, measured on a copy of
+the bench with the RTL of run ``record_1_5``). This fourth limit on throughput, beside the queue port,
 the segment length and the stride, comes from the single-port macros that
 the segment store must use.
 

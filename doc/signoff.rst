@@ -1,68 +1,55 @@
 Statement of what was run
 =========================
 
-Release 1.4 is release 1.3's base layers with the ``FULL_REPLAY`` metal-only
-change (``eco/README.rst``). Two configurations sign it off:
-``signoff/kembs_crs.toml`` judges release 1.3's base layout, rebuilt from
-the locked RTL, and ``signoff/kembs_crs_eco.toml`` judges the ECO layout
-against the patched RTL, with the same locked limits and a ``[frozen]``
-table from release 1.3's final DEF. ``make signoff`` runs both. So far only
-``make signoff SIGNOFF_FLAGS=--record`` has run for release 1.4
-(``record_1_4``, commit ``d51193b``): SIGNOFF PASS for both configurations
-and 26 of 26 own checks (``runs/release_1_4.rst``). The run at the release
-bars has not been run, so release 1.4 is not signed off at them. The rest
-of this statement covers release 1.3, whose base layout is unchanged.
+This is what was run to sign off Kembs-CRS as it stands, with ``FULL_REPLAY``
+and the four repairs in the RTL (DR-50 to DR-53), on which netlist or layout,
+and with what result. Two runs were made, each one command on a clean clone
+with an empty ``build/``, the clone beside the working checkout. The first,
+``record_1_5``, on commit ``71d83c8``::
 
-This is what was run to sign off Kembs-CRS release 1.3, on which netlist or
-layout, and with what result. Two runs signed it off, each one command on a
-clean clone with an empty ``build/``, the clone beside the working
-checkout. The first, ``record_1_3``, on commit ``4c4b54d``::
-
-   make signoff SIGNOFF_FLAGS=--record
+   make signoff SIGNOFF_FLAGS=--record THREADS=4
 
 built the layout from synthesis to GDS and the hand-off views, ran the
 installed sign-off command once in full::
 
    signoff run signoff/kembs_crs.toml -j 4 --out build/signoff/release --record
 
-and ran the project's own checks beside it. The second, ``release_1_3``, on
-commit ``9910ce6``, after the recorded figures had been committed::
+and ran the project's own checks beside it. Its figures were then committed
+to ``runs/signoff.csv``. The second, ``signoff_1_5``, on commit ``ca398f2``,
+whose only changes against ``71d83c8`` are a longer case of the ``segments``
+run (DR-53's mutant 99), the patches of three mutants, the pending list and
+the recorded figures, ran ``make signoff THREADS=4``: the same layout, the
+whole sign-off without ``--record``, which compares every figure with
+``runs/signoff.csv``, and every own check again. Both runs are recorded in
+``runs/record_1_5.rst``. The sign-off command's verdict is the only
+sign-off; the own checks cover targets that it does not measure.
 
-   make signoff SIGNOFF_FLAGS=--release
+The verdict of ``signoff_1_5`` was SIGNOFF OPEN: 30 groups passed, three
+had nothing to judge (frozen, antenna, levels), and the faults group caught
+10 of 12 planted defects; the other two are rows of ``signoff/pending``,
+because their command, the utilization check, fails without them while
+utilization is open. Of the own checks 11 passed and utilization is open
+(3,198 s in all, the sign-off command 2,617 s). ``record_1_5`` gave SIGNOFF
+FAIL on the same two faults, which were not yet listed, with every other
+group as in ``signoff_1_5``, and the same own check results (3,429 s). The
+final DEF of both runs is the same. The design is therefore not signed off.
 
-did the same again at the release bars: it rebuilt the layout from
-synthesis, ran ``signoff run signoff/kembs_crs.toml -j 4 --out
-build/signoff/release --release``, which compares every figure with
-``runs/signoff.csv``, and ran every own check again. Both runs are recorded
-in ``runs/release_1_3.rst``. The sign-off command's verdict is the only
-sign-off; the own checks cover targets that it does not measure. The RTL
-is that of ``95713aa``, now locked; the layout has clock gates from
-synthesis, synthesis at its highest effort (DR-34, DR-35) and 41 groups of
-spare cells (DR-37).
-
-The verdict of ``record_1_3`` was SIGNOFF PASS, with 30 groups passing and
-four with nothing to judge (record among them, which writes the figures
-in a record run), and every own check passed (13 of 13, 2,919 s in all).
-The verdict of ``release_1_3`` was SIGNOFF PASS at the release bars, with
-31 groups passing (the record group compared 23 of 23 figures, and the
-faults group caught 13 of 13 planted defects, the release-only one
-included) and three with nothing to judge. The report says ``"release":
-true`` with nothing in its not-run list, and every own check passed again
-(13 of 13, 2,765 s in all). The final DEF of both runs is the same.
-
-Releases 1.2 (commit ``eb49fb2``), 1.1 (commit ``34357a6``) and 1.0 (commit
-``82ef476``) were signed off in the same way by runs ``record_1_2`` and
-``release_1_2`` (``runs/release_1_2.rst``), ``record_1_1`` and
-``release_1_1`` (``runs/release_1_1.rst``) and ``closure_2`` and
-``release_1_0`` (``runs/release_1_0.rst``).
+No run at the release bars has been made on this design. Release 1.3
+(commit ``9910ce6``) was the last one signed off at them, by runs
+``record_1_3`` and ``release_1_3`` (``runs/release_1_3.rst``); releases 1.2,
+1.1 and 1.0 by ``record_1_2`` and ``release_1_2``, ``record_1_1`` and
+``release_1_1``, and ``closure_2`` and ``release_1_0``. Release 1.4, the
+``FULL_REPLAY`` metal ECO on release 1.3, was recorded by ``record_1_4`` at
+commit ``d51193b`` and never run at the release bars
+(``runs/release_1_4.rst``).
 
 Sign-off groups
 ---------------
 
 The items of each group are listed in ``build/signoff/release/report.json``
-of each run. The table gives ``release_1_3``; ``record_1_3`` had the same
-counts except where its column says otherwise. The modes are func, bist, shift and capture, and the corners
-SS, TT and FF.
+of each run. The table gives ``signoff_1_5``; ``record_1_5`` had the same
+counts except where its column says otherwise. The modes are func, bist,
+shift and capture, and the corners SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -76,14 +63,13 @@ SS, TT and FF.
      - the configuration freezes nothing
    * - lock
      - PASS
-     - 2 of 2 items passed (the 29 locked files, the RTL among them, and the
-       limits agree with the locked copy)
+     - 2 of 2 items passed (the limits agree with the locked copy)
    * - rebuilt
      - PASS
      - 10 of 10 items passed (the LEF and nine timing models)
    * - size
      - PASS
-     - 2 of 2 items passed
+     - 2 of 2 items passed (49,679 cells, buffers and ties aside)
    * - structure
      - PASS
      - 7 of 7 items passed
@@ -95,7 +81,7 @@ SS, TT and FF.
      - 14 of 14 items passed
    * - crossings
      - PASS
-     - 13 of 13 items passed
+     - 13 of 13 items passed, the narrowed entry of the core reset among them
    * - lvs
      - PASS
      - 7 of 7 items passed
@@ -110,16 +96,16 @@ SS, TT and FF.
      - 6 of 6 items passed
    * - power
      - PASS
-     - 4 of 4 items passed
+     - 4 of 4 items passed (133.9 mW at TT, workload run)
    * - coverage
      - PASS
-     - 3 of 3 items passed
+     - 3 of 3 items passed (lines 98.98%, branches 97.63%)
    * - bench
      - PASS
      - 16 of 16 items passed
    * - ir
      - PASS
-     - 2 of 2 items passed
+     - 2 of 2 items passed (VDD 1.91%, VSS 2.15%)
    * - macros
      - PASS
      - 15 of 15 items passed
@@ -131,7 +117,7 @@ SS, TT and FF.
      - 25 of 25 items passed
    * - slack
      - PASS
-     - 96 of 96 items passed
+     - 96 of 96 items passed (setup +52.0 ps at SS, hold +8.5 ps at FF)
    * - corners
      - PASS
      - 17 of 17 items passed
@@ -149,7 +135,7 @@ SS, TT and FF.
      - 3 of 3 items passed
    * - mutants
      - PASS
-     - 2 of 2 items passed
+     - 2 of 2 items passed (26 of 30; 18 of 20 in control, ``record_1_5``: 17 of 20, before the case for mutant 99)
    * - exceptions
      - PASS
      - 3 of 3 items passed
@@ -169,19 +155,17 @@ SS, TT and FF.
      - PASS
      - 3 of 3 items passed
    * - faults
-     - PASS
-     - 13 of 13 items passed, the release-only memory-lead fault included
-       (``record_1_3``: 12 of 12, without it)
+     - OPEN
+     - 10 of 12 items passed; ``inverters_upsized`` and ``core_rows_cut`` cannot be shown while utilization is open (``signoff/pending``). The release-only memory-lead fault was not run. ``record_1_5``: ERROR with the same two items, before they were listed
    * - record
      - PASS
-     - 23 of 23 items passed: the figures equal ``runs/signoff.csv``
-       (``record_1_3``: N/A, 21 figures written, not compared)
+     - 37 of 37 items passed: the figures equal ``runs/signoff.csv`` (``record_1_5``: N/A, 35 figures written, not compared)
 
 Own checks
 ----------
 
 These ran in both runs, each on the files of its own build, with the same
-results; the cycle counts and lengths below are those of ``record_1_3``.
+results; the figures below are those of ``signoff_1_5``.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +177,7 @@ results; the cycle counts and lengths below are those of ``record_1_3``.
      - ran on
    * - scan shift and capture
      - ``make scan-shift``
-     - 16 chains of 856 and 857 flops shift as described; 224 ``clk`` and
+     - 16 chains of 880 and 881 flops shift as described; 224 ``clk`` and
        32 ``apb_pclk`` captures with every macro output unknown leave no
        unknown bit
      - routed netlist, kit cell models without delays
@@ -213,22 +197,23 @@ results; the cycle counts and lengths below are those of ``record_1_3``.
      - routed netlist, through the APB port of the whole block
    * - memory clock leads
      - ``make memory-leads``
-     - 20 leads from 64.6 to 77.5 ps at SS, inside 60 to 80, and 31.8 to
-       38.9 ps at FF; hold at the 1,414 macro inputs at FF +11.2 ps, at
-       least 5, with 182 hold buffers on 92 pins
+     - 20 leads from 62.5 to 76.5 ps at SS, inside 60 to 80, and 29.5 to
+       38.5 ps at FF; hold at the 1,414 macro inputs at FF +11.3 ps, at
+       least 5, with 32 hold buffers on 16 pins
      - final netlist and the flow's extraction, open timer, one corner a
        session
    * - scan enable tree
      - ``make scan-enable``
-     - capture mode at SS and FF: all 15,452 enable pins timed (13,708
-       flops, 1,744 clock gates), setup +5,488.4 ps, hold +50.6 ps at SS
-       and +29.4 ps at FF, tree delay 126.5 to 351.4 ps and slew 170.6 ps
+     - capture mode at SS and FF: all 15,892 enable pins timed (14,089
+       flops, 1,803 clock gates), setup +5,453.7 ps, hold +82.6 ps at SS
+       and +44.2 ps at FF, tree delay 104.1 to 405.8 ps and slew 155.5 ps
        at SS
      - final netlist and the flow's extraction, open timer
    * - reference model against the bench's mirror
      - ``make model-compare``
-     - 66 draws, 7,419 primitives, their credits and their ``ERROR`` bits
-       agree (24 draws raise ``ERROR``)
+     - 66 draws, 9,146 primitives, their credits and their ``ERROR`` bits
+       agree (24 draws raise ``ERROR``; ``FULL_REPLAY`` set ahead of draw 30
+       and cleared ahead of draw 45)
      - ``tests/cases/cases.txt``
    * - four-state reset
      - ``make xcheck``
@@ -243,13 +228,17 @@ results; the cycle counts and lengths below are those of ``record_1_3``.
      - final DEF
    * - Vt mix
      - ``scripts/vt_mix.py``
-     - SLVT 19.1% of 56,939 cells
+     - SLVT 14.8% of 59,974 cells
      - final DEF
    * - utilization
      - ``scripts/utilization.py``
-     - the rows span the frozen core, 288.36 x 144.18 um; utilization
-       56.37%, at most 56.5%
+     - open (``signoff/pending``): the rows span the frozen core, 288.36 x
+       144.18 um, and utilization is 57.35%, above the 56.5% that the check
+       allows
      - final DEF
+
+The unit bench of the APB side's view of a core reset
+(``tests/unit/run_apb_reset.sh``) runs in CI, on the RTL, not in these runs.
 
 Not run, and estimates
 ----------------------
@@ -265,16 +254,23 @@ Not run, and estimates
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted.
 - Equivalence compares with scan enable and test mode low, without the scan
-  outputs; 33 of 42,964 compare points of the register check rest on 20,000
+  outputs; 30 of 44,113 compare points of the register check rest on 20,000
   random cycles, not a proof.
 - Power comes from the bench's workload activity without cell delays, so
   glitch power is left out.
 - The scan and memory-test simulations of the netlist run without delays.
 - Crossings are checked for structure; Gray coding, pulse widths and data
   stability are left to the bench. Two reset crossings are listed with a
-  reason and not verified.
-- The sign-off fault marked for a release (the memory-lead fault) ran in
-  the release runs only.
+  reason and not verified. The check stops at a flop's clear pin, so a
+  reset that is read as data in another clock after its synchronizer is
+  outside it; it passed release 1.3's netlist, which has that fault
+  (DR-51), with the same entry. The unit bench of the APB side covers it on
+  the RTL only.
+- The planted faults ``inverters_upsized`` and ``core_rows_cut`` could not
+  be shown: their command, the utilization check, fails without them while
+  utilization is open.
+- The sign-off fault marked for a release (the memory-lead fault) runs only
+  at the release bars, and no such run has been made on this design.
 - The spare cells have no entry in the configuration, since the structure
   and equivalence checks find nothing in them; the floorplan check holds
   them to their plan.
@@ -282,8 +278,10 @@ Not run, and estimates
   not their hold check, so the sign-off reads it against the typical 50 ps;
   the memory-lead check reads it at FF in functional mode and asks +5 ps to
   keep the plan's 55 ps.
-- The four surviving mutants are not proved equal to the design: the
+- The four old surviving mutants are not proved equal to the design: the
   equivalence checks from reset end with no answer (``tests/mutants``).
+  Two new control mutants of the compress (98 and 107) survive the bench;
+  they change only the rate (``tests/mutants/README.rst``).
 - The models of the test modes leave out the crossing bounds, so their
   ``apb_pclk`` arcs of ``test_scan_en`` and ``rst_n`` are same-edge checks,
   stricter than the block's own constraints.

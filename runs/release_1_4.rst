@@ -1,6 +1,11 @@
 Release 1.4 (recorded, not yet run at the release bars)
 =======================================================
 
+Release 1.4 was never run at the release bars. The ``FULL_REPLAY`` change
+was later made in the RTL itself, with four repairs, and that layout is
+recorded in ``record_1_5.rst``; the ECO below runs as written at commit
+``b64c461``.
+
 .. image:: release_1_4_eco.png
    :width: 700
 

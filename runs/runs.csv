@@ -34,3 +34,10 @@ release_1_3,9910ce6 (layout of 4c4b54d),make signoff at the release bars from a 
 eco_spare_g10,440010c with spare_g10_nand0 at the fill compare (scratch),ECO reconnection and detailed route of 34 nets; ECO sign-off trial,not recorded,not recorded,not recorded,incremental global route of the ECO nets only,0,56939,56.37,23438
 eco_spare_g11,440010c (scratch),ECO reconnection and detailed route of 34 nets (flow timing),23.9,0,11.1,incremental global route of the ECO nets only,0,56939,56.37,23438
 record_1_4,d51193b,make signoff --record from a clean checkout: base layout and ECO both signed off with own checks,23.9,0,11.1,incremental global route of the ECO nets only,0,56939,56.37,23438
+port_gate_bypass,d2cb911,detailed route and GDS (flow timing),-160.7,-921.0,11.1,not recorded,0,not recorded,not recorded,not recorded
+port_gate_stage,f98235a,detailed route and GDS; sign-off slack and electrical (setup +60.0 ps hold +7.2 ps),30.5,0,10.9,not recorded,0,not recorded,not recorded,not recorded
+compress_head,ef44609,detailed route and GDS (flow timing),11.9,0,10.8,not recorded,0,not recorded,not recorded,not recorded
+walk_resident,23b3007,detailed route and GDS (flow timing),23.7,0,11.1,not recorded,0,not recorded,not recorded,not recorded
+compress_window,0244ea1,detailed route and GDS and views (flow timing),28.9,0,11.0,4 tracks on 4 gcell edges,0,59974,57.35,23842
+record_1_5,71d83c8,make signoff --record from a clean checkout: SIGNOFF FAIL on two planted faults whose command is the open utilization check; 11 own checks pass and utilization open,28.9,0,11.0,4 tracks on 4 gcell edges,0,59974,57.35,23842
+signoff_1_5,ca398f2,make signoff from a clean checkout: SIGNOFF OPEN (30 groups pass; two planted faults of the open utilization check pending); 11 own checks pass and utilization open,28.9,0,11.0,4 tracks on 4 gcell edges,0,59974,57.35,23842
