@@ -16,8 +16,8 @@ installed sign-off command once in full::
 
 and ran the project's own checks beside it. Its figures were then committed
 to ``runs/signoff.csv``. The second, ``signoff_1_5``, on commit ``ca398f2``,
-whose only changes against ``71d83c8`` are a longer case of the ``segments``
-run (DR-53's mutant 99), the patches of three mutants, the pending list and
+whose changes against ``71d83c8`` that the run reads are a longer case of
+the ``segments`` run (mutant 99 of the segment walk), the pending list and
 the recorded figures, ran ``make signoff THREADS=4``: the same layout, the
 whole sign-off without ``--record``, which compares every figure with
 ``runs/signoff.csv``, and every own check again. Both runs are recorded in
