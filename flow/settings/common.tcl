@@ -26,4 +26,7 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
 # DFFHQx4 has no scan twin; the smallest fractional sizes crowd the pins.
-set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+# The clock gates' DC sizes (ICGx2p67DC to ICGx8DC) take 0.70 um2 each,
+# against 0.32 for ICGx5, and the tree builder gave every gate ICGx8DC
+# though a gate drives eight registers on average.
+set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
