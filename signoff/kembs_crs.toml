@@ -184,7 +184,7 @@ needs = ["build/final/kembs_crs.def"]
 
 [[fault]]
 name = "inverters_upsized"
-build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --upsize INVx1_ASAP7_75t_R INVx5_ASAP7_75t_R"
+build = "python3 tests/faults/damage_def.py build/final/kembs_crs.def --upsize INVx1_ASAP7_75t_R INVx11_ASAP7_75t_R"
 command = "python3 scripts/utilization.py build/final/kembs_crs.def"
 says = "FAIL utilization"
 needs = ["build/final/kembs_crs.def"]
