@@ -21,19 +21,19 @@ kembs_crs,bench_pairs_3_5_prims_per_cycle,3.938
 kembs_crs,bench_pairs_6_2_prims_per_cycle,4
 kembs_crs,bench_prims_per_cycle,3.979
 kembs_crs,bench_small_draw_cycles,1.97
-kembs_crs,cell_area_um2,10999.3
+kembs_crs,cell_area_um2,10166.1
 kembs_crs,core_area_um2,41575.7
 kembs_crs,die_area_um2,42514.7
 kembs_crs,excepted_endpoints,622
 kembs_crs,exceptions,12
-kembs_crs,hold_slack_ns,0.008463
+kembs_crs,hold_slack_ns,0.0096
 kembs_crs,max_delays_ns,11.111
 kembs_crs,period_ns,1.111
-kembs_crs,power_mw,133.877
-kembs_crs,setup_slack_ns,0.051962
+kembs_crs,power_mw,127.374
+kembs_crs,setup_slack_ns,0.031733
 kembs_crs,synth_cells,49752
 kembs_crs,timed_endpoints,143449
-kembs_crs,wire_length_um,563546
+kembs_crs,wire_length_um,563074
 kembs_crs_eco,bench_bist_cycles,2570
 kembs_crs_eco,bench_culled_prims_per_cycle,128
 kembs_crs_eco,bench_cycles,3995
