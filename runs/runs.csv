@@ -41,3 +41,6 @@ walk_resident,23b3007,detailed route and GDS (flow timing),23.7,0,11.1,not recor
 compress_window,0244ea1,detailed route and GDS and views (flow timing),28.9,0,11.0,4 tracks on 4 gcell edges,0,59974,57.35,23842
 record_1_5,71d83c8,make signoff --record from a clean checkout: SIGNOFF FAIL on two planted faults whose command is the open utilization check; 11 own checks pass and utilization open,28.9,0,11.0,4 tracks on 4 gcell edges,0,59974,57.35,23842
 signoff_1_5,ca398f2,make signoff from a clean checkout: SIGNOFF OPEN (30 groups pass; two planted faults of the open utilization check pending); 11 own checks pass and utilization open,28.9,0,11.0,4 tracks on 4 gcell edges,0,59974,57.35,23842
+clock_gate_sizes,a08f0f9,detailed route and GDS and views (flow timing),22.6,0,10.6,3 tracks on 3 gcell edges,0,59107,55.34,23009
+record_1_6,072ddc8,make signoff --record from a clean checkout: SIGNOFF PASS (29 groups pass; lock not applicable outside the working checkout's folder); 12 own checks pass,22.6,0,10.6,3 tracks on 3 gcell edges,0,59107,55.34,23009
+release_1_6,d288b0e,make signoff --release from a clean checkout: SIGNOFF PASS at the release bars (31 groups pass; record 37 of 37; faults 13 of 13); 12 own checks pass,22.6,0,10.6,3 tracks on 3 gcell edges,0,59107,55.34,23009
