@@ -549,7 +549,10 @@ clean checkout, recorded in ``runs/release_1_2.rst``.
        um``) and ``inverters_upsized`` fails it at 56.87% on the
        highest-effort trial layout, each by hand; the faults group of
        ``record_1_2`` caught both (``FAIL core``, ``FAIL utilization``).
-       The check passes the release layout at 56.21%.
+       The check passes the release layout at 56.21%. On the layout of
+       ``record_1_6`` (55.34%), ``INVx5`` left the fault at 56.07%, under
+       the bar, so it now upsizes to ``INVx11`` (57.16%, ``FAIL
+       utilization``, by hand on that DEF).
 
 Review of release 1.2 for metal-only changes
 --------------------------------------------

@@ -280,7 +280,7 @@ these, and the checker holds every model to them.
      - recovery and removal on ``clk`` and ``apb_pclk``
      - recovery and removal on ``clk`` and ``apb_pclk``
 
-Chain 0 starts with 57 flops on ``apb_pclk``, so ``test_scan_in[0]`` is
+Chain 0 starts with 58 flops on ``apb_pclk``, so ``test_scan_in[0]`` is
 checked on that clock. Because the clocks are in phase in both test modes,
 the tester drives it with the other scan inputs. In capture, scan enable
 reaches the scan flops of both domains, and its switch between shift and
@@ -301,9 +301,11 @@ Scan
 
 Every flop is an ``SDFHx*`` scan flop except the six stages of the three
 reset synchronizers. There are 16 chains, from ``test_scan_in[i]`` to
-``test_scan_out[i]``, of 856 or 857 flops, so one load takes 857 shift
-cycles. They hold the 13,626 registers and the 82 spare flops (see Spare
-cells). Every scan flop has a QN output only, so the data inverts at each
+``test_scan_out[i]``, of 880 or 881 flops, so one load takes 881 shift
+cycles. They hold the 14,007 registers and the 82 spare flops (see Spare
+cells). The chains below are those of release 1.6, as
+``build/views/kembs_crs.scan`` traces them in the routed netlist; a new
+layout may change the lengths and the split of chain 0. Every scan flop has a QN output only, so the data inverts at each
 stage.
 
 .. list-table::
@@ -313,14 +315,14 @@ stage.
      - length
      - clock segments
    * - 0
-     - 857
-     - flops 0 to 56 on ``apb_pclk``, lockup latch ``scan_lockup``, flops 57
-       to 856 on ``clk``
-   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
-     - 857
+     - 881
+     - flops 0 to 57 on ``apb_pclk``, lockup latch ``scan_lockup``, flops 58
+       to 880 on ``clk``
+   * - 1, 2, 4, 6, 8, 10, 12, 14
+     - 881
      - ``clk``
-   * - 3, 7, 11, 15
-     - 856
+   * - 3, 5, 7, 9, 11, 13, 15
+     - 880
      - ``clk``
 
 The lockup latch is a ``DLLx1_ASAP7_75t_R``, open while ``apb_pclk`` is low,
@@ -346,17 +348,17 @@ A test runs as follows.
    switch of ``test_scan_en`` against both clocks.
 4. Raise ``test_scan_en`` and shift out while the next pattern shifts in.
 
-Scan enable reaches all 13,708 scan flops, the memory enables and the test
-enable of each of the 1,744 clock gates through a buffer tree, which the
+Scan enable reaches all 14,089 scan flops, the memory enables and the test
+enable of each of the 1,803 clock gates through a buffer tree, which the
 flow builds and times at 900 MHz. While it is high every clock gate is
 open, so shifting reaches every flop whatever the gates' enables hold; in
 capture the gates work as in func. The sign-off times it in capture mode
 against the 10 ns clocks, with 40% of the period as the port's budget on
 ``clk``, and ``make scan-enable`` reads the tree at SS and FF on the routed
-netlist. In the layout of release 1.2 the tree takes 146.6 to 383.6 ps
-from the port to its 15,370 enable pins at SS, with a worst slew of 167.7
-ps, and hold at those pins has 41.0 ps to spare at FF (run
-``record_1_2``). The tester may change scan enable at any time after a
+netlist. In the layout of release 1.6 the tree takes 126.3 to 350.1 ps
+from the port to its 15,892 enable pins at SS, with a worst slew of 154.8
+ps, and hold at those pins has 33.5 ps to spare at FF (run
+``release_1_6``). The tester may change scan enable at any time after a
 clock edge, so long as it settles at the port within 4 ns of that edge.
 
 Shifting never writes a memory, because the collars hold its enables low
@@ -374,10 +376,10 @@ clock segments and lockup latch, then one line per flop in shift order. Flop
 
 .. code-block:: text
 
-   chain 0 in test_scan_in[0] out test_scan_out[0] length 857 output_parity 0
-     segment apb_pclk flops 0 to 56
-     lockup scan_lockup DLLx1_ASAP7_75t_R clock apb_pclk after flop 56
-     segment clk flops 57 to 856
+   chain 0 in test_scan_in[0] out test_scan_out[0] length 881 output_parity 1
+     segment apb_pclk flops 0 to 57
+     lockup scan_lockup DLLx1_ASAP7_75t_R clock apb_pclk after flop 57
+     segment clk flops 58 to 880
      flop 0 apb.ack_sync_stage.meta$_DFF_P_ apb_pclk
 
 ``make scan-shift`` traces the same chains with ``scripts/scan_chains.py``

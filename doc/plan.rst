@@ -682,7 +682,13 @@ the figure, and the core stays as it is, so the own utilization check
 allowed at freeze (56.5 percent), and reports the figure. Release 1.2
 fills 56.21 percent: its clock gates are larger cells than the selects
 that they replace, so the cell area fell little while the count fell by
-13,500.
+13,500. The tree builder had sized every clock gate to the double-clocked
+``ICGx8DC`` (0.70 um\ :sup:`2`, 2.7 times ``ICGx1``), though a gate drives
+about eight registers. The flow now bars the double-clocked sizes, so the
+gates come out as ``ICGx2`` to ``ICGx5`` (0.28 to 0.32 um\ :sup:`2`); with
+``FULL_REPLAY`` and the four repairs of DR-50 to DR-53 in the RTL, the
+layout fills 55.34 percent (run ``record_1_6``), where it filled 57.35
+with the large gates.
 
 Macro rows
 ~~~~~~~~~~

@@ -1,11 +1,12 @@
 Statement of what was run
 =========================
 
-This is what was run to sign off Kembs-CRS as it stands, with ``FULL_REPLAY``
-and the four repairs in the RTL (DR-50 to DR-53), on which netlist or layout,
-and with what result. Two runs were made, each one command on a clean clone
-with an empty ``build/``, the clone beside the working checkout. The first,
-``record_1_5``, on commit ``71d83c8``::
+This is what was run to sign off Kembs-CRS as it stands, release 1.6, with
+``FULL_REPLAY`` and the four repairs in the RTL (DR-50 to DR-53) and the
+flow's bar on the double-clocked clock gate sizes, on which netlist or
+layout, and with what result. Two runs were made, each one command on a
+clean clone with an empty ``build/``. The first, ``record_1_6``, on commit
+``072ddc8``::
 
    make signoff SIGNOFF_FLAGS=--record THREADS=4
 
@@ -14,30 +15,39 @@ installed sign-off command once in full::
 
    signoff run signoff/kembs_crs.toml -j 4 --out build/signoff/release --record
 
-and ran the project's own checks beside it. Its figures were then committed
-to ``runs/signoff.csv``. The second, ``signoff_1_5``, on commit ``ca398f2``,
-whose changes against ``71d83c8`` that the run reads are a longer case of
-the ``segments`` run (mutant 99 of the segment walk), the pending list and
-the recorded figures, ran ``make signoff THREADS=4``: the same layout, the
-whole sign-off without ``--record``, which compares every figure with
-``runs/signoff.csv``, and every own check again. Both runs are recorded in
-``runs/record_1_5.rst``. The sign-off command's verdict is the only
-sign-off; the own checks cover targets that it does not measure.
+and ran the project's own checks beside it. It ran in a clone outside the
+working checkout's folder, where the command found no locked limits, so
+its lock group had nothing to compare (N/A). Its figures were then
+committed to ``runs/signoff.csv``. The second, ``release_1_6``, on commit
+``d288b0e``, whose only change against ``072ddc8`` is the recorded
+figures, ran in a clone beside the working checkout::
 
-The verdict of ``signoff_1_5`` was SIGNOFF OPEN: 30 groups passed, three
-had nothing to judge (frozen, antenna, levels), and the faults group caught
-10 of 12 planted defects; the other two are rows of ``signoff/pending``,
-because their command, the utilization check, fails without them while
-utilization is open. Of the own checks 11 passed and utilization is open
-(3,198 s in all, the sign-off command 2,617 s). ``record_1_5`` gave SIGNOFF
-FAIL on the same two faults, which were not yet listed, with every other
-group as in ``signoff_1_5``, and the same own check results (3,429 s). The
-final DEF of both runs is the same. The design is therefore not signed off.
+   make signoff SIGNOFF_FLAGS=--release THREADS=4
 
-No run at the release bars has been made on this design. Release 1.3
-(commit ``9910ce6``) was the last one signed off at them, by runs
-``record_1_3`` and ``release_1_3`` (``runs/release_1_3.rst``); releases 1.2,
-1.1 and 1.0 by ``record_1_2`` and ``release_1_2``, ``record_1_1`` and
+the same layout, the whole sign-off at the release bars, which compares
+every figure with ``runs/signoff.csv``, plants the fault kept for a
+release and leaves nothing open, and every own check again. Both runs are
+recorded in ``runs/record_1_6.rst``. The sign-off command's verdict is the
+only sign-off; the own checks cover targets that it does not measure.
+
+The verdict of ``release_1_6`` was SIGNOFF PASS: 31 groups passed, three
+had nothing to judge (frozen, antenna, levels), the locked limits agreed
+with the configuration's copy, every recorded figure compared equal, and
+the faults group caught all 13 planted defects, the memory-lead fault kept
+for a release among them. All 12 own checks passed (3,271 s in all, the
+sign-off command 2,735 s). ``record_1_6`` gave SIGNOFF PASS too, with the
+lock and record groups not applicable and 12 of 12 faults, and the same own
+check results (3,629 s). The final DEF of both runs is the same file, and
+so are their figures, the simulator's time aside. Release 1.6 is commit
+``d288b0e``; the repository keeps no tags.
+
+The layout before this one, of the same RTL with every clock gate at the
+double-clocked size, was run as ``record_1_5`` and ``signoff_1_5``
+(``runs/record_1_5.rst``) and ended SIGNOFF OPEN on the own utilization
+bar (57.35% against 56.5%). Release 1.3 (commit ``9910ce6``) was the last
+release before this one signed off at the release bars, by runs
+``record_1_3`` and ``release_1_3`` (``runs/release_1_3.rst``); releases
+1.2, 1.1 and 1.0 by ``record_1_2`` and ``release_1_2``, ``record_1_1`` and
 ``release_1_1``, and ``closure_2`` and ``release_1_0``. Release 1.4, the
 ``FULL_REPLAY`` metal ECO on release 1.3, was recorded by ``record_1_4`` at
 commit ``d51193b`` and never run at the release bars
@@ -47,7 +57,7 @@ Sign-off groups
 ---------------
 
 The items of each group are listed in ``build/signoff/release/report.json``
-of each run. The table gives ``signoff_1_5``; ``record_1_5`` had the same
+of each run. The table gives ``release_1_6``; ``record_1_6`` had the same
 counts except where its column says otherwise. The modes are func, bist,
 shift and capture, and the corners SS, TT and FF.
 
@@ -63,7 +73,7 @@ shift and capture, and the corners SS, TT and FF.
      - the configuration freezes nothing
    * - lock
      - PASS
-     - 2 of 2 items passed (the limits agree with the locked copy)
+     - 2 of 2 items passed (the limits agree with the locked copy; ``record_1_6``: N/A, no locked copy beside its clone)
    * - rebuilt
      - PASS
      - 10 of 10 items passed (the LEF and nine timing models)
@@ -96,7 +106,7 @@ shift and capture, and the corners SS, TT and FF.
      - 6 of 6 items passed
    * - power
      - PASS
-     - 4 of 4 items passed (133.9 mW at TT, workload run)
+     - 4 of 4 items passed (127.4 mW at TT, workload run)
    * - coverage
      - PASS
      - 3 of 3 items passed (lines 98.98%, branches 97.63%)
@@ -105,7 +115,7 @@ shift and capture, and the corners SS, TT and FF.
      - 16 of 16 items passed
    * - ir
      - PASS
-     - 2 of 2 items passed (VDD 1.91%, VSS 2.15%)
+     - 2 of 2 items passed (VDD 1.88%, VSS 2.63%)
    * - macros
      - PASS
      - 15 of 15 items passed
@@ -117,7 +127,7 @@ shift and capture, and the corners SS, TT and FF.
      - 25 of 25 items passed
    * - slack
      - PASS
-     - 96 of 96 items passed (setup +52.0 ps at SS, hold +8.5 ps at FF)
+     - 96 of 96 items passed (setup +31.7 ps at SS, hold +9.6 ps at FF)
    * - corners
      - PASS
      - 17 of 17 items passed
@@ -135,7 +145,7 @@ shift and capture, and the corners SS, TT and FF.
      - 3 of 3 items passed
    * - mutants
      - PASS
-     - 2 of 2 items passed (26 of 30; 18 of 20 in control, ``record_1_5``: 17 of 20, before the case for mutant 99)
+     - 2 of 2 items passed (26 of 30; 18 of 20 in control)
    * - exceptions
      - PASS
      - 3 of 3 items passed
@@ -155,17 +165,17 @@ shift and capture, and the corners SS, TT and FF.
      - PASS
      - 3 of 3 items passed
    * - faults
-     - OPEN
-     - 10 of 12 items passed; ``inverters_upsized`` and ``core_rows_cut`` cannot be shown while utilization is open (``signoff/pending``). The release-only memory-lead fault was not run. ``record_1_5``: ERROR with the same two items, before they were listed
+     - PASS
+     - 13 of 13 items passed, the memory-lead fault kept for a release among them (``record_1_6``: 12 of 12, without it)
    * - record
      - PASS
-     - 37 of 37 items passed: the figures equal ``runs/signoff.csv`` (``record_1_5``: N/A, 35 figures written, not compared)
+     - 37 of 37 items passed: the figures equal ``runs/signoff.csv`` (``record_1_6``: N/A, 35 figures written, not compared)
 
 Own checks
 ----------
 
 These ran in both runs, each on the files of its own build, with the same
-results; the figures below are those of ``signoff_1_5``.
+results; the figures below are those of ``release_1_6``.
 
 .. list-table::
    :header-rows: 1
@@ -197,16 +207,16 @@ results; the figures below are those of ``signoff_1_5``.
      - routed netlist, through the APB port of the whole block
    * - memory clock leads
      - ``make memory-leads``
-     - 20 leads from 62.5 to 76.5 ps at SS, inside 60 to 80, and 29.5 to
-       38.5 ps at FF; hold at the 1,414 macro inputs at FF +11.3 ps, at
-       least 5, with 32 hold buffers on 16 pins
+     - 20 leads from 65.7 to 76.3 ps at SS, inside 60 to 80, and 32.0 to
+       39.1 ps at FF; hold at the 1,414 macro inputs at FF +11.2 ps, at
+       least 5, with 178 hold buffers on 89 pins
      - final netlist and the flow's extraction, open timer, one corner a
        session
    * - scan enable tree
      - ``make scan-enable``
      - capture mode at SS and FF: all 15,892 enable pins timed (14,089
-       flops, 1,803 clock gates), setup +5,453.7 ps, hold +82.6 ps at SS
-       and +44.2 ps at FF, tree delay 104.1 to 405.8 ps and slew 155.5 ps
+       flops, 1,803 clock gates), setup +5,444.1 ps, hold +50.5 ps at SS
+       and +33.5 ps at FF, tree delay 126.3 to 350.1 ps and slew 154.8 ps
        at SS
      - final netlist and the flow's extraction, open timer
    * - reference model against the bench's mirror
@@ -228,13 +238,12 @@ results; the figures below are those of ``signoff_1_5``.
      - final DEF
    * - Vt mix
      - ``scripts/vt_mix.py``
-     - SLVT 14.8% of 59,974 cells
+     - SLVT 15.1% of 59,107 cells
      - final DEF
    * - utilization
      - ``scripts/utilization.py``
-     - open (``signoff/pending``): the rows span the frozen core, 288.36 x
-       144.18 um, and utilization is 57.35%, above the 56.5% that the check
-       allows
+     - pass: the rows span the frozen core, 288.36 x 144.18 um, and
+       utilization is 55.34%, within the 56.5% that the check allows
      - final DEF
 
 The unit bench of the APB side's view of a core reset
@@ -248,13 +257,13 @@ Not run, and estimates
   derates the macros by 10%, and their power is the specification's 3 mW
   each.
 - DRC ran the flow's KLayout deck on 90 of the die's 450 windows
-  (the command draws a sample of them); 57,734 markers lie in rules that stock
+  (the command draws a sample of them); 56,186 markers lie in rules that stock
   blocks break too and are not judged. The macros are black boxes taken as
   their LEF pins.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted.
 - Equivalence compares with scan enable and test mode low, without the scan
-  outputs; 30 of 44,113 compare points of the register check rest on 20,000
+  outputs; 29 of 44,110 compare points of the register check rest on 20,000
   random cycles, not a proof.
 - Power comes from the bench's workload activity without cell delays, so
   glitch power is left out.
@@ -266,11 +275,6 @@ Not run, and estimates
   outside it; it passed release 1.3's netlist, which has that fault
   (DR-51), with the same entry. The unit bench of the APB side covers it on
   the RTL only.
-- The planted faults ``inverters_upsized`` and ``core_rows_cut`` could not
-  be shown: their command, the utilization check, fails without them while
-  utilization is open.
-- The sign-off fault marked for a release (the memory-lead fault) runs only
-  at the release bars, and no such run has been made on this design.
 - The spare cells have no entry in the configuration, since the structure
   and equivalence checks find nothing in them; the floorplan check holds
   them to their plan.

@@ -8,28 +8,26 @@ surviving primitive to attribute fetch as three 32-bit index-buffer offsets
 and a 16-bit instance ID, four primitives a cycle. It is one flat ASAP7 block
 at 900 MHz with 20 SRAM macros behind memory-test collars, and full scan.
 
-![routed layout](runs/record_1_5.png)
+![routed layout](runs/record_1_6.png)
 
-The picture is the routed layout of run `record_1_5` (cells drawn without
+The picture is the routed layout of run `record_1_6` (cells drawn without
 their wires): the macro rows along the north and south edges in facing
 pairs, the logic in the middle band, the draw and prepass pins on the west
 edge and the 514 attribute-fetch pins on the east edge. The pink boxes mark
 the 41 groups of spare cells.
 
-**Status: not signed off; sign-off OPEN on utilization.** The design as it
-stands is commit `ca398f2`. One `make signoff` from a clean checkout of that
-commit (run `signoff_1_5`) gave SIGNOFF OPEN: 30 groups passed, three had nothing to judge, every
-recorded figure compared equal (record 37 of 37), and 10 of the 12 planted
-faults were caught; 11 own checks passed and one is open. The only
-miss is the project's own utilization bar: the repaired RTL fills 57.35% of
-the frozen core against the 56.5% kept since RTL freeze, and the two planted
-faults whose command is that check cannot be shown while it fails. All three
-stand in `signoff/pending`. The figures were first recorded by `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of `71d83c8` (run
-`record_1_5`, same layout), and `signoff_1_5` compared them again. Both are
-in [runs/record_1_5.rst](runs/record_1_5.rst); [doc/signoff.rst](doc/signoff.rst)
-states what was run and what was not. No run at the release bars has been
-made since release 1.3. The repository keeps no tags.
+**Status: release 1.6, signed off at the release bars.** The design as it
+stands is commit `d288b0e`. One `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of that commit (run `release_1_6`) gave SIGNOFF PASS:
+31 groups passed, three had nothing to judge (frozen, antenna, levels),
+the lock compared equal, every recorded figure compared equal (record 37
+of 37), all 13 planted faults were caught, the one kept for a release
+among them, and all 12 own checks passed. The
+figures were first recorded by `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of `072ddc8` (run `record_1_6`, same layout, also SIGNOFF
+PASS), and `release_1_6` compared them again. Both are in
+[runs/record_1_6.rst](runs/record_1_6.rst); [doc/signoff.rst](doc/signoff.rst)
+states what was run and what was not. The repository keeps no tags.
 
 **Since release 1.3.** The RTL changed, and the layout was built again from
 it in release 1.3's floorplan, pins, macro places and spare groups:
@@ -50,7 +48,16 @@ it in release 1.3's floorplan, pins, macro places and spare groups:
 - The segment walk keeps the first records of a long draw resident and
   fetches the next draw's records ahead, so strips and fans keep one record
   a cycle across instance and draw boundaries (DR-53).
+- The layout bars the double-clocked clock gate sizes, which the tree
+  builder had given every clock gate (0.70 um2 each against 0.28 to 0.32
+  for the sizes that it now picks). The layout of these RTL changes filled
+  57.35% of the frozen core with them (run `signoff_1_5`, SIGNOFF OPEN on
+  the own utilization bar of 56.5%) and fills 55.34% without them
+  ([runs/record_1_6.rst](runs/record_1_6.rst)).
 
+Release 1.6 is commit `d288b0e` ([runs/record_1_6.rst](runs/record_1_6.rst)).
+The first layout of these RTL changes (runs `record_1_5` and `signoff_1_5`,
+[runs/record_1_5.rst](runs/record_1_5.rst)) was not released.
 Release 1.3 is commit `9910ce6` ([runs/release_1_3.rst](runs/release_1_3.rst)),
 release 1.2 commit `eb49fb2` ([runs/release_1_2.rst](runs/release_1_2.rst)),
 release 1.1 commit `34357a6` ([runs/release_1_1.rst](runs/release_1_1.rst)),
@@ -62,47 +69,49 @@ then sized for 56% utilization and fixed at 288.36 x 144.18 um (die
 `doc/plan.rst`, section Outline at RTL freeze, and the die area is a goal of
 the specification's locked limits. Two RTL changes came after the freeze
 for findings of the review of the first full pass (DR-19 and DR-20), and
-the changes above after release 1.3. The outline stays fixed, so the
-utilization rose from 56.37% in release 1.3 to 57.35%.
+the changes above after release 1.3. The outline stays fixed: the
+utilization was 56.37% in release 1.3, rose to 57.35% with the RTL changes
+and is 55.34% with the smaller clock gates.
 
 ## Targets and results
 
-Each figure names its run. `signoff_1_5` is one `make signoff` from a clean
-checkout of commit `ca398f2` (layout, views, the whole sign-off and the own
-checks), recorded in [runs/record_1_5.rst](runs/record_1_5.rst). "own"
+Each figure names its run. `release_1_6` is one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `d288b0e` (layout,
+views, the whole sign-off at the release bars and the own checks), recorded
+in [runs/record_1_6.rst](runs/record_1_6.rst). "own"
 marks the project's own checks of that run, "bench" a figure of the
 testbench's runs within it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 0.63 V, 100 C | sign-off setup slack +52.0 ps (pair buffer head to its count), hold +8.5 ps (mask bank 8 address at FF), worst over modes and corners, extracted, 5% derates | `signoff_1_5` |
-| setup and hold in every mode, slow and fast corners | no negative slack | slack 96 of 96 items: func, bist, shift and capture at SS, TT and FF | `signoff_1_5` |
-| port budgets, clocks and constraints | budgets from the mean clock arrival; skew at port registers within 5% or 30 ps | clocks 32 of 32 (port register skew 9.6 ps at SS, clock slew 32.0 ps at TT), constrained 33 of 33, exceptions 3 of 3, sdc 39 of 39 | `signoff_1_5` |
-| scan shift and capture period | 100 MHz | clk and apb_pclk at 10 ns in shift and capture (sdc 39 of 39) | `signoff_1_5` |
-| scan enable | a buffer tree | timed in capture at 10 ns with 40% of the period as budget: 15,892 pins (14,089 flops, 1,803 clock gates), tree 104.1 to 405.8 ps and slew 155.5 ps at SS, setup +5,453.7 ps at SS, hold +44.2 ps at FF | `signoff_1_5`, own |
-| macro clock lead | 60 to 80 ps before the collar registers | 62.5 to 76.5 ps at SS, extracted; 29.5 to 38.5 ps at FF, where hold at the macro inputs reads +11.3 ps with 32 hold buffers on 16 of the 1,414 pins | `signoff_1_5`, own |
-| surviving primitives a cycle | at least 3.9 | 3.979 in the workload; 3.938 to 4.000 in the sparse first-pair cases and 3.976 to 4.000 in the strip and fan cases | `signoff_1_5`, bench |
-| culled primitives a cycle | at least 127 | 128.3 | `signoff_1_5`, bench |
-| retire head to first primitive | at most 9 cycles | 9 edges from the issue register (unit chain bench); 13 edges from the ports, bench bound 13 | `signoff_1_5` bench, `tests/unit` |
-| small draws | 2 cycles a draw (queue port) | 1.97 | `signoff_1_5`, bench |
-| placed cells | about 51,000 | 59,359 logic cells and 615 spare cells (taps and fill aside), 16.4% over without the spares; 49,752 at synthesis (open, see below) | `signoff_1_5` |
-| spare cells | about 1% of the placed cells, on a grid denser over the control logic, flops in the chains | 615 (1.04%) in 41 groups; every logic cell within 23.7 um of a group in the control zone and 37.0 um elsewhere (limits 25 and 40); 82 of 82 spare flops clocked from `clk` and on the chains | `signoff_1_5`, own floorplan check |
+| clock | 900 MHz at SS, 0.63 V, 100 C | sign-off setup slack +31.7 ps (draw intake port register to its first stage, at SS), hold +9.6 ps (scan input to the first flop of chain 12 at FF), worst over modes and corners, extracted, 5% derates | `release_1_6` |
+| setup and hold in every mode, slow and fast corners | no negative slack | slack 96 of 96 items: func, bist, shift and capture at SS, TT and FF | `release_1_6` |
+| port budgets, clocks and constraints | budgets from the mean clock arrival; skew at port registers within 5% or 30 ps | clocks 32 of 32 (port register skew 14.9 ps at SS, clock slew 39.7 ps at TT), constrained 33 of 33, exceptions 3 of 3, sdc 39 of 39 | `release_1_6` |
+| scan shift and capture period | 100 MHz | clk and apb_pclk at 10 ns in shift and capture (sdc 39 of 39) | `release_1_6` |
+| scan enable | a buffer tree | timed in capture at 10 ns with 40% of the period as budget: 15,892 pins (14,089 flops, 1,803 clock gates), tree 126.3 to 350.1 ps and slew 154.8 ps at SS, setup +5,444.1 ps at SS, hold +50.5 ps at SS and +33.5 ps at FF | `release_1_6`, own |
+| macro clock lead | 60 to 80 ps before the collar registers | 65.7 to 76.3 ps at SS, extracted; 32.0 to 39.1 ps at FF, where hold at the macro inputs reads +11.2 ps with 178 hold buffers on 89 of the 1,414 pins | `release_1_6`, own |
+| surviving primitives a cycle | at least 3.9 | 3.979 in the workload; 3.938 to 4.000 in the sparse first-pair cases and 3.976 to 4.000 in the strip and fan cases | `release_1_6`, bench |
+| culled primitives a cycle | at least 127 | 128.3 | `release_1_6`, bench |
+| retire head to first primitive | at most 9 cycles | 9 edges from the issue register (unit chain bench); 13 edges from the ports, bench bound 13 | `release_1_6` bench, `tests/unit` |
+| small draws | 2 cycles a draw (queue port) | 1.97 | `release_1_6`, bench |
+| placed cells | about 51,000 | 58,492 logic cells and 615 spare cells (taps and fill aside), 14.7% over without the spares; 49,752 at synthesis (open, see below) | `release_1_6` |
+| spare cells | about 1% of the placed cells, on a grid denser over the control logic, flops in the chains | 615 (1.05%) in 41 groups; every logic cell within 23.7 um of a group in the control zone and 37.0 um elsewhere (limits 25 and 40); 82 of 82 spare flops clocked from `clk` and on the chains | `release_1_6`, own floorplan check |
 | in-flight window | planned 48, accepted 32 to 64 | 32 | first synthesis |
-| outline | 2:1, 56% utilization at RTL freeze | core 288.36 x 144.18 um, die 42,515 um2 (goal met); 56.29% routed at freeze, 57.35% now in the frozen core, above the 56.5% that the own check allows (open) | `signoff_1_5`, own utilization check |
-| SLVT share | at most 35% | 14.8% | `signoff_1_5`, own Vt check |
-| static IR drop | 3% per rail, 3 mW per macro | VDD 1.91%, VSS 2.15% (estimate: the macros' power is the specification's 3 mW) | `signoff_1_5` |
-| power | none given | 133.9 mW at TT in the workload run (estimate: macro power as above) | `signoff_1_5` |
-| memory test | 20 macros within 20,000 cycles; one stuck bit flags exactly its macro | 21 of 21 cases on the routed netlist through the APB port (2,657 cycles from the start write) and on the RTL (2,572) | `signoff_1_5`, own |
-| scan | 16 chains within 10%; macro ports controllable and observable | 16 chains of 880 and 881 flops (82 spare flops among them); shift and 256 captures pass through every chain on the routed netlist; every macro output bit drives only its bypass | `signoff_1_5`, own |
-| function on netlists | bench passes on the synthesized and routed netlists | gatesim 24 of 24 | `signoff_1_5` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 in control; the four old survivors not proved (DR-38 to DR-41), two new ones in the compress change only the rate | `signoff_1_5`, `tests/mutants` |
-| coverage | 90% of lines and branches | 99.0% lines, 97.6% branches | `signoff_1_5` |
-| equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (30 of 44,113 points by 64 random runs of 20,000 cycles); CI proves the repaired netlist | `signoff_1_5`, CI |
-| clock crossings | each listed with its scheme | 13 of 13 | `signoff_1_5` |
-| routing, DRC, LVS | no violation | routing 6 of 6 (0 violations); drc 3 of 3 (57,798 markers in 16 rules that stock blocks break too, not judged; 90 of 450 windows); lvs 7 of 7 (metal traced to cell pins, no device extraction in the kit) | `signoff_1_5` |
-| four-state reset | no control output unknown after reset | 8 control outputs known | `signoff_1_5`, own |
-| reference model | agrees with the bench's mirror | 66 draws: primitives, credits and `ERROR` bits agree (24 draws raise `ERROR`) | `signoff_1_5`, own |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (`make views`): LEF, SDC of each mode, and port timing models of func, shift and capture at SS, TT and FF, resets as recovery and removal; LEF and Liberty in `views/` equal the rebuilt ones (rebuilt 10 of 10) | `signoff_1_5` |
+| outline | 2:1, 56% utilization at RTL freeze | core 288.36 x 144.18 um, die 42,515 um2 (goal met); 56.29% routed at freeze, 55.34% now in the frozen core, within the 56.5% that the own check allows | `release_1_6`, own utilization check |
+| SLVT share | at most 35% | 15.1% | `release_1_6`, own Vt check |
+| static IR drop | 3% per rail, 3 mW per macro | VDD 1.88%, VSS 2.63% (estimate: the macros' power is the specification's 3 mW) | `release_1_6` |
+| power | none given | 127.4 mW at TT in the workload run (estimate: macro power as above) | `release_1_6` |
+| memory test | 20 macros within 20,000 cycles; one stuck bit flags exactly its macro | 21 of 21 cases on the routed netlist through the APB port (2,657 cycles from the start write) and on the RTL (2,572) | `release_1_6`, own |
+| scan | 16 chains within 10%; macro ports controllable and observable | 16 chains of 880 and 881 flops (82 spare flops among them); shift and 256 captures pass through every chain on the routed netlist; every macro output bit drives only its bypass | `release_1_6`, own |
+| function on netlists | bench passes on the synthesized and routed netlists | gatesim 24 of 24 | `release_1_6` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 in control; the four old survivors not proved (DR-38 to DR-41), two new ones in the compress change only the rate | `release_1_6`, `tests/mutants` |
+| coverage | 90% of lines and branches | 99.0% lines, 97.6% branches | `release_1_6` |
+| equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (29 of 44,110 points by 64 random runs of 20,000 cycles); CI proves the repaired netlist | `release_1_6`, CI |
+| clock crossings | each listed with its scheme | 13 of 13 | `release_1_6` |
+| routing, DRC, LVS | no violation | routing 6 of 6 (0 violations); drc 3 of 3 (56,186 markers in 17 rules that stock blocks break too, not judged; 90 of 450 windows); lvs 7 of 7 (metal traced to cell pins, no device extraction in the kit) | `release_1_6` |
+| four-state reset | no control output unknown after reset | 8 control outputs known | `release_1_6`, own |
+| reference model | agrees with the bench's mirror | 66 draws: primitives, credits and `ERROR` bits agree (24 draws raise `ERROR`) | `release_1_6`, own |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (`make views`): LEF, SDC of each mode, and port timing models of func, shift and capture at SS, TT and FF, each written in a session of its own corner, resets as recovery and removal; LEF and Liberty in `views/` equal the rebuilt ones (rebuilt 10 of 10) | `release_1_6` |
 
 ## What is closed and what is open
 
@@ -116,14 +125,12 @@ view, the constraints for func, bist, shift and capture, the flow from
 synthesis with clock gating through the memory lead ECO and its hold repair
 to GDS and the hand-off views (LEF and the timing models of func, shift and
 capture committed in `views/`), the spare cells and their checks, `make
-signoff` end to end from a clean checkout, and releases 1.0, 1.1, 1.2 and
-1.3.
+signoff` end to end from a clean checkout, the utilization of the frozen
+core (55.34% against the own bar of 56.5%), and releases 1.0, 1.1, 1.2,
+1.3 and 1.6. No row stands in `signoff/pending`, so the file is removed
+until an item is open again.
 
-Open, in `signoff/pending`: utilization, 57.35% of the frozen core against
-the own bar of 56.5%, and with it the planted faults `inverters_upsized`
-and `core_rows_cut`, whose command is the utilization check and so fails
-without the fault. No area recovery has been tried for the repaired RTL.
-Also open, with their best figures below: the placed cell count (59,359
+Open, with their best figures below: the placed cell count (58,492
 logic cells and 615 spares against about 51,000), the four old surviving
 mutants, which stay unproved, and two new control mutants of the compress,
 which change only the rate. The other weaknesses below are known and
@@ -132,12 +139,14 @@ listed, not waived. The tools that run each step are listed in
 
 ## Known weaknesses
 
-- Placed logic cells: 59,359 without the 615 spare cells, against about
-  51,000 (16.4% over), at the smallest accepted window (32), in the layout
-  of `signoff_1_5`. Release 1.3 had 56,324 (10.4% over); `FULL_REPLAY` and
+- Placed logic cells: 58,492 without the 615 spare cells, against about
+  51,000 (14.7% over), at the smallest accepted window (32), in the layout
+  of `release_1_6`. Release 1.3 had 56,324 (10.4% over); `FULL_REPLAY` and
   the four repairs take synthesis from 46,862 to 49,752 cells, and the same
-  account on the new layout (`make cell-account`) reads 14,013 registers,
-  1,803 clock gates, 9,561 inverters and 2,463 hold buffers. The attempts
+  account on the new layout (`make cell-account` on the layout of
+  `clock_gate_sizes`, whose final DEF equals `release_1_6`'s) reads 14,013
+  registers, 1,803 clock gates, 10,183 inverters and 993 hold buffers
+  (2,463 with the double-clocked gates of `signoff_1_5`). The attempts
   below were made on the RTL of release 1.1. Attempts: clock gates from synthesis
   (69,867 to 57,954, kept), synthesis at its highest effort (to 56,360,
   kept), registers free of their names and polarity (272 fewer at
@@ -178,11 +187,11 @@ listed, not waived. The tools that run each step are listed in
   checks on those pins killed both, but they reach inside the design, which
   the sign-off refuses, so they were not kept. 26 of 30 sits just above the
   bar of 85%, so another draw could fail.
-- Hold margin: +8.5 ps at sign-off, at a macro input (mask bank 8 address)
-  at FF. The branches behind the clock gates arrive at other times than
-  their neighbours, which the hold repair covers with 2,463 buffers, 32 of
-  them on 16 macro input pins (DR-43). Flat timing at the top may read hold
-  inside the block a few ps lower.
+- Hold margin: +9.6 ps at sign-off, from a scan input port to the first
+  flop of its chain at FF. The branches behind the clock gates arrive at
+  other times than their neighbours, which the hold repair covers with 993
+  buffers, 178 of them on 89 macro input pins (DR-43). Flat timing at the
+  top may read hold inside the block a few ps lower.
 - The scan capture simulation is random (256 captures); the structural
   comparator check is the exact one. The scan and memory-test simulations
   of the netlist have no delays, so they show no hold problem from clock
@@ -194,9 +203,9 @@ listed, not waived. The tools that run each step are listed in
   their arcs of `test_scan_en` and `rst_n` on `apb_pclk` are same-edge
   checks, stricter than the block's own constraints; `test_mode` has no arc
   in any model and must be static (`doc/integration.rst`).
-- The memory clock lead, 62.5 to 76.5 ps at SS, is 29.5 to 38.5 ps at FF
+- The memory clock lead, 65.7 to 76.3 ps at SS, is 32.0 to 39.1 ps at FF
   on the extraction, so it does not hold every macro input alone, as the
-  architecture expects; 32 hold buffers cover 16 of the 1,414 pins. The
+  architecture expects; 178 hold buffers cover 89 of the 1,414 pins. The
   constraints derate the macros' delays by 10% but not their hold check, so
   the timer takes the typical 50 ps hold where the plan counts 55 ps; the
   memory-lead check asks +5 ps of hold at FF to keep the difference, and
@@ -248,11 +257,11 @@ unit bench of the APB side's view of a core reset, the flow from synthesis throu
 equivalence proof of that netlist against the RTL, the early constraint
 check on the placed design, the floorplan and scan rules, and the scan
 simulation and comparator check on the repaired netlist, and closes with a
-count of passed and failed steps. It took 509 s on a clean clone of
-`ca398f2` on this machine, beside a sign-off run.
+count of passed and failed steps. It took 462 s on a clean clone of
+`d288b0e` on this machine, beside a sign-off run.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
-whole sign-off (2,617 s at four jobs in `signoff_1_5`, 53 minutes in all) with the own
+whole sign-off (2,735 s at four jobs in `release_1_6`, 55 minutes in all) with the own
 checks on the routed layout beside it, and fails if any of them fails; a failing own check
 listed in `signoff/pending` counts as open. `SIGNOFF_FLAGS` passes options
 to the sign-off command, such as `--record` or `--release`. Other targets:
