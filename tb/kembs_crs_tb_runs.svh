@@ -14,9 +14,14 @@
   endtask
 
   // Output rate of the draws from first on, from their first beat to their last. With hold set the
-  // output stays closed until every descriptor, word and record of them is in. A rate below 3.9
+  // output stays closed until every descriptor, word and record of them is in. A rate below bound
   // adds the figure's name to shortfall, so that every case is measured before the run fails.
   task automatic measure_rate(input int unsigned first, input bit hold, input string name, inout string shortfall);
+    measure_rate_bound(first, hold, name, 3.9, shortfall);
+  endtask
+
+  task automatic measure_rate_bound(input int unsigned first, input bit hold, input string name, input real bound,
+                                    inout string shortfall);
     int unsigned waited;
     real rate;
     for (int unsigned d = first; d < traffic.draw_total; d++)
@@ -40,7 +45,7 @@
     wait_quiet(20000);
     rate = phase_rate(4);
     $display("FIGURE %s %0.3f", name, rate);
-    if (rate < 3.9)
+    if (rate < bound)
       shortfall = {shortfall, " ", name};
   endtask
 
@@ -348,6 +353,21 @@
     measure_rate(first, 1'b1, name, shortfall);
   endtask
 
+  // WINDOW list draws of 64 primitives with pairs word pairs each, pair j holding counts[j] survivors
+  task automatic pair_pattern_burst(input int unsigned pairs, input int unsigned counts [4], input string name,
+                                    inout string shortfall);
+    int unsigned d;
+    int unsigned first;
+    first = traffic.draw_total;
+    for (int unsigned n = 0; n < window; n++) begin
+      d = traffic.add_draw(LIST, 64, 2 * pairs, 0, 1'b0);
+      for (int unsigned pair = 0; pair < pairs; pair++)
+        traffic.set_pair(d, pair, counts[pair]);
+      traffic.finish_draw(d);
+    end
+    measure_rate(first, 1'b1, name, shortfall);
+  endtask
+
   task automatic run_pairs();
     int unsigned d;
     int unsigned waited;
@@ -433,6 +453,12 @@
     pair_burst(4, '{6, 2}, "pairs_6_2_prims_per_cycle", shortfall);
     pair_burst(8, '{2, 6}, "pairs_2_6_2_6_prims_per_cycle", shortfall);
     pair_burst(64, '{2, 6}, "pairs_2_6_64_words_prims_per_cycle", shortfall);
+
+    // sparse pairs ahead of a dense one, whole beats of four in each draw
+    pair_pattern_burst(3, '{0, 3, 9, 0}, "pairs_0_3_9_prims_per_cycle", shortfall);
+    pair_pattern_burst(3, '{1, 2, 9, 0}, "pairs_1_2_9_prims_per_cycle", shortfall);
+    pair_pattern_burst(3, '{3, 0, 9, 0}, "pairs_3_0_9_prims_per_cycle", shortfall);
+    pair_pattern_burst(4, '{0, 0, 12, 4}, "pairs_0_0_12_4_prims_per_cycle", shortfall);
     if (shortfall != "")
       fail($sformatf("below 3.9 primitives a cycle:%s", shortfall));
     check_registers();
@@ -557,16 +583,23 @@
   task automatic segment_burst(input int unsigned length, input int unsigned prims, input int unsigned insts,
                                input int unsigned draws, input bit hold, input string name,
                                inout string shortfall);
+    segment_burst_bound(length, prims, insts, draws, hold, name, 3.9, shortfall);
+  endtask
+
+  task automatic segment_burst_bound(input int unsigned length, input int unsigned prims, input int unsigned insts,
+                                     input int unsigned draws, input bit hold, input string name, input real bound,
+                                     inout string shortfall);
     int unsigned first;
     first = traffic.draw_total;
     traffic.seg_length = length;
     for (int unsigned n = 0; n < draws; n++)
       void'(traffic.add_draw(n % 2 == 0 ? STRIP : FAN, prims, insts, 1000, 1'b0));
-    measure_rate(first, hold, name, shortfall);
+    measure_rate_bound(first, hold, name, bound, shortfall);
   endtask
 
   task automatic run_segments();
     string shortfall;
+    string short_segments;
     int unsigned lengths [4] = '{1, 2, 16, 0};
     longint unsigned latency;
     longint unsigned worst;
@@ -665,8 +698,18 @@
     segment_burst(4, 256, 16, 2, 1'b0, "instance_segs_64_prims_per_cycle", shortfall);
     segment_burst(8, 64, 1, 32, 1'b1, "draw_segs_8_prims_per_cycle", shortfall);
     segment_burst(8, 128, 1, 16, 1'b1, "draw_segs_16_prims_per_cycle", shortfall);
-    if (shortfall != "")
-      fail($sformatf("below 3.9 primitives a cycle:%s", shortfall));
+
+    // Two-primitive segments, every record stored before the output opens. The store gives one
+    // record a cycle, so these run at two primitives a cycle; the 256 records take every credit.
+    short_segments = "";
+    segment_burst_bound(2, 64, 1, 8, 1'b1, "segs_2_records_32_prims_per_cycle", 1.95, short_segments);
+    segment_burst_bound(2, 64, 16, 8, 1'b1, "segs_2_records_32_instances_16_prims_per_cycle", 1.95,
+                        short_segments);
+    segment_burst_bound(2, 32, 1, 16, 1'b1, "segs_2_records_16_prims_per_cycle", 1.95, short_segments);
+    segment_burst_bound(2, 16, 1, 32, 1'b1, "segs_2_records_8_prims_per_cycle", 1.95, short_segments);
+    if (shortfall != "" || short_segments != "")
+      fail($sformatf("below 3.9 primitives a cycle, or 1.95 with two-primitive segments:%s%s", shortfall,
+                     short_segments));
     check_registers();
   endtask
 
@@ -816,6 +859,129 @@
     check_registers();
   endtask
 
+  // A core reset that falls now and lasts the given number of clk cycles. Zero makes a 0.27 ns
+  // pulse, moved into the next half period of clk if it would hold an edge. A longer reset is
+  // moved off an edge too, so that its fall and rise never race a clk edge.
+  task automatic core_reset_now(input int unsigned cycles);
+    real phase;
+    real gap;
+    phase = $realtime - $floor($realtime / period_ns) * period_ns;
+    if (phase < period_ns - clk_high_ns)
+      gap = period_ns - clk_high_ns - phase;
+    else
+      gap = period_ns - phase;
+    if (cycles == 0 && gap < 0.33)
+      #(gap + 0.1);
+    else if (gap < 0.03)
+      #(gap + 0.06);
+    traffic_on = 1'b0;
+    rst_n = 1'b0;
+    if (cycles == 0)
+      #0.27;
+    else
+      #(cycles * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // The APB side answers core registers again from the third apb_pclk edge after the core leaves
+  // reset, which is the second clk edge after rst_n rises. One more edge is margin.
+  task automatic wait_core_back();
+    wait_cycles(2);
+    wait_apb_cycles(4);
+  endtask
+
+  // A write of 1 to address, met by a core reset offset ns after A1, the edge that ends its setup phase
+  task automatic write_met_by_reset(input logic [11:0] address, input int unsigned cycles, input real offset,
+                                    output bit error, output logic [31:0] rdata);
+    longint unsigned setups;
+    setups = apb_setups;
+    fork
+      apb_access(1'b1, address, 32'h1, rdata, error);
+      begin
+        wait (apb_setups != setups);
+        @(posedge apb_pclk);
+        #(offset);
+        core_reset_now(cycles);
+      end
+    join
+    wait_core_back();
+  endtask
+
+  // CONTROL writes and BIST starts on an idle block, each met by a core reset that starts from A1
+  // to A3 of its access: a pulse that holds no clk edge, or a reset of two or five clk cycles. The
+  // setup phase of every such access ends before the APB side can see the core back, so it must end
+  // with PSLVERR and zero data and leave CONTROL at 0 and the memory test idle once the core is back.
+  // A write that had landed ahead of the reset would be cleared by it, so those reads hold for every
+  // point whatever the access ended with.
+  task automatic reset_sweep();
+    int unsigned lengths [3] = '{0, 2, 5};
+    string targets [2] = '{"control", "bist"};
+    string kinds [3] = '{"pulse", "2_cycles", "5_cycles"};
+    int unsigned taken [2][3];
+    int unsigned taken_total;
+    int unsigned no_error [2];
+    int unsigned data_set;
+    logic [11:0] address;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    real offset;
+    bit error;
+    bit read_error;
+    bit hit;
+    int unsigned polls;
+    watchdog_cycles = cycle + 80000;
+    traffic_on = 1'b0;
+    data_set = 0;
+    taken_total = 0;
+    for (int target = 0; target < 2; target++) begin
+      no_error[target] = 0;
+      address = target == 0 ? REG_CONTROL : REG_BIST;
+      for (int kind = 0; kind < 3; kind++) begin
+        taken[target][kind] = 0;
+        for (int n = 0; n < 30; n++) begin
+          offset = 0.36 + real'(n) * 20.0 / 30.0;
+          write_met_by_reset(address, lengths[kind], offset, error, rdata);
+          hit = draw_ready !== 1'b1;
+          apb_access(1'b0, address, 32'h0, value, read_error);
+          if (read_error)
+            fail($sformatf("%s read after the core reset ended with PSLVERR", targets[target]));
+          hit = hit || (target == 0 ? value[0] : value[2:0] != 0);
+          taken[target][kind] += hit;
+          taken_total += hit;
+          no_error[target] += !error;
+          data_set += error && rdata != 0;
+          if (hit || !error || (error && rdata != 0))
+            $display("%s write met by a %0d-cycle core reset %0.2f ns after A1: PSLVERR %0d, data %08h, %s",
+                     targets[target], lengths[kind], offset, error, rdata,
+                     $sformatf("then reads %08h, draw_ready %b", value, draw_ready));
+
+          // a start that was taken runs its test, so a further reset clears it ahead of the next point
+          if (hit) begin
+            core_reset_now(5);
+            wait_core_back();
+            polls = 0;
+            do begin
+              apb_read(address, value);
+              polls++;
+              if (polls > 60)
+                fail($sformatf("%s still set after a further core reset: %08h", targets[target], value));
+            end while (target == 0 ? value[0] : value[1:0] != 0 || draw_ready !== 1'b1);
+          end
+        end
+      end
+    end
+    for (int target = 0; target < 2; target++) begin
+      for (int kind = 0; kind < 3; kind++)
+        $display("FIGURE reset_sweep_%s_%s_taken %0d", targets[target], kinds[kind], taken[target][kind]);
+      $display("FIGURE reset_sweep_%s_no_error %0d", targets[target], no_error[target]);
+    end
+    $display("FIGURE reset_sweep_data_set %0d", data_set);
+    if (taken_total + no_error[0] + no_error[1] + data_set != 0)
+      fail($sformatf("of 180 writes met by a core reset, %0d took effect, %0d ended without PSLVERR, %0d returned data",
+                     taken_total, no_error[0] + no_error[1], data_set));
+    start_session();
+  endtask
+
   task automatic run_resets();
     longint unsigned setups;
     logic [31:0] value;
@@ -905,6 +1071,7 @@
     status_cut_by_core_reset();
     reset_ports_busy(1'b0);
     reset_ports_busy(1'b1);
+    reset_sweep();
   endtask
 
   // memory test from APB: on an idle block, and while traffic arrives
