@@ -9,10 +9,10 @@ revised plan under the same rules. Every finding held, and the plan now
 carries each fix. DR-44 to DR-49 were found while the FULL_REPLAY change was
 made as a metal ECO on release 1.3, by trial runs and by reading the routed
 netlist; the bit is now in the RTL, and the ECO's own rows (DR-46 to DR-48)
-ran at commit ``b64c461``. DR-50 to DR-53 were found after release 1.3 by
-simulation at the ports and by reading the RTL. No reviewer outside that
-work read DR-44 to DR-53. The last column gives the run that covers each and its
-outcome on the design as it stands.
+ran at commit ``b64c461``. DR-50 to DR-53 were found after release 1.3, and
+DR-54 to DR-56 after release 1.6, by simulation at the ports and by reading
+the RTL. No reviewer outside that work read DR-44 to DR-56. The last column
+gives the run that covers each and its outcome on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,8 @@ outcome on the design as it stands.
      - medium
      - The core reset enters the APB domain through a synchronizer that
        asserts asynchronously, and after its reset the core acts on a
-       request only once it has seen it low.
+       request only once it has seen the APB side's view of the reset come
+       and go and the request low (DR-54).
      - Bench run ``resets`` (each reset alone in mid-traffic, a write
        during the core reset, an access in the first cycle after
        each): passes.
@@ -823,3 +824,24 @@ signoff SIGNOFF_FLAGS=--release``, each from a clean checkout, recorded in
        writes.
      - Bench run ``segments``: four instance cases and two draw cases, each
        at 3.9 a cycle or more (2.589 to 3.720 before the mend).
+   * - DR-54
+     - A write of 1 to ``CONTROL`` waits in ``PENDING`` when a pulse of
+       ``rst_n`` with no ``clk`` edge in it comes 0.36 ns after the
+       ``apb_pclk`` edge that entered ``PENDING``. The APB side's register
+       still holds the core running, so it raises ``req`` at the next edge,
+       while the core has already left its reset and armed, since ``req``
+       was low. The core serves the write, and the APB side, which has seen
+       the reset by then, ends the access with ``apb_pslverr``. ``CONTROL``
+       reads 1 afterwards. A start written to ``BIST`` does the same and
+       starts the memory test.
+     - high
+     - The APB side passes its registered view of the core reset to the
+       core through a ``crs_sync``. After a reset the core arms only once
+       it has seen that view high and low again, and ``req`` low. The
+       crossing list names the new synchronized register.
+     - Bench run ``resets``: 180 writes of ``CONTROL`` and starts written
+       to ``BIST``, met by a pulse with no ``clk`` edge or a reset of two
+       or five ``clk`` cycles at 30 points over the two ``apb_pclk``
+       cycles after the setup phase is taken. Each must end with
+       ``apb_pslverr`` and zero data and leave ``CONTROL`` at 0 and the
+       memory test idle. 60 took effect before the mend, none after.

@@ -222,9 +222,13 @@ through a four-phase request and acknowledge handshake: ``crs_apb`` raises
 ``req`` with address, write flag and data held; the core, after its own
 ``crs_sync``, performs the access and raises ``ack`` with read data and error
 held; ``crs_apb`` completes the access and drops ``req``; the core drops
-``ack``. After a core reset the core acts on ``req`` only once it has seen it
-low. ``crs_apb`` reads the core reset only through a register of its own,
-behind its ``crs_reset_sync``.
+``ack``. ``crs_apb`` reads the core reset only through a register of its
+own, ``core_in_reset``, behind its ``crs_reset_sync``, and passes that
+register to the core, which takes it through a ``crs_sync`` as well. After a
+core reset the core acts on ``req`` only once it has seen that register high
+and low again and has seen ``req`` low. A core reset can end before the APB
+side has taken it, and a request raised in that gap belongs to an access
+that the APB side ends with an error, so the core must not serve it.
 
 Wrappers
 --------

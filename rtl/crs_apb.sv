@@ -23,6 +23,7 @@ module crs_apb (
   output logic        apb_pslverr,
 
   output logic        req,
+  output logic        core_in_reset,
   output logic        req_write,
   output logic [3:0]  req_addr,
   output logic [3:0]  req_wdata,
@@ -46,7 +47,6 @@ module crs_apb (
   logic [3:0]  wdata_q;
   logic        ack_sync;
   logic        core_run_n;
-  logic        core_in_reset;
   logic        setup;
   logic        served;
   logic        start;
@@ -79,6 +79,7 @@ module crs_apb (
   // The synchronizer output asserts asynchronously to apb_pclk. It is
   // registered once here, and only this register is read below, so that an
   // edge that meets the assertion is resolved by one flop for every branch.
+  // The core arms its side of the handshake on the same register.
   always_ff @(posedge apb_pclk) begin
     core_in_reset <= !core_run_n;
   end

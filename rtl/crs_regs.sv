@@ -2,7 +2,8 @@
 // keeps the counters, the sticky error bits, CONTROL and the memory-test
 // control. A start holds the ports, waits four cycles for accepted transfers
 // to land, then runs the test if the block is idle and refuses it otherwise.
-// After a reset a request is served only once it has been seen low.
+// After a reset a request is served only once the APB side has seen the
+// reset and let it go, and the request has been seen low.
 module crs_regs #(
   parameter int WINDOW = 48
 ) (
@@ -10,6 +11,7 @@ module crs_regs #(
   input  logic        rst,
 
   input  logic        req,
+  input  logic        apb_in_reset,
   input  logic        req_write,
   input  logic [3:0]  req_addr,
   input  logic [3:0]  req_wdata,
@@ -54,6 +56,8 @@ module crs_regs #(
   } test_state_t;
 
   logic        req_sync;
+  logic        apb_reset_sync;
+  logic        reset_seen;
   logic        armed;
   logic        access;
   logic        write_access;
@@ -80,12 +84,27 @@ module crs_regs #(
     .q   (req_sync)
   );
 
-  // A request still high from before the reset may already have been
-  // answered with an error on the APB side, so it is never served.
+  crs_sync apb_reset_sync_stage (
+    .clk (clk),
+    .d   (apb_in_reset),
+    .q   (apb_reset_sync)
+  );
+
+  // The core can leave a short reset before the APB side has taken it, and a
+  // request raised in that gap is answered there with an error. We arm only
+  // after the APB side's view of this reset has come and gone, since from
+  // then on every request it raises belongs to an access it will complete.
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b0;
+    else if (apb_reset_sync)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       armed <= 1'b0;
-    else if (!req_sync)
+    else if (reset_seen && !apb_reset_sync && !req_sync)
       armed <= 1'b1;
   end
 

@@ -787,6 +787,7 @@ module kembs_crs #(
 
   // Registers
   logic        req;
+  logic        apb_in_reset;
   logic        req_write;
   logic [3:0]  req_addr;
   logic [3:0]  req_wdata;
@@ -800,6 +801,7 @@ module kembs_crs #(
     .clk            (clk),
     .rst            (rst),
     .req            (req),
+    .apb_in_reset   (apb_in_reset),
     .req_write      (req_write),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
@@ -837,6 +839,7 @@ module kembs_crs #(
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .req         (req),
+    .core_in_reset (apb_in_reset),
     .req_write   (req_write),
     .req_addr    (req_addr),
     .req_wdata   (req_wdata),

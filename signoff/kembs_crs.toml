@@ -77,8 +77,8 @@ reason = "the only writable fields are BIST bit 0 and ERROR bits 3 to 0"
 # crossings between apb_pclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb.req", "regs.ack"]
-reason = "APB request toggle into clk and its acknowledge back into apb_pclk, each through a crs_sync"
+from = ["apb.req", "regs.ack", "apb.core_in_reset"]
+reason = "APB request toggle into clk, its acknowledge back into apb_pclk, and the APB side's registered view of the core reset into clk, each through a crs_sync"
 
 [[crossing]]
 scheme = "qualified"
