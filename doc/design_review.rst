@@ -845,3 +845,21 @@ signoff SIGNOFF_FLAGS=--release``, each from a clean checkout, recorded in
        cycles after the setup phase is taken. Each must end with
        ``apb_pslverr`` and zero data and leave ``CONTROL`` at 0 and the
        memory test idle. 60 took effect before the mend, none after.
+   * - DR-55
+     - Strips and fans of 32 two-primitive records, all stored before the
+       output opens, run at 1.76 a cycle, and 16 instances of them at
+       1.78. A draw of more than eight records keeps records 3 and up in
+       five tail slots, and a slot went free only once lane 3 stood on its
+       last primitive. A beat spans two or more short records, so the slot
+       of a record that the beat passed stayed held and the next fetch
+       waited.
+     - medium
+     - A tail slot goes free once its record is bounded and lane 3 of a full
+       beat is at or past its last primitive, and the fetch may take that
+       slot in the cycle it goes free, since its read lands two cycles
+       later. The read of a draw's last record still waits a cycle, so that
+       the fetch cannot wrap ahead of the last instance.
+     - Bench run ``segments``: 32, 32 x 16 instances, 16 and 8
+       two-primitive records, each at 1.95 a cycle or more (1.759, 1.777,
+       1.816 and 2.040 before the mend; 2.056, 2.196, 2.048 and 2.065
+       after).

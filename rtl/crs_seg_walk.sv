@@ -143,6 +143,7 @@ module crs_seg_walk (
   logic       next_more;
   logic       next_open;
   logic [2:0] next_slot;
+  logic       reuse;
   logic       fetch_active;
   logic       fetch_next;
   logic       fetch;
@@ -160,7 +161,7 @@ module crs_seg_walk (
   assign next_more = (next_fetched < next_count) & (next_fetched < 9'(RECORDS));
   assign next_slot = first_slot + (sliding ? 3'd0 : active_count[2:0]) + next_fetched[2:0];
 
-  assign fetch_active = active & active_more & ~held[active_slot];
+  assign fetch_active = active & active_more & (~held[active_slot] | reuse);
   assign fetch_next   = ~fetch_active & next_valid & next_open & next_more & ~held[next_slot];
   assign fetch        = fetch_active | fetch_next;
   assign fetch_slot   = fetch_active ? active_slot : next_slot;
@@ -304,12 +305,14 @@ module crs_seg_walk (
   assign final_now = target_valid & (lookup_inst[target] == active_last);
 
   // Release. The oldest slot goes once no lane still needs it, either because
-  // the waiting lane has moved past it or because lane 3 has just taken its
-  // last primitive. The second frees the slot a cycle early, which the fetch
-  // five records on needs at four primitives a record. A sliding draw's tail
-  // goes round at every instance, and a lane back on the resident records
-  // releases the tail up to record 3. A whole draw releases only in its last
-  // instance, since any other instance needs every record again.
+  // the waiting lane has moved past it or because it is bounded and lane 3 is
+  // at or past its last primitive. In the second case every lane in the slot
+  // finds it in this cycle, and a beat over several short records frees each
+  // as soon as its bound lands, which the fetch five records on needs. A
+  // sliding draw's tail goes round at every instance, and a lane back on the
+  // resident records releases the tail up to record 3. A whole draw releases
+  // only in its last instance, since any other instance needs every record
+  // again.
 
   logic [8:0] oldest;
   logic [2:0] tail_oldest;
@@ -325,8 +328,15 @@ module crs_seg_walk (
   assign oldest_live = live[oldest_slot];
   assign oldest_done = target_valid & (in_head ? ~record_start[oldest_slot] : ~covers[oldest_slot]);
   assign lane_done   = lookup_full & bounded[oldest_slot] &
-                       (lookup_prim[3] == record_final[oldest_slot]);
+                       (lookup_prim[3] >= record_final[oldest_slot]);
   assign lane_final  = lookup_inst[3] == active_last;
+
+  // A read lands two cycles after it issues, so a tail slot that lane 3 has
+  // passed can take the next read in the cycle it is freed. The read of the
+  // last record waits for the slot to go, since an early one can wrap the
+  // fetch before the last instance reaches the tail.
+  assign reuse = active_tail & (fetched != active_count - 9'd1) & (tail_fetch == tail_oldest) &
+                 oldest_live & lane_done;
 
   assign evict = oldest_live & (sliding ? (lane_done | oldest_done)
                                         : ((lane_done & lane_final) | (final_now & oldest_done)));
