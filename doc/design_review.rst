@@ -79,8 +79,9 @@ gives the run that covers each and its outcome on the design as it stands.
        cycles for a pair of n survivors. With random survivors that gives
        3.91 a cycle at 50 percent, 3.82 at 25 and 3.58 at 10.
      - medium
-     - The compress works on a window over the current and next pair and
-       fills groups across pair and instance boundaries within a draw.
+     - The compress works on a window over the current and next pair,
+       topped up from the pair behind them (DR-56), and fills groups across
+       pair and instance boundaries within a draw.
      - Workload run: 3.979 primitives a cycle over a sustained phase
        at 10, 25 and 50% survivors.
    * - DR-07
@@ -863,3 +864,20 @@ signoff SIGNOFF_FLAGS=--release``, each from a clean checkout, recorded in
        two-primitive records, each at 1.95 a cycle or more (1.759, 1.777,
        1.816 and 2.040 before the mend; 2.056, 2.196, 2.048 and 2.065
        after).
+   * - DR-56
+     - 32 list draws of three word pairs holding 0, 3 and 9 survivors, all
+       queued before the output opens, run at 3.0 a cycle (beats of 3, 4, 4
+       and 1), and so do pairs of 1, 2, 9 and of 3, 0, 9. Pairs of 0, 0, 12
+       and 4 run at 3.24 with an empty cycle in each draw. Each beat came
+       from the current pair and the head pair alone, so two pairs with
+       fewer than four survivors between them made a short beat while the
+       draw's later pairs waited in the buffer.
+     - medium
+     - While the window holds fewer than four survivors and the draw goes
+       on into the pair behind the head, that pair tops the beat up through
+       a prefix of its own and then enters the current half less what the
+       beat took. While the output is held, a draw that goes on past the
+       window waits for its next pair instead of making a short beat.
+     - Bench run ``pairs``: the four patterns, each at 3.9 a cycle or more
+       (3.024, 2.977, 3.000 and 3.241 before the mend; 3.959, 3.918, 3.959
+       and 4.000 after).

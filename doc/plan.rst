@@ -176,7 +176,7 @@ Units
      - 579
    * - ``crs_compress``
      - up to four surviving primitives a cycle from a window over the
-       current and next pair
+       current and next pair, topped up from the pair behind them
      - 4,000
      - 978
    * - ``crs_expand``, ``crs_expand_lane`` (4)

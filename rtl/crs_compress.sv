@@ -3,14 +3,18 @@
 // the head of the pair buffer. Saturating nibble counts and a prefix over the
 // 64 nibbles clear the first four survivors, and the window moves on by one
 // pair whenever the current pair is used up, so a zero pair passes in one
-// cycle. The survivors taken are registered with their chunk ranks, and the
-// second stage finds each lane's position and decodes it. Whenever a cycle
-// uses up the whole window, the pair behind the head goes whole into the
-// current half (the next draw's first pair at a draw's end, or the draw's
-// next pair), and while the stage is stalled the head pair fills an empty
-// current half, so no beat sees one pair while a second one waits. The draw's
-// count of non-zero words tells, as soon as its final non-zero word is in the
-// window, which group holds the draw's last primitive.
+// cycle. When the window holds fewer than four survivors and the draw goes on
+// into the pair behind the head, that pair tops the group up through a prefix
+// of its own, so sparse and zero pairs never make a group short while later
+// pairs of the draw wait. The survivors taken are registered with their chunk
+// ranks, and the second stage finds each lane's position and decodes it.
+// Whenever a cycle uses up the whole window, the pair behind the head goes
+// into the current half, less what the group took of it (the next draw's
+// first pair at a draw's end, or the draw's next pair). While the stage is
+// stalled the head pair fills an empty current half, and a draw that goes on
+// past the window waits for its next pair. The draw's count of non-zero words
+// tells, as soon as its final non-zero word is in the window, which group
+// holds the draw's last primitive.
 module crs_compress (
   input  logic               clk,
   input  logic               rst,
@@ -88,6 +92,10 @@ module crs_compress (
     sum[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
     sum[4] = a[4] | b[4] | (a[3] & b[0]) | (a[2] & b[1]) | (a[1] & b[2]) | (a[0] & b[3]);
     return sum;
+  endfunction
+
+  function automatic logic reaches_five(input logic [4:0] a, input logic [4:0] b);
+    return a[4] | b[4] | (a[3] & b[0]) | (a[2] & b[1]) | (a[1] & b[2]) | (a[0] & b[3]);
   endfunction
 
   function automatic logic [3:0] nibble_count(input logic [3:0] n);
@@ -231,10 +239,71 @@ module crs_compress (
                    (low_total[0] & high_total[3]);
   end
 
+  // Pair behind the head
+
+  logic             behind_in;
+  logic [31:0][3:0] behind_upto;
+  logic [127:0]     behind_taken;
+  logic [127:0]     behind_rest;
+  logic [4:0]       behind_total;
+  logic [3:0]       lanes;
+  logic [4:0]       window_count;
+  logic             window_more;
+
+  // The pair behind joins the group only while the draw goes on into it. Its
+  // prefix runs beside the window's and meets the window's count only at the
+  // end, so it takes what the window leaves of the four lanes.
+  assign behind_in = take_head & ~pair_last & behind_valid;
+
+  always_comb begin
+    logic [31:0][3:0] work;
+    logic [31:0][3:0] next;
+    logic [31:0][4:0] tree;
+    for (int n = 0; n < 32; n++)
+      work[n] = nibble_count(behind_bits[4 * n +: 4]);
+    for (int n = 0; n < 32; n++)
+      tree[n] = {1'b0, work[n]};
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int n = 0; n < width; n++)
+        tree[n] = wide_add(tree[2 * n], tree[2 * n + 1]);
+    end
+    behind_total = behind_in ? tree[0] : 5'd0;
+    for (int level = 0; level < 5; level++) begin
+      for (int n = 0; n < 32; n++) begin
+        if (((n >> level) & 1) == 1)
+          next[n] = count_add(work[((n >> (level + 1)) << (level + 1)) + (1 << level) - 1], work[n]);
+        else
+          next[n] = work[n];
+      end
+      work = next;
+    end
+    for (int n = 0; n < 32; n++)
+      behind_upto[n] = count_add(upto[63], work[n] & {4{behind_in}});
+  end
+
+  always_comb begin
+    for (int n = 0; n < 32; n++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [3:0] partial;
+        logic [3:0] ahead;
+        partial = 4'd0;
+        for (int c = 0; c < b; c++)
+          partial = count_add(partial, {3'd0, behind_bits[4 * n + c]});
+        ahead = (n == 0) ? upto[63] : behind_upto[(n == 0) ? 0 : n - 1];
+        behind_taken[4 * n + b] = behind_in & behind_bits[4 * n + b] & ~reaches_four(ahead, partial);
+      end
+    end
+  end
+
+  assign behind_rest = behind_bits & ~behind_taken;
+  assign lanes       = behind_upto[31];
+  assign window_count = wide_add(low_total, high_total);
+  assign window_more  = reaches_five(window_count, behind_total);
+
   // Survivors taken this cycle, and the survivor count ahead of each 16-bit chunk
 
   logic [255:0]     taken;
-  logic [15:0][3:0] chunk_prior;
+  logic [23:0][3:0] chunk_prior;
 
   // Head bits taken without take_head are never picked, because the chunk
   // counts ahead of them do not rise.
@@ -244,6 +313,9 @@ module crs_compress (
     chunk_prior[0] = 4'd0;
     for (int c = 1; c < 16; c++)
       chunk_prior[c] = upto[4 * c - 1];
+    chunk_prior[16] = upto[63];
+    for (int c = 17; c < 24; c++)
+      chunk_prior[c] = behind_upto[4 * (c - 16) - 1];
   end
 
   // Window move and draw end
@@ -263,8 +335,9 @@ module crs_compress (
 
   assign advance   = ~current_valid | ~low_total[4];
   assign draw_end  = advance & ~window_many &
-                     ((current_valid & current_last) | (take_head & pair_last));
-  assign group_has = upto[63][0];
+                     ((current_valid & current_last) | (take_head & pair_last) |
+                      (behind_in & behind_last & ~window_more));
+  assign group_has = lanes[0];
 
   // Next draw's first pair, from the head when the draw ends in the current
   // pair. When the whole window goes in one cycle with the head taken, the
@@ -296,6 +369,7 @@ module crs_compress (
   // stage enables.
   logic stall_fill;
   logic stall_start;
+  logic stall_wait;
   logic output_held_q;
 
   always_ff @(posedge clk) begin
@@ -314,7 +388,8 @@ module crs_compress (
   assign left_now         = start_draw ? info_nonzero_words : left;
   assign last_sent_before = start_draw ? 1'b0 : last_sent;
   assign head_nonzero     = 2'(|pair_bits[63:0]) + 2'(|pair_bits[127:64]);
-  assign rest_in_window   = take_head ? (left_now == 13'(head_nonzero)) : (left_now == 13'd0);
+  assign rest_in_window   = behind_in ? (left_now == 13'(pair_nonzero)) :
+                            take_head ? (left_now == 13'(head_nonzero)) : (left_now == 13'd0);
 
   // Both values of left are made from flops and the late window_many picks
   // one at the flops, because left ends the longest path of the block.
@@ -330,7 +405,7 @@ module crs_compress (
 
   // A draw that ends without its count reached still sends a last flag, on a
   // token without lanes if it must, so that its end is never lost.
-  assign group_last_now = draw_end | (rest_in_window & ~window_many);
+  assign group_last_now = draw_end | (rest_in_window & ~window_more);
   assign group_token    = draw_end & ~group_has & ~last_sent_before;
   assign group_load     = (group_has | draw_end) & ~last_sent_before;
 
@@ -339,10 +414,10 @@ module crs_compress (
   logic              group_valid;
   logic              group_last;
   logic [3:0]        group_lanes;
-  logic [255:0]      group_taken;
-  logic [15:0][3:0]  group_prior;
-  logic [3:0][15:0]  group_inst_q;
-  logic [3:0][11:0]  group_word_q;
+  logic [383:0]      group_taken;
+  logic [23:0][3:0]  group_prior;
+  logic [5:0][15:0]  group_inst_q;
+  logic [5:0][11:0]  group_word_q;
   logic [2:0]        group_shift;
   logic [1:0]        group_topology;
   logic              group_replay;
@@ -351,9 +426,15 @@ module crs_compress (
   logic [31:0]       group_index_base;
   logic [11:0]       group_draw_id;
 
+  // Stall wait. While the beat register or the block output is held, a draw
+  // that goes on past the window waits for its next pair to land, because a
+  // short group made now would leave no sooner.
+  assign stall_wait = (~decode_ready | output_held_q) & current_valid & ~current_last &
+                      (~pair_valid | (~pair_last & ~behind_valid));
+
   // A group can leave in a stall fill cycle, because the fill looks at the
   // output as well as at the beat register.
-  assign stage_enable = (~group_valid | decode_ready) & ~stall_fill;
+  assign stage_enable = (~group_valid | decode_ready) & ~stall_fill & ~stall_wait;
 
   assign pair_pop   = (stage_enable & advance & pair_valid) | stall_fill;
   assign behind_pop = behind_load;
@@ -386,13 +467,14 @@ module crs_compress (
 
   // The window is used up whenever a pair is ORed in, so the late remainder
   // stays on a short path to the flops. In a stall fill the head remainder
-  // is part of the head pair, and the entry behind is not taken.
+  // is part of the head pair, and the entry behind is not taken. The entry
+  // behind comes in less the survivors that the group took of it.
   logic [127:0] current_next;
 
   assign current_next = ({128{~advance}} & remain[127:0]) |
                         ({128{advance & take_head}} & remain[255:128]) |
                         ({128{next_from_head | stall_fill}} & pair_bits) |
-                        ({128{behind_load}} & behind_bits);
+                        ({128{behind_load}} & behind_rest);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -434,11 +516,11 @@ module crs_compress (
   always_ff @(posedge clk) begin
     if (stage_enable) begin
       group_last       <= group_last_now;
-      group_lanes      <= group_token ? 4'd0 : upto[63];
-      group_taken      <= taken;
+      group_lanes      <= group_token ? 4'd0 : lanes;
+      group_taken      <= {behind_taken, taken};
       group_prior      <= chunk_prior;
-      group_inst_q     <= {pair_inst1, pair_inst0, current_inst1, current_inst0};
-      group_word_q     <= {pair_word1, pair_word0, current_word1, current_word0};
+      group_inst_q     <= {behind_inst1, behind_inst0, pair_inst1, pair_inst0, current_inst1, current_inst0};
+      group_word_q     <= {behind_word1, behind_word0, pair_word1, pair_word0, current_word1, current_word0};
       group_shift      <= start_draw ? info_shift      : draw_shift;
       group_topology   <= start_draw ? info_topology   : draw_topology;
       group_replay     <= start_draw ? info_replay     : draw_replay;
@@ -478,25 +560,25 @@ module crs_compress (
     return position;
   endfunction
 
-  logic [3:0][7:0] lane_position;
+  logic [3:0][8:0] lane_position;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [15:0] bits;
       logic [1:0]  rank;
-      logic [3:0]  chunk;
+      logic [4:0]  chunk;
       bits  = 16'd0;
       rank  = 2'd0;
-      chunk = 4'd0;
-      for (int c = 0; c < 16; c++) begin
+      chunk = 5'd0;
+      for (int c = 0; c < 24; c++) begin
         logic [3:0] after;
         logic [1:0] prior_count;
-        after = (c == 15) ? group_lanes : group_prior[(c == 15) ? 15 : c + 1];
+        after = (c == 23) ? group_lanes : group_prior[(c == 23) ? 23 : c + 1];
         prior_count = 2'(group_prior[c][0]) + 2'(group_prior[c][1]) + 2'(group_prior[c][2]);
         if (~group_prior[c][k] & after[k]) begin
           bits  = bits | group_taken[16 * c +: 16];
           rank  = rank | 2'(2'(k) - prior_count);
-          chunk = chunk | 4'(c);
+          chunk = chunk | 5'(c);
         end
       end
       lane_position[k] = {chunk, chunk_pick(bits, rank)};
@@ -510,14 +592,19 @@ module crs_compress (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [1:0]  word;
+      logic [2:0]  word;
       logic [5:0]  bit_index;
       logic [5:0]  low_mask;
-      word        = lane_position[k][7:6];
+      logic [15:0] word_inst;
+      logic [11:0] word_base;
+      word        = lane_position[k][8:6];
       bit_index   = lane_position[k][5:0];
       low_mask    = 6'(7'(1 << group_shift) - 7'd1);
-      decode_inst[k] = group_inst_q[word] | 16'(bit_index >> group_shift);
-      decode_prim[k] = {group_word_q[word], bit_index & low_mask};
+      // words 6 and 7 never occur
+      word_inst   = word[2] ? group_inst_q[{2'b10, word[0]}] : group_inst_q[word[1:0]];
+      word_base   = word[2] ? group_word_q[{2'b10, word[0]}] : group_word_q[word[1:0]];
+      decode_inst[k] = word_inst | 16'(bit_index >> group_shift);
+      decode_prim[k] = {word_base, bit_index & low_mask};
     end
   end
 
