@@ -5,6 +5,7 @@ module bist_tb;
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic        req = 1'b0;
+  logic        apb_in_reset = 1'b1;
   logic        req_write = 1'b0;
   logic [3:0]  req_addr = 4'd0;
   logic [3:0]  req_wdata = 4'd0;
@@ -129,6 +130,7 @@ module bist_tb;
     .clk            (clk),
     .rst            (rst),
     .req            (req),
+    .apb_in_reset   (apb_in_reset),
     .req_write      (req_write),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
@@ -193,6 +195,10 @@ module bist_tb;
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
+    repeat (4) @(posedge clk);
+
+    // the APB side lets the core reset go later, and the core arms only then
+    apb_in_reset <= 1'b0;
     repeat (4) @(posedge clk);
 
     // Start and wait for the end
