@@ -12,28 +12,45 @@ kembs_crs,bench_instance_segs_64_prims_per_cycle,3.998
 kembs_crs,bench_instance_segs_9_prims_per_cycle,3.976
 kembs_crs,bench_latency_cycles,13
 kembs_crs,bench_pair_prims_per_cycle,4
+kembs_crs,bench_pairs_0_0_12_4_prims_per_cycle,4
+kembs_crs,bench_pairs_0_3_9_prims_per_cycle,3.959
 kembs_crs,bench_pairs_0_8_prims_per_cycle,4
+kembs_crs,bench_pairs_1_2_9_prims_per_cycle,3.918
 kembs_crs,bench_pairs_1_7_prims_per_cycle,3.938
 kembs_crs,bench_pairs_2_6_2_6_prims_per_cycle,3.969
 kembs_crs,bench_pairs_2_6_64_words_prims_per_cycle,3.996
 kembs_crs,bench_pairs_2_6_prims_per_cycle,3.938
+kembs_crs,bench_pairs_3_0_9_prims_per_cycle,3.959
 kembs_crs,bench_pairs_3_5_prims_per_cycle,3.938
 kembs_crs,bench_pairs_6_2_prims_per_cycle,4
 kembs_crs,bench_prims_per_cycle,3.979
+kembs_crs,bench_reset_sweep_bist_2_cycles_taken,0
+kembs_crs,bench_reset_sweep_bist_5_cycles_taken,0
+kembs_crs,bench_reset_sweep_bist_no_error,0
+kembs_crs,bench_reset_sweep_bist_pulse_taken,0
+kembs_crs,bench_reset_sweep_control_2_cycles_taken,0
+kembs_crs,bench_reset_sweep_control_5_cycles_taken,0
+kembs_crs,bench_reset_sweep_control_no_error,0
+kembs_crs,bench_reset_sweep_control_pulse_taken,0
+kembs_crs,bench_reset_sweep_data_set,0
+kembs_crs,bench_segs_2_records_16_prims_per_cycle,2.048
+kembs_crs,bench_segs_2_records_32_instances_16_prims_per_cycle,2.196
+kembs_crs,bench_segs_2_records_32_prims_per_cycle,2.056
+kembs_crs,bench_segs_2_records_8_prims_per_cycle,2.065
 kembs_crs,bench_small_draw_cycles,1.97
-kembs_crs,cell_area_um2,10166.1
+kembs_crs,cell_area_um2,10510.3
 kembs_crs,core_area_um2,41575.7
 kembs_crs,die_area_um2,42514.7
-kembs_crs,excepted_endpoints,622
+kembs_crs,excepted_endpoints,628
 kembs_crs,exceptions,12
-kembs_crs,hold_slack_ns,0.0096
+kembs_crs,hold_slack_ns,0.008288
 kembs_crs,max_delays_ns,11.111
 kembs_crs,period_ns,1.111
-kembs_crs,power_mw,127.374
-kembs_crs,setup_slack_ns,0.031733
-kembs_crs,synth_cells,49752
-kembs_crs,timed_endpoints,143449
-kembs_crs,wire_length_um,563074
+kembs_crs,power_mw,127.972
+kembs_crs,setup_slack_ns,0.055818
+kembs_crs,synth_cells,52206
+kembs_crs,timed_endpoints,145575
+kembs_crs,wire_length_um,580938
 kembs_crs_eco,bench_bist_cycles,2570
 kembs_crs_eco,bench_culled_prims_per_cycle,128
 kembs_crs_eco,bench_cycles,3995
