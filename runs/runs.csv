@@ -44,3 +44,6 @@ signoff_1_5,ca398f2,make signoff from a clean checkout: SIGNOFF OPEN (30 groups 
 clock_gate_sizes,a08f0f9,detailed route and GDS and views (flow timing),22.6,0,10.6,3 tracks on 3 gcell edges,0,59107,55.34,23009
 record_1_6,072ddc8,make signoff --record from a clean checkout: SIGNOFF PASS (29 groups pass; lock not applicable outside the working checkout's folder); 12 own checks pass,22.6,0,10.6,3 tracks on 3 gcell edges,0,59107,55.34,23009
 release_1_6,d288b0e,make signoff --release from a clean checkout: SIGNOFF PASS at the release bars (31 groups pass; record 37 of 37; faults 13 of 13); 12 own checks pass,22.6,0,10.6,3 tracks on 3 gcell edges,0,59107,55.34,23009
+three_repairs,3547141,detailed route and GDS and views (flow timing),43.1,0,11.1,15 tracks on 15 gcell edges,0,61518,56.17,23354
+record_1_7,5854216,make signoff --record from a clean checkout: SIGNOFF PASS (30 groups pass); 12 own checks pass,43.1,0,11.1,15 tracks on 15 gcell edges,0,61518,56.17,23354
+release_1_7,b86ff5f,make signoff --release from a clean checkout: SIGNOFF PASS at the release bars (31 groups pass; record 54 of 54; faults 13 of 13); 12 own checks pass,43.1,0,11.1,15 tracks on 15 gcell edges,0,61518,56.17,23354
