@@ -687,8 +687,9 @@ that they replace, so the cell area fell little while the count fell by
 about eight registers. The flow now bars the double-clocked sizes, so the
 gates come out as ``ICGx2`` to ``ICGx5`` (0.28 to 0.32 um\ :sup:`2`); with
 ``FULL_REPLAY`` and the four repairs of DR-50 to DR-53 in the RTL, the
-layout fills 55.34 percent (run ``record_1_6``), where it filled 57.35
-with the large gates.
+layout filled 55.34 percent (run ``record_1_6``), where it filled 57.35
+with the large gates. The three repairs of DR-54 to DR-56, the compress's
+third pair above all, bring it to 56.17 percent (run ``record_1_7``).
 
 Macro rows
 ~~~~~~~~~~

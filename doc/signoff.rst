@@ -1,12 +1,12 @@
 Statement of what was run
 =========================
 
-This is what was run to sign off Kembs-CRS as it stands, release 1.6, with
-``FULL_REPLAY`` and the four repairs in the RTL (DR-50 to DR-53) and the
+This is what was run to sign off Kembs-CRS as it stands, release 1.7, with
+``FULL_REPLAY`` and the seven repairs in the RTL (DR-50 to DR-56) and the
 flow's bar on the double-clocked clock gate sizes, on which netlist or
 layout, and with what result. Two runs were made, each one command on a
-clean clone with an empty ``build/``. The first, ``record_1_6``, on commit
-``072ddc8``::
+clean clone beside the working checkout, with an empty ``build/``. The
+first, ``record_1_7``, on commit ``5854216``::
 
    make signoff SIGNOFF_FLAGS=--record THREADS=4
 
@@ -15,49 +15,48 @@ installed sign-off command once in full::
 
    signoff run signoff/kembs_crs.toml -j 4 --out build/signoff/release --record
 
-and ran the project's own checks beside it. It ran in a clone outside the
-working checkout's folder, where the command found no locked limits, so
-its lock group had nothing to compare (N/A). Its figures were then
-committed to ``runs/signoff.csv``. The second, ``release_1_6``, on commit
-``d288b0e``, whose only change against ``072ddc8`` is the recorded
-figures, ran in a clone beside the working checkout::
+and ran the project's own checks beside it. Its figures were then
+committed to ``runs/signoff.csv``. The second, ``release_1_7``, on commit
+``b86ff5f``, whose changes against ``5854216`` are the recorded figures and
+two notes (memory test, surviving mutants), ran::
 
    make signoff SIGNOFF_FLAGS=--release THREADS=4
 
 the same layout, the whole sign-off at the release bars, which compares
 every figure with ``runs/signoff.csv``, plants the fault kept for a
 release and leaves nothing open, and every own check again. Both runs are
-recorded in ``runs/record_1_6.rst``. The sign-off command's verdict is the
+recorded in ``runs/record_1_7.rst``. The sign-off command's verdict is the
 only sign-off; the own checks cover targets that it does not measure.
 
-The verdict of ``release_1_6`` was SIGNOFF PASS: 31 groups passed, three
+The verdict of ``release_1_7`` was SIGNOFF PASS: 31 groups passed, three
 had nothing to judge (frozen, antenna, levels), the locked limits agreed
 with the configuration's copy, every recorded figure compared equal, and
 the faults group caught all 13 planted defects, the memory-lead fault kept
-for a release among them. All 12 own checks passed (3,271 s in all, the
-sign-off command 2,735 s). ``record_1_6`` gave SIGNOFF PASS too, with the
-lock and record groups not applicable and 12 of 12 faults, and the same own
-check results (3,629 s). The final DEF of both runs is the same file, and
-so are their figures, the simulator's time aside. Release 1.6 is commit
-``d288b0e``; the repository keeps no tags.
+for a release among them. All 12 own checks passed (3,483 s in all, the
+sign-off command 2,937 s). ``record_1_7`` gave SIGNOFF PASS too, with the
+record group not applicable and 12 of 12 faults, and the same own check
+results (3,414 s). The final DEF of both runs is the same file, and so are
+their figures, the simulator's time aside. Release 1.7 is commit
+``b86ff5f``; the repository keeps no tags.
 
-The layout before this one, of the same RTL with every clock gate at the
-double-clocked size, was run as ``record_1_5`` and ``signoff_1_5``
-(``runs/record_1_5.rst``) and ended SIGNOFF OPEN on the own utilization
-bar (57.35% against 56.5%). Release 1.3 (commit ``9910ce6``) was the last
-release before this one signed off at the release bars, by runs
-``record_1_3`` and ``release_1_3`` (``runs/release_1_3.rst``); releases
-1.2, 1.1 and 1.0 by ``record_1_2`` and ``release_1_2``, ``record_1_1`` and
-``release_1_1``, and ``closure_2`` and ``release_1_0``. Release 1.4, the
-``FULL_REPLAY`` metal ECO on release 1.3, was recorded by ``record_1_4`` at
-commit ``d51193b`` and never run at the release bars
-(``runs/release_1_4.rst``).
+Release 1.6 (commit ``d288b0e``), the RTL before the three repairs of
+DR-54 to DR-56, was signed off at the release bars by runs ``record_1_6``
+and ``release_1_6`` (``runs/record_1_6.rst``). The layout before that one,
+with every clock gate at the double-clocked size, was run as
+``record_1_5`` and ``signoff_1_5`` (``runs/record_1_5.rst``) and ended
+SIGNOFF OPEN on the own utilization bar. Release 1.3 (commit ``9910ce6``)
+was signed off by runs ``record_1_3`` and ``release_1_3``
+(``runs/release_1_3.rst``); releases 1.2, 1.1 and 1.0 by ``record_1_2``
+and ``release_1_2``, ``record_1_1`` and ``release_1_1``, and ``closure_2``
+and ``release_1_0``. Release 1.4, the ``FULL_REPLAY`` metal ECO on release
+1.3, was recorded by ``record_1_4`` at commit ``d51193b`` and never run at
+the release bars (``runs/release_1_4.rst``).
 
 Sign-off groups
 ---------------
 
 The items of each group are listed in ``build/signoff/release/report.json``
-of each run. The table gives ``release_1_6``; ``record_1_6`` had the same
+of each run. The table gives ``release_1_7``; ``record_1_7`` had the same
 counts except where its column says otherwise. The modes are func, bist,
 shift and capture, and the corners SS, TT and FF.
 
@@ -73,13 +72,13 @@ shift and capture, and the corners SS, TT and FF.
      - the configuration freezes nothing
    * - lock
      - PASS
-     - 2 of 2 items passed (the limits agree with the locked copy; ``record_1_6``: N/A, no locked copy beside its clone)
+     - 2 of 2 items passed (the limits agree with the locked copy)
    * - rebuilt
      - PASS
      - 10 of 10 items passed (the LEF and nine timing models)
    * - size
      - PASS
-     - 2 of 2 items passed (49,679 cells, buffers and ties aside)
+     - 2 of 2 items passed (52,116 cells, buffers and ties aside)
    * - structure
      - PASS
      - 7 of 7 items passed
@@ -91,7 +90,7 @@ shift and capture, and the corners SS, TT and FF.
      - 14 of 14 items passed
    * - crossings
      - PASS
-     - 13 of 13 items passed, the narrowed entry of the core reset among them
+     - 13 of 13 items passed; the entry of the APB request and acknowledge also covers the APB side's view of the core reset into ``clk``
    * - lvs
      - PASS
      - 7 of 7 items passed
@@ -106,16 +105,16 @@ shift and capture, and the corners SS, TT and FF.
      - 6 of 6 items passed
    * - power
      - PASS
-     - 4 of 4 items passed (127.4 mW at TT, workload run)
+     - 4 of 4 items passed (128.0 mW at TT, workload run)
    * - coverage
      - PASS
-     - 3 of 3 items passed (lines 98.98%, branches 97.63%)
+     - 3 of 3 items passed (lines 99.01%, branches 97.69%)
    * - bench
      - PASS
      - 16 of 16 items passed
    * - ir
      - PASS
-     - 2 of 2 items passed (VDD 1.88%, VSS 2.63%)
+     - 2 of 2 items passed (VDD 1.89%, VSS 2.27%)
    * - macros
      - PASS
      - 15 of 15 items passed
@@ -127,7 +126,7 @@ shift and capture, and the corners SS, TT and FF.
      - 25 of 25 items passed
    * - slack
      - PASS
-     - 96 of 96 items passed (setup +31.7 ps at SS, hold +9.6 ps at FF)
+     - 96 of 96 items passed (setup +55.8 ps at SS, hold +8.3 ps at FF)
    * - corners
      - PASS
      - 17 of 17 items passed
@@ -166,16 +165,16 @@ shift and capture, and the corners SS, TT and FF.
      - 3 of 3 items passed
    * - faults
      - PASS
-     - 13 of 13 items passed, the memory-lead fault kept for a release among them (``record_1_6``: 12 of 12, without it)
+     - 13 of 13 items passed, the memory-lead fault kept for a release among them (``record_1_7``: 12 of 12, without it)
    * - record
      - PASS
-     - 37 of 37 items passed: the figures equal ``runs/signoff.csv`` (``record_1_6``: N/A, 35 figures written, not compared)
+     - 54 of 54 items passed: the figures equal ``runs/signoff.csv`` (``record_1_7``: N/A, 52 figures written, not compared)
 
 Own checks
 ----------
 
 These ran in both runs, each on the files of its own build, with the same
-results; the figures below are those of ``release_1_6``.
+results; the figures below are those of ``release_1_7``.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +186,7 @@ results; the figures below are those of ``release_1_6``.
      - ran on
    * - scan shift and capture
      - ``make scan-shift``
-     - 16 chains of 880 and 881 flops shift as described; 224 ``clk`` and
+     - 16 chains of 894 and 895 flops shift as described; 224 ``clk`` and
        32 ``apb_pclk`` captures with every macro output unknown leave no
        unknown bit
      - routed netlist, kit cell models without delays
@@ -207,17 +206,17 @@ results; the figures below are those of ``release_1_6``.
      - routed netlist, through the APB port of the whole block
    * - memory clock leads
      - ``make memory-leads``
-     - 20 leads from 65.7 to 76.3 ps at SS, inside 60 to 80, and 32.0 to
-       39.1 ps at FF; hold at the 1,414 macro inputs at FF +11.2 ps, at
-       least 5, with 178 hold buffers on 89 pins
+     - 20 leads from 65.9 to 74.3 ps at SS, inside 60 to 80, and 29.2 to
+       36.1 ps at FF; hold at the 1,414 macro inputs at FF +10.6 ps, at
+       least 5, with 228 hold buffers on 118 pins
      - final netlist and the flow's extraction, open timer, one corner a
        session
    * - scan enable tree
      - ``make scan-enable``
-     - capture mode at SS and FF: all 15,892 enable pins timed (14,089
-       flops, 1,803 clock gates), setup +5,444.1 ps, hold +50.5 ps at SS
-       and +33.5 ps at FF, tree delay 126.3 to 350.1 ps and slew 154.8 ps
-       at SS
+     - capture mode at SS and FF: all 16,142 enable pins timed (14,308
+       flops, 1,834 clock gates), setup +5,429.9 ps, hold +89.3 ps at SS
+       and +57.4 ps at FF, tree delay 92.5 to 395.2 ps on the setup paths
+       and slew 171.9 ps at SS
      - final netlist and the flow's extraction, open timer
    * - reference model against the bench's mirror
      - ``make model-compare``
@@ -233,17 +232,17 @@ results; the figures below are those of ``release_1_6``.
      - ``scripts/check_floorplan.py``
      - pass: macros, keep-outs, pin sides, layers, 16 chains within 10%;
        615 spare cells in 41 groups, each spare on its master, fixed place,
-       tie and open output, reach 23.7 um in the control zone and 37.0 um
+       tie and open output, reach 23.8 um in the control zone and 37.0 um
        elsewhere, 82 of 82 spare flops clocked from ``clk`` and on a chain
      - final DEF
    * - Vt mix
      - ``scripts/vt_mix.py``
-     - SLVT 15.1% of 59,107 cells
+     - SLVT 15.2% of 61,518 cells
      - final DEF
    * - utilization
      - ``scripts/utilization.py``
      - pass: the rows span the frozen core, 288.36 x 144.18 um, and
-       utilization is 55.34%, within the 56.5% that the check allows
+       utilization is 56.17%, within the 56.5% that the check allows
      - final DEF
 
 The unit bench of the APB side's view of a core reset
@@ -257,13 +256,13 @@ Not run, and estimates
   derates the macros by 10%, and their power is the specification's 3 mW
   each.
 - DRC ran the flow's KLayout deck on 90 of the die's 450 windows
-  (the command draws a sample of them); 56,186 markers lie in rules that stock
+  (the command draws a sample of them); 58,120 markers lie in 16 rules that stock
   blocks break too and are not judged. The macros are black boxes taken as
   their LEF pins.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted.
 - Equivalence compares with scan enable and test mode low, without the scan
-  outputs; 29 of 44,110 compare points of the register check rest on 20,000
+  outputs; 51 of 44,770 compare points of the register check rest on 20,000
   random cycles, not a proof.
 - Power comes from the bench's workload activity without cell delays, so
   glitch power is left out.
