@@ -470,7 +470,9 @@ Registers
 The APB side registers its inputs, so every access has wait states. An
 access that the APB side answers itself (``ID``, an unmapped address, or a
 core register during a core reset) completes with one wait state, with
-``apb_pready`` high in the second cycle of its access phase. Every other
+``apb_pready`` high in the second cycle of its access phase, or with two
+when its setup phase lies in the first ``apb_pclk`` cycle after
+``apb_presetn`` rises. Every other
 register lives in the core domain and is reached through a request and
 acknowledge handshake, and an access to it completes with five or six wait
 states with ``clk`` at 900 MHz, depending on the phase between the clocks.
