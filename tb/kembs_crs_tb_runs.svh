@@ -354,7 +354,7 @@
   endtask
 
   // WINDOW list draws of 64 primitives with pairs word pairs each, pair j holding counts[j] survivors
-  task automatic pair_pattern_burst(input int unsigned pairs, input int unsigned counts [4], input string name,
+  task automatic pair_pattern_burst(input int unsigned pairs, input int unsigned counts [5], input string name,
                                     inout string shortfall);
     int unsigned d;
     int unsigned first;
@@ -455,10 +455,18 @@
     pair_burst(64, '{2, 6}, "pairs_2_6_64_words_prims_per_cycle", shortfall);
 
     // sparse pairs ahead of a dense one, whole beats of four in each draw
-    pair_pattern_burst(3, '{0, 3, 9, 0}, "pairs_0_3_9_prims_per_cycle", shortfall);
-    pair_pattern_burst(3, '{1, 2, 9, 0}, "pairs_1_2_9_prims_per_cycle", shortfall);
-    pair_pattern_burst(3, '{3, 0, 9, 0}, "pairs_3_0_9_prims_per_cycle", shortfall);
-    pair_pattern_burst(4, '{0, 0, 12, 4}, "pairs_0_0_12_4_prims_per_cycle", shortfall);
+    pair_pattern_burst(3, '{0, 3, 9, 0, 0}, "pairs_0_3_9_prims_per_cycle", shortfall);
+    pair_pattern_burst(3, '{1, 2, 9, 0, 0}, "pairs_1_2_9_prims_per_cycle", shortfall);
+    pair_pattern_burst(3, '{3, 0, 9, 0, 0}, "pairs_3_0_9_prims_per_cycle", shortfall);
+    pair_pattern_burst(4, '{0, 0, 12, 4, 0}, "pairs_0_0_12_4_prims_per_cycle", shortfall);
+
+    // Three sparse or empty pairs ahead of a dense one. A beat may need survivors from four
+    // pairs, and empty pairs must not cost a beat.
+    pair_pattern_burst(4, '{0, 0, 0, 16, 0}, "pairs_0_0_0_16_prims_per_cycle", shortfall);
+    pair_pattern_burst(4, '{1, 1, 1, 13, 0}, "pairs_1_1_1_13_prims_per_cycle", shortfall);
+    pair_pattern_burst(4, '{3, 0, 0, 13, 0}, "pairs_3_0_0_13_prims_per_cycle", shortfall);
+    pair_pattern_burst(4, '{0, 1, 2, 13, 0}, "pairs_0_1_2_13_prims_per_cycle", shortfall);
+    pair_pattern_burst(5, '{0, 0, 0, 0, 20}, "pairs_0_0_0_0_20_prims_per_cycle", shortfall);
     if (shortfall != "")
       fail($sformatf("below 3.9 primitives a cycle:%s", shortfall));
     check_registers();
@@ -600,7 +608,9 @@
   task automatic run_segments();
     string shortfall;
     string short_segments;
+    string long_draws;
     int unsigned lengths [4] = '{1, 2, 16, 0};
+    int unsigned record_counts [7] = '{9, 10, 14, 16, 20, 24, 32};
     longint unsigned latency;
     longint unsigned worst;
     int unsigned waited;
@@ -707,9 +717,19 @@
                         short_segments);
     segment_burst_bound(2, 32, 1, 16, 1'b1, "segs_2_records_16_prims_per_cycle", 1.95, short_segments);
     segment_burst_bound(2, 16, 1, 32, 1'b1, "segs_2_records_8_prims_per_cycle", 1.95, short_segments);
-    if (shortfall != "" || short_segments != "")
-      fail($sformatf("below 3.9 primitives a cycle, or 1.95 with two-primitive segments:%s%s", shortfall,
-                     short_segments));
+
+    // Draws of more than eight two- and three-primitive records, as many as the segment credits
+    // allow, every record stored before the output opens. The walk must still give one record a
+    // cycle across draw boundaries, so a burst is checked at 0.975 of the segment length.
+    long_draws = "";
+    for (int unsigned length = 2; length <= 3; length++)
+      foreach (record_counts[n])
+        segment_burst_bound(length, record_counts[n] * length, 1, SEG_RECORDS / record_counts[n], 1'b1,
+                            $sformatf("short_segs_%0d_records_%0d_prims_per_cycle", length, record_counts[n]),
+                            0.975 * length, long_draws);
+    if (shortfall != "" || short_segments != "" || long_draws != "")
+      fail($sformatf("below 3.9 primitives a cycle, 1.95 with two-primitive segments, or %s:%s%s%s",
+                     "0.975 of the segment length", shortfall, short_segments, long_draws));
     check_registers();
   endtask
 
