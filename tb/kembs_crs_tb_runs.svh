@@ -610,7 +610,7 @@
     string short_segments;
     string long_draws;
     int unsigned lengths [4] = '{1, 2, 16, 0};
-    int unsigned record_counts [7] = '{9, 10, 14, 16, 20, 24, 32};
+    int unsigned record_counts [9] = '{2, 3, 9, 10, 14, 16, 20, 24, 32};
     longint unsigned latency;
     longint unsigned worst;
     int unsigned waited;
@@ -718,13 +718,14 @@
     segment_burst_bound(2, 32, 1, 16, 1'b1, "segs_2_records_16_prims_per_cycle", 1.95, short_segments);
     segment_burst_bound(2, 16, 1, 32, 1'b1, "segs_2_records_8_prims_per_cycle", 1.95, short_segments);
 
-    // Draws of more than eight two- and three-primitive records, as many as the segment credits
-    // allow, every record stored before the output opens. The walk must still give one record a
-    // cycle across draw boundaries, so a burst is checked at 0.975 of the segment length.
+    // Draws of two- and three-primitive records, as many as the segment and tag credits allow,
+    // every record stored before the output opens. The walk must still give one record a cycle
+    // across draw boundaries, so a burst is checked at 0.975 of the segment length.
     long_draws = "";
     for (int unsigned length = 2; length <= 3; length++)
       foreach (record_counts[n])
-        segment_burst_bound(length, record_counts[n] * length, 1, SEG_RECORDS / record_counts[n], 1'b1,
+        segment_burst_bound(length, record_counts[n] * length, 1,
+                            (SEG_RECORDS / record_counts[n] < window) ? SEG_RECORDS / record_counts[n] : window, 1'b1,
                             $sformatf("short_segs_%0d_records_%0d_prims_per_cycle", length, record_counts[n]),
                             0.975 * length, long_draws);
     if (shortfall != "" || short_segments != "" || long_draws != "")
