@@ -5,7 +5,8 @@
 // resident and cycles the other five slots over records 3 and up, so that
 // each new instance starts on the resident records while the rest is fetched
 // again. Slots that the draw's last instance has passed take the first
-// records of the next queued draw.
+// records of the next queued draw, and once a whole next draw has all its
+// records, those of the draw after it.
 module crs_seg_walk (
   input  logic              clk,
   input  logic              rst,
@@ -48,6 +49,7 @@ module crs_seg_walk (
   logic [DRAWS-1:0][7:0]  queue_base;
   logic [DRAWS-1:0][8:0]  queue_count;
   logic [DRAWS-1:0][15:0] queue_last;
+  logic [DRAWS-1:0]       queue_single;
   logic [2:0]             queue_write;
   logic [2:0]             queue_read;
   logic [2:0]             info_write;
@@ -58,11 +60,14 @@ module crs_seg_walk (
 
   always_ff @(posedge clk) begin
     if (walk_push) begin
-      queue_base[queue_write]  <= walk_seg_base;
-      queue_count[queue_write] <= walk_seg_count;
+      queue_base[queue_write]   <= walk_seg_base;
+      queue_count[queue_write]  <= walk_seg_count;
+      queue_single[queue_write] <= 1'b0;
     end
-    if (info_valid)
-      queue_last[info_write] <= info_first + info_count - 16'd1;
+    if (info_valid) begin
+      queue_last[info_write]   <= info_first + info_count - 16'd1;
+      queue_single[info_write] <= info_count == 16'd1;
+    end
     info_first <= walk_first_inst;
     info_count <= walk_inst_count;
   end
@@ -89,34 +94,41 @@ module crs_seg_walk (
   // One push can land while a ready raised from this flag is still in use.
   assign walk_room = queued < 4'(DRAWS - 1);
 
-  // Active draw, taken straight from the push when the queue is empty
+  // Active draw, taken straight from the push when the queue is empty. The
+  // next_ fields are those of the draw read ahead, which moves on to the draw
+  // after the next one (read_far) once a whole next draw has all its records.
 
   logic        active;
   logic [7:0]  active_base;
   logic [8:0]  active_count;
   logic [15:0] active_last;
+  logic        active_single;
   logic        next_valid;
   logic [7:0]  next_base;
   logic [8:0]  next_count;
   logic [2:0]  next_read;
+  logic        read_far;
+  logic [3:0]  next_span;
 
   assign active       = (queued != 4'd0) | walk_push;
   assign active_base  = (queued != 4'd0) ? queue_base[queue_read]  : walk_seg_base;
   assign active_count = (queued != 4'd0) ? queue_count[queue_read] : walk_seg_count;
   assign active_last  = queue_last[queue_read];
-  assign next_read    = queue_read + 3'd1;
-  assign next_valid   = queued > 4'd1;
+  assign active_single = (queued != 4'd0) & queue_single[queue_read];
+  assign next_read    = queue_read + (read_far ? 3'd2 : 3'd1);
+  assign next_valid   = queued > (read_far ? 4'd2 : 4'd1);
   assign next_base    = queue_base[next_read];
   assign next_count   = queue_count[next_read];
 
   // Slots. Record r of the active draw sits in slot first_slot + r, except
   // that a sliding draw puts records 3 and up in its five tail slots in turn.
   // held marks a slot taken by a fetch, live one that the look-up may use,
-  // ahead one landed for the next draw.
+  // ahead one landed for the next draw, beyond one for the draw after it.
 
   logic [RECORDS-1:0]       held;
   logic [RECORDS-1:0]       live;
   logic [RECORDS-1:0]       ahead;
+  logic [RECORDS-1:0]       beyond;
   logic [RECORDS-1:0]       head;
   logic [2:0]               first_slot;
   logic                     sliding;
@@ -131,7 +143,7 @@ module crs_seg_walk (
     end
   end
 
-  // Fetch: the active draw first, then the next draw into free slots
+  // Fetch: the active draw first, then the draw read ahead into free slots
 
   logic [8:0] fetched;
   logic [2:0] tail_fetch;
@@ -142,6 +154,10 @@ module crs_seg_walk (
   logic [2:0] active_slot;
   logic       next_more;
   logic       next_open;
+  logic [2:0] tail_base;
+  logic [3:0] next_spot;
+  logic [2:0] next_offset;
+  logic [2:0] next_first;
   logic [2:0] next_slot;
   logic       reuse;
   logic       fetch_active;
@@ -156,10 +172,22 @@ module crs_seg_walk (
   assign active_slot = first_slot + (active_tail ? 3'(HEAD) + tail_fetch : fetched[2:0]);
 
   // A sliding draw's tail slots are taken only once it has fetched its last
-  // record, or its own fetch could find them gone.
-  assign next_open = ~active_more | (sliding & (next_fetched < 9'(HEAD)));
+  // record, or its own fetch could find them gone. The draw after the next
+  // waits for the active draw's last record in any case.
+  assign next_open = ~active_more | (sliding & ~read_far & (next_fetched < 9'(HEAD)));
   assign next_more = (next_fetched < next_count) & (next_fetched < 9'(RECORDS));
-  assign next_slot = first_slot + (sliding ? 3'd0 : active_count[2:0]) + next_fetched[2:0];
+
+  // A sliding draw behind a sliding one starts its tail at the active tail
+  // slot that goes first, so that its records 3 to 7 take the slots in the
+  // order the active draw frees them.
+  assign tail_base   = (sliding & ~read_far & (next_count > 9'(RECORDS))) ? tail_fetch : 3'd0;
+  assign next_spot   = 4'(tail_base) + 4'(next_fetched[2:0]);
+  assign next_offset = (next_fetched < 9'(HEAD))        ? next_fetched[2:0]
+                     : (next_spot >= 4'(RECORDS))       ? 3'(next_spot - 4'(TAIL))
+                     :                                    next_spot[2:0];
+  assign next_first  = first_slot + (sliding ? 3'd0 : active_count[2:0]) +
+                       (read_far ? next_span[2:0] : 3'd0);
+  assign next_slot   = next_first + next_offset;
 
   assign fetch_active = active & active_more & (~held[active_slot] | reuse);
   assign fetch_next   = ~fetch_active & next_valid & next_open & next_more & ~held[next_slot];
@@ -171,14 +199,15 @@ module crs_seg_walk (
 
   // A sliding draw wraps to record 3 until a lane of its last instance has
   // its record in the tail. Only then is the rest of that instance sure to lie
-  // ahead of the fetch.
-  assign wrap        = sliding & ~final_seen & (fetched == active_count - 9'd1);
+  // ahead of the fetch. A draw of one instance never wraps.
+  assign wrap        = sliding & ~final_seen & ~active_single & (fetched == active_count - 9'd1);
   assign fetch_after = wrap ? 9'(HEAD) : fetched + 9'd1;
 
   // Reads in flight, with their slot and the slot of the record before
 
   logic [1:0]      flight;
   logic [1:0]      flight_next;
+  logic [1:0]      flight_far;
   logic [1:0]      flight_end;
   logic [1:0]      flight_start;
   logic [1:0]      flight_chain;
@@ -205,7 +234,12 @@ module crs_seg_walk (
       fetch_end   = next_fetched == next_count - 9'd1;
       fetch_start = (next_count > 9'(RECORDS)) & (next_fetched == 9'(HEAD));
       fetch_chain = next_fetched != 9'd0;
-      fetch_prev  = next_slot - 3'd1;
+      if (next_fetched == 9'(HEAD))
+        fetch_prev = next_slot - next_offset + 3'(HEAD - 1);
+      else if (next_offset == 3'(HEAD))
+        fetch_prev = next_slot + 3'(TAIL - 1);
+      else
+        fetch_prev = next_slot - 3'd1;
     end
   end
 
@@ -333,10 +367,10 @@ module crs_seg_walk (
 
   // A read lands two cycles after it issues, so a tail slot that lane 3 has
   // passed can take the next read in the cycle it is freed. The read of the
-  // last record waits for the slot to go, since an early one can wrap the
-  // fetch before the last instance reaches the tail.
-  assign reuse = active_tail & (fetched != active_count - 9'd1) & (tail_fetch == tail_oldest) &
-                 oldest_live & lane_done;
+  // last record waits for the slot to go while it can still wrap, since an
+  // early one can wrap the fetch before the last instance reaches the tail.
+  assign reuse = active_tail & ((fetched != active_count - 9'd1) | active_single | final_seen) &
+                 (tail_fetch == tail_oldest) & oldest_live & lane_done;
 
   assign evict = oldest_live & (sliding ? (lane_done | oldest_done)
                                         : ((lane_done & lane_final) | (final_now & oldest_done)));
@@ -348,12 +382,17 @@ module crs_seg_walk (
   // State
 
   logic [8:0] next_taken;
+  logic       next_done;
+  logic [3:0] next_tail_spot;
   logic [2:0] next_tail;
 
-  // The next draw's records 3 to 7 went to its tail slots 0 to 4.
-  assign next_taken = next_fetched + 9'(fetch_next);
-  assign next_tail  = (next_valid & (next_taken >= 9'(HEAD)) & (next_taken < 9'(RECORDS)))
-                    ? 3'(next_taken - 9'(HEAD)) : 3'd0;
+  // The next draw's records 3 to 7 went to its tail slots from tail_base on.
+  assign next_taken     = next_fetched + 9'(fetch_next);
+  assign next_done      = next_valid & (next_taken == next_count) & (next_count <= 9'(RECORDS));
+  assign next_tail_spot = 4'(tail_base) + 4'(next_taken[3:0] - 4'(HEAD));
+  assign next_tail      = ~(next_valid & (next_taken >= 9'(HEAD))) ? tail_base
+                        : (next_tail_spot >= 4'(TAIL))             ? 3'(next_tail_spot - 4'(TAIL))
+                        :                                            next_tail_spot[2:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -368,27 +407,34 @@ module crs_seg_walk (
       held         <= '0;
       live         <= '0;
       ahead        <= '0;
+      beyond       <= '0;
+      read_far     <= 1'b0;
       flight       <= 2'd0;
       flight_next  <= 2'd0;
+      flight_far   <= 2'd0;
     end else if (walk_pop) begin
-      // the next draw's reads and records carry on, the rest is dropped
-      fetched      <= next_valid ? next_taken : 9'd0;
+      // the reads and records of the draws ahead carry on, the rest is dropped
+      fetched      <= read_far ? 9'(next_span) : next_valid ? next_taken : 9'd0;
       tail_fetch   <= next_tail;
-      next_fetched <= 9'd0;
+      next_fetched <= (read_far & ~next_done) ? next_taken : 9'd0;
+      read_far     <= read_far & next_done;
       oldest       <= 9'd0;
-      tail_oldest  <= 3'd0;
+      tail_oldest  <= tail_base;
       first_slot   <= first_slot + (sliding ? 3'd0 : active_count[2:0]);
       final_seen   <= 1'b0;
       head_free    <= 1'b0;
       flight       <= {flight[0] & flight_next[0], fetch_next};
-      flight_next  <= 2'd0;
+      flight_next  <= {flight_far[0], fetch_next & read_far};
+      flight_far   <= 2'd0;
       for (int k = 0; k < RECORDS; k++) begin
         logic landing;
-        landing  = land & flight_next[1] & (land_slot == 3'(k));
-        live[k]  <= ahead[k] | landing;
-        ahead[k] <= 1'b0;
-        held[k]  <= ahead[k] | landing | (flight[0] & flight_next[0] & (flight_slot[0] == 3'(k))) |
-                    (fetch_next & (next_slot == 3'(k)));
+        landing   = land & flight_next[1] & (land_slot == 3'(k));
+        live[k]   <= ahead[k] | (landing & ~flight_far[1]);
+        ahead[k]  <= beyond[k] | (landing & flight_far[1]);
+        beyond[k] <= 1'b0;
+        held[k]   <= ahead[k] | beyond[k] | landing |
+                     (flight[0] & flight_next[0] & (flight_slot[0] == 3'(k))) |
+                     (fetch_next & (next_slot == 3'(k)));
       end
     end else begin
       if (fetch_active) begin
@@ -398,6 +444,11 @@ module crs_seg_walk (
       end
       if (fetch_next)
         next_fetched <= next_fetched + 9'd1;
+      if (~read_far & next_done) begin
+        next_fetched <= 9'd0;
+        read_far     <= 1'b1;
+      end
+      flight_far <= {flight_far[0], fetch_next & read_far};
       if (evict) begin
         if (sliding)
           tail_oldest <= (tail_oldest == 3'(TAIL - 1)) ? 3'd0 : tail_oldest + 3'd1;
@@ -414,8 +465,9 @@ module crs_seg_walk (
         logic free;
         free = (evict & (oldest_slot == 3'(k))) | (release_head & head[k]);
         if (land && land_slot == 3'(k)) begin
-          live[k]  <= ~flight_next[1];
-          ahead[k] <= flight_next[1];
+          live[k]   <= ~flight_next[1];
+          ahead[k]  <= flight_next[1] & ~flight_far[1];
+          beyond[k] <= flight_far[1];
         end else if (free) begin
           live[k] <= 1'b0;
         end
@@ -427,7 +479,10 @@ module crs_seg_walk (
     end
   end
 
+  // size of the next draw while we read past it
   always_ff @(posedge clk) begin
+    if (next_done & (walk_pop | ~read_far))
+      next_span <= next_count[3:0];
     flight_slot  <= {flight_slot[0], fetch_slot};
     flight_prev  <= {flight_prev[0], fetch_prev};
     flight_end   <= {flight_end[0], fetch_end};
