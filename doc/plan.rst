@@ -39,7 +39,8 @@ Retire selection looks at the draws from the retire head onward and retires
 them strictly in order. A complete draw with no survivor that does not
 replay retires without touching the expansion. Any other draw is issued to
 the expansion. The replay unit reads its descriptor and its mask two words a
-cycle into a pair buffer. The compress picks out up to four surviving
+cycle into a pair buffer, and drops each word pair without survivors as it
+lands. The compress picks out up to four surviving
 primitives a cycle, the four expansion lanes compute their offsets and
 instance IDs, and the output stage sends them to attribute fetch as one
 512-bit beat.
@@ -175,8 +176,8 @@ Units
      - 1,200
      - 579
    * - ``crs_compress``
-     - up to four surviving primitives a cycle from a window over the
-       current and next pair, topped up from the pair behind them
+     - up to four surviving primitives a cycle from the current pair and
+       the first three pairs of the pair buffer
      - 4,000
      - 978
    * - ``crs_expand``, ``crs_expand_lane`` (4)
@@ -315,13 +316,23 @@ limits apply, and the interface specification states them for verification.
   so at least 64 primitives pass a cycle (33 primitives in a stride of 64
   skip 66 a cycle).
 
-The pair buffer has six entries. An entry is taken when its read issues and
-freed when the compress moves past it. A pair with survivors holds its entry
-for five cycles (three from issue to landing, two in the compress window),
-and a zero pair for four, because it passes in one. One pair a cycle
-therefore needs five entries. The sixth keeps the rate if the crossbar ever
-gains a register stage. With four entries, alternating pairs of 2 and 6
-survivors would reach only 4 x 4 / 5 = 3.2 primitives a cycle.
+The pair buffer has six entries. An entry is taken when its read issues. A
+pair without survivors frees it again at landing and never reaches the
+compress. A pair with survivors holds it until the compress moves past it,
+for five cycles (three from issue to landing, two in the compress window).
+One pair a cycle therefore needs five entries. The sixth keeps the rate if
+the crossbar ever gains a register stage. With four entries, alternating
+pairs of 2 and 6 survivors would reach only 4 x 4 / 5 = 3.2 primitives a
+cycle.
+
+Every pair that reaches the compress holds a survivor, so a group of four
+survivors never spans more than four pairs: the rest of the current pair,
+the head of the buffer and the two entries behind it. The deeper a pair
+lies, the fewer survivors it can add (three from the head, two from the
+entry behind it and one from the entry after that). A draw of pairs holding
+1, 1, 1 and 13 survivors therefore goes out in four beats of four, and a
+draw whose only survivors lie in its fifth pair loses no cycle to the four
+empty pairs ahead of it.
 
 Prepass protocol
 ----------------

@@ -55,8 +55,12 @@ same cycle, so the read request must come from a flop.
   ``crs_surv_intake``. Bank is ``addr[3:0]``, macro address ``addr[11:4]``.
   ``rd_valid``, ``rd_addr[11:0]`` from ``crs_replay`` reads the two words at
   ``rd_addr`` and ``rd_addr + 1`` (mod 4,096), always in different banks;
-  ``rd_data0[63:0]`` and ``rd_data1[63:0]`` in ``t + 2``. ``wr_ready`` is low
-  when either read word is in the write's bank.
+  ``rd_data0[63:0]`` and ``rd_data1[63:0]`` in ``t + 2``, with
+  ``rd_nonzero0`` and ``rd_nonzero1`` asserted for a word that is not zero.
+  Each bank tests its own word behind the bypass multiplexer, and the flags
+  pass the crossbar beside the words, so the replay can drop a zero pair
+  without an OR of the landing words. ``wr_ready`` is low when either read
+  word is in the write's bank.
 
 ``crs_seg_store``
   ``wr_valid``, ``wr_ready``, ``wr_index[7:0]``, ``wr_prim[31:0]``,
@@ -141,9 +145,9 @@ Scoreboard to expansion
    * - ``issue_nonzero_words``
      - 13
      - words with at least one set bit, counted at the bank write like the
-       written words. The expansion counts the non-zero words it takes in,
-       so the last set bit of the final one is known to be the draw's last
-       primitive without looking further ahead
+       written words. The replay counts the non-zero words as they land,
+       so the pair that holds the last of them is known to end the draw
+       without waiting for the zero pairs behind it
    * - ``issue_replay``
      - 1
      - replay in full: the ring is not read, every verdict is taken as 1
@@ -178,7 +182,14 @@ Back to the intake side:
      - 1
      - nothing in the replay, pair buffer, compress, lanes or output stage
 
-The pair buffer has six entries. A read issues only into a free entry.
+The pair buffer has six entries. A read issues only into a free entry. A
+pair whose words are both zero is dropped at landing and frees its entry
+there. ``crs_replay`` counts the draw's non-zero words as they land and
+marks the pair that holds the last of them as the draw's last pair. The
+draw's final pair is kept even when it is zero, unless an earlier pair took
+the last flag, so a draw whose count is wrong still ends once.
+``crs_compress`` can take survivors from the head and the two entries
+behind it in one cycle.
 
 Control and status
 ------------------

@@ -1,20 +1,15 @@
-// Survivor compress: picks up to four surviving primitives a cycle from a
-// 256-bit window made of the remainder of the current pair and the pair at
-// the head of the pair buffer. Saturating nibble counts and a prefix over the
-// 64 nibbles clear the first four survivors, and the window moves on by one
-// pair whenever the current pair is used up, so a zero pair passes in one
-// cycle. When the window holds fewer than four survivors and the draw goes on
-// into the pair behind the head, that pair tops the group up through a prefix
-// of its own, so sparse and zero pairs never make a group short while later
-// pairs of the draw wait. The survivors taken are registered with their chunk
-// ranks, and the second stage finds each lane's position and decodes it.
-// Whenever a cycle uses up the whole window, the pair behind the head goes
-// into the current half, less what the group took of it (the next draw's
-// first pair at a draw's end, or the draw's next pair). While the stage is
-// stalled the head pair fills an empty current half, and a draw that goes on
-// past the window waits for its next pair. The draw's count of non-zero words
-// tells, as soon as its final non-zero word is in the window, which group
-// holds the draw's last primitive.
+// Survivor compress: picks up to four surviving primitives a cycle from the
+// remainder of the current pair, the pair at the head of the pair buffer and
+// the two pairs queued behind it. The replay drops zero pairs, so every pair
+// here holds a survivor and a group of four never needs more than the first
+// survivor of the fourth pair. Saturating nibble counts and a prefix over the
+// current and head pairs clear their first four survivors, a prefix that
+// counts to three tops the group up from the pair behind, and a find-first
+// takes the fourth pair's first survivor. The pair that the group ends in
+// becomes the current pair, less what the group took of it, and at a draw's
+// end the next draw's first pair takes its place. The survivors taken are
+// registered with their chunk ranks, and the second stage finds each lane's
+// position and decodes it.
 module crs_compress (
   input  logic               clk,
   input  logic               rst,
@@ -40,6 +35,16 @@ module crs_compress (
   input  logic [11:0]        behind_word1,
   output logic               behind_pop,
 
+  // second pair queued behind the head
+  input  logic               second_valid,
+  input  logic [127:0]       second_bits,
+  input  logic               second_last,
+  input  logic [15:0]        second_inst0,
+  input  logic [15:0]        second_inst1,
+  input  logic [11:0]        second_word0,
+  input  logic [11:0]        second_word1,
+  output logic               second_pop,
+
   // draw information head
   input  logic [2:0]         info_shift,
   input  logic [1:0]         info_topology,
@@ -48,7 +53,6 @@ module crs_compress (
   input  logic [15:0]        info_first_inst,
   input  logic [31:0]        info_index_base,
   input  logic [11:0]        info_draw_id,
-  input  logic [12:0]        info_nonzero_words,
   output logic               info_pop,
 
   // decoded beat to the lanes
@@ -94,10 +98,6 @@ module crs_compress (
     return sum;
   endfunction
 
-  function automatic logic reaches_five(input logic [4:0] a, input logic [4:0] b);
-    return a[4] | b[4] | (a[3] & b[0]) | (a[2] & b[1]) | (a[1] & b[2]) | (a[0] & b[3]);
-  endfunction
-
   function automatic logic [3:0] nibble_count(input logic [3:0] n);
     logic [3:0] count;
     count[0] = |n;
@@ -134,8 +134,6 @@ module crs_compress (
   logic [15:0]  current_inst1;
   logic [11:0]  current_word0;
   logic [11:0]  current_word1;
-  logic         last_sent;
-  logic [12:0]  left;
 
   logic [2:0]   draw_shift;
   logic [1:0]   draw_topology;
@@ -241,73 +239,133 @@ module crs_compress (
 
   // Pair behind the head
 
+  function automatic logic [2:0] small_add(input logic [2:0] a, input logic [2:0] b);
+    logic [2:0] sum;
+    sum[0] = a[0] | b[0];
+    sum[1] = a[1] | b[1] | (a[0] & b[0]);
+    sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+    return sum;
+  endfunction
+
   logic             behind_in;
-  logic [31:0][3:0] behind_upto;
+  logic [31:0][2:0] behind_prior;
+  logic [2:0]       behind_count;
+  logic             room_one;
+  logic             room_two;
+  logic             behind_used;
   logic [127:0]     behind_taken;
   logic [127:0]     behind_rest;
-  logic [4:0]       behind_total;
-  logic [3:0]       lanes;
-  logic [4:0]       window_count;
-  logic             window_more;
+  logic [3:0]       behind_lanes;
 
-  // The pair behind joins the group only while the draw goes on into it. Its
-  // prefix runs beside the window's and meets the window's count only at the
-  // end, so it takes what the window leaves of the four lanes.
+  // The pair behind joins the group only while the draw goes on into it. The
+  // current and head pairs leave it at most two lanes when neither is empty,
+  // so its counts stop at three.
   assign behind_in = take_head & ~pair_last & behind_valid;
+  assign room_one  = ~upto[63][3];
+  assign room_two  = ~upto[63][2];
 
   always_comb begin
-    logic [31:0][3:0] work;
-    logic [31:0][3:0] next;
-    logic [31:0][4:0] tree;
+    logic [31:0][2:0] work;
+    logic [31:0][2:0] next;
     for (int n = 0; n < 32; n++)
-      work[n] = nibble_count(behind_bits[4 * n +: 4]);
-    for (int n = 0; n < 32; n++)
-      tree[n] = {1'b0, work[n]};
-    for (int width = 16; width >= 1; width = width / 2) begin
-      for (int n = 0; n < width; n++)
-        tree[n] = wide_add(tree[2 * n], tree[2 * n + 1]);
-    end
-    behind_total = behind_in ? tree[0] : 5'd0;
+      work[n] = nibble_count(behind_bits[4 * n +: 4])[2:0];
     for (int level = 0; level < 5; level++) begin
       for (int n = 0; n < 32; n++) begin
         if (((n >> level) & 1) == 1)
-          next[n] = count_add(work[((n >> (level + 1)) << (level + 1)) + (1 << level) - 1], work[n]);
+          next[n] = small_add(work[((n >> (level + 1)) << (level + 1)) + (1 << level) - 1], work[n]);
         else
           next[n] = work[n];
       end
       work = next;
     end
+    behind_count = work[31];
     for (int n = 0; n < 32; n++)
-      behind_upto[n] = count_add(upto[63], work[n] & {4{behind_in}});
+      behind_prior[n] = (n == 0) ? 3'd0 : work[(n == 0) ? 0 : n - 1];
   end
 
   always_comb begin
     for (int n = 0; n < 32; n++) begin
       for (int b = 0; b < 4; b++) begin
-        logic [3:0] partial;
-        logic [3:0] ahead;
-        partial = 4'd0;
+        logic [2:0] partial;
+        logic [2:0] ahead;
+        partial = 3'd0;
         for (int c = 0; c < b; c++)
-          partial = count_add(partial, {3'd0, behind_bits[4 * n + c]});
-        ahead = (n == 0) ? upto[63] : behind_upto[(n == 0) ? 0 : n - 1];
-        behind_taken[4 * n + b] = behind_in & behind_bits[4 * n + b] & ~reaches_four(ahead, partial);
+          partial = small_add(partial, {2'd0, behind_bits[4 * n + c]});
+        ahead = small_add(behind_prior[n], partial);
+        behind_taken[4 * n + b] = behind_in & behind_bits[4 * n + b] &
+                                  ((~ahead[0] & room_one) | (~ahead[1] & room_two));
       end
     end
   end
 
-  assign behind_rest = behind_bits & ~behind_taken;
-  assign lanes       = behind_upto[31];
-  assign window_count = wide_add(low_total, high_total);
-  assign window_more  = reaches_five(window_count, behind_total);
+  assign behind_rest  = behind_bits & ~behind_taken;
+  assign behind_used  = ~behind_count[0] | (~behind_count[1] & room_one) | (~behind_count[2] & room_two);
+  assign behind_lanes = count_add(upto[63], {2'd0, behind_in & behind_count[1] & room_two,
+                                             behind_in & behind_count[0] & room_one});
+
+  // Second pair behind the head: its first survivor only
+
+  logic             second_in;
+  logic             second_take;
+  logic [31:0]      second_any;
+  logic [31:0]      second_ahead;
+  logic [127:0]     second_first;
+  logic             second_many;
+  logic [6:0]       second_position;
+  logic [127:0]     second_rest;
+  logic             second_has;
+  logic             second_used;
+
+  always_comb begin
+    logic [31:0] work;
+    logic [31:0] next;
+    logic        two;
+    for (int n = 0; n < 32; n++)
+      second_any[n] = |second_bits[4 * n +: 4];
+    work = second_any;
+    for (int level = 0; level < 5; level++) begin
+      for (int n = 0; n < 32; n++) begin
+        if (((n >> level) & 1) == 1)
+          next[n] = work[((n >> (level + 1)) << (level + 1)) + (1 << level) - 1] | work[n];
+        else
+          next[n] = work[n];
+      end
+      work = next;
+    end
+    two = 1'b0;
+    for (int n = 0; n < 32; n++) begin
+      second_ahead[n] = (n == 0) ? 1'b0 : work[(n == 0) ? 0 : n - 1];
+      two = two | nibble_count(second_bits[4 * n +: 4])[1] | (second_any[n] & second_ahead[n]);
+    end
+    second_many = two;
+    second_position = 7'd0;
+    for (int n = 0; n < 32; n++) begin
+      for (int b = 0; b < 4; b++) begin
+        second_first[4 * n + b] = second_bits[4 * n + b] & ~second_ahead[n] &
+                                  ~|(second_bits[4 * n +: 4] & 4'((1 << b) - 1));
+        if (second_first[4 * n + b])
+          second_position = second_position | 7'(4 * n + b);
+      end
+    end
+  end
+
+  // The second pair gives a survivor only as the fourth lane.
+  assign second_has  = |second_any;
+  assign second_in   = behind_in & ~window_many & behind_used & ~behind_last & second_valid;
+  assign second_take = second_in & second_has & behind_lanes[2] & ~behind_lanes[3];
+  assign second_rest = second_bits & ~({128{second_take}} & second_first);
+  assign second_used = ~second_has | (second_take & ~second_many);
 
   // Survivors taken this cycle, and the survivor count ahead of each 16-bit chunk
 
   logic [255:0]     taken;
   logic [23:0][3:0] chunk_prior;
+  logic [3:0]       lanes;
 
   // Head bits taken without take_head are never picked, because the chunk
   // counts ahead of them do not rise.
   assign taken = window & ~remain;
+  assign lanes = {behind_lanes[3] | second_take, behind_lanes[2:0]};
 
   always_comb begin
     chunk_prior[0] = 4'd0;
@@ -315,7 +373,7 @@ module crs_compress (
       chunk_prior[c] = upto[4 * c - 1];
     chunk_prior[16] = upto[63];
     for (int c = 17; c < 24; c++)
-      chunk_prior[c] = behind_upto[4 * (c - 16) - 1];
+      chunk_prior[c] = count_add(upto[63], {1'b0, behind_prior[4 * (c - 16)]});
   end
 
   // Window move and draw end
@@ -324,51 +382,43 @@ module crs_compress (
   logic        group_has;
   logic        group_token;
   logic        group_load;
-  logic        group_last_now;
-  logic        last_sent_before;
   logic        stage_enable;
   logic        decode_ready;
-  logic [12:0] left_now;
-  logic [12:0] left_next;
-  logic [1:0]  head_nonzero;
-  logic        rest_in_window;
 
   assign advance   = ~current_valid | ~low_total[4];
   assign draw_end  = advance & ~window_many &
                      ((current_valid & current_last) | (take_head & pair_last) |
-                      (behind_in & behind_last & ~window_more));
+                      (behind_in & behind_last & behind_used) | (second_in & second_last & second_used));
   assign group_has = lanes[0];
 
-  // Next draw's first pair, from the head when the draw ends in the current
-  // pair. When the whole window goes in one cycle with the head taken, the
-  // entry behind the head follows it into the current half: the draw's next
-  // pair, or the next draw's first pair after a last head pair. A draw that
+  // Next draw's first pair. It comes from the head when the draw ends in the
+  // current pair, and otherwise from the entry after the pair that the draw
+  // ends in, once the group has used up every pair up to it. A draw that
   // starts and ends in the same cycle is left out, because the next draw's
   // information is not yet at the head of its queue.
-  logic         head_after_last;
-  logic         next_from_head;
-  logic         next_from_behind;
-  logic         behind_fits;
-  logic         behind_load;
-  logic         start_next;
-  logic [1:0]   behind_nonzero;
+  logic head_after_last;
+  logic next_from_head;
+  logic next_from_behind;
+  logic next_from_second;
+  logic behind_load;
+  logic second_load;
+  logic start_next;
 
   assign head_after_last  = current_valid & current_last;
   assign next_from_head   = advance & head_after_last & pair_valid;
-  assign behind_fits      = stage_enable & take_head & behind_valid & ~(pair_last & start_draw);
-  assign behind_load      = behind_fits & ~window_many;
+  assign behind_load      = stage_enable & take_head & behind_valid & ~(pair_last & start_draw) & ~window_many;
+  assign second_load      = stage_enable & behind_in & ~window_many & behind_used & second_valid &
+                            ~(behind_last & start_draw);
   assign next_from_behind = behind_load & pair_last;
-  assign start_next       = next_from_head | next_from_behind;
-  assign behind_nonzero   = 2'(|behind_bits[63:0]) + 2'(|behind_bits[127:64]);
+  assign next_from_second = second_load & behind_last;
+  assign start_next       = next_from_head | next_from_behind | next_from_second;
 
   // Stall fill. While the beat register or the block output is held, a
-  // draw's first pair at the head goes whole into an idle current half, and
-  // the head pair replaces an empty one of the same draw, without a group, so
-  // the first beat after the stall sees two pairs. A draw on an idle block
-  // never waits. The output is seen a cycle late, to keep the port off the
-  // stage enables.
+  // draw's first pair at the head goes whole into an idle current half
+  // without a group, so the first beat after the stall sees one pair more.
+  // A draw on an idle block never waits. The output is seen a cycle late, to
+  // keep the port off the stage enables.
   logic stall_fill;
-  logic stall_start;
   logic stall_wait;
   logic output_held_q;
 
@@ -379,35 +429,12 @@ module crs_compress (
       output_held_q <= output_held;
   end
 
-  assign stall_fill  = (~decode_ready | output_held_q) & pair_valid &
-                       (current_valid ? (~current_last & ~|current_bits) : pair_first);
-  assign stall_start = stall_fill & ~current_valid;
+  assign stall_fill = (~decode_ready | output_held_q) & pair_valid & ~current_valid & pair_first;
 
-  // Non-zero words of the draw not yet in the current pair, and whether the
-  // window already holds every one of them.
-  assign left_now         = start_draw ? info_nonzero_words : left;
-  assign last_sent_before = start_draw ? 1'b0 : last_sent;
-  assign head_nonzero     = 2'(|pair_bits[63:0]) + 2'(|pair_bits[127:64]);
-  assign rest_in_window   = behind_in ? (left_now == 13'(pair_nonzero)) :
-                            take_head ? (left_now == 13'(head_nonzero)) : (left_now == 13'd0);
-
-  // Both values of left are made from flops and the late window_many picks
-  // one at the flops, because left ends the longest path of the block.
-  logic [12:0] left_head;
-  logic [12:0] left_behind;
-  logic [2:0]  pair_nonzero;
-
-  assign pair_nonzero = 3'(head_nonzero) + 3'(behind_nonzero);
-  assign left_head    = ((start_draw | head_after_last) ? info_nonzero_words : left) - 13'(head_nonzero);
-  assign left_behind  = pair_last ? (info_nonzero_words - 13'(behind_nonzero))
-                                  : (left_now - 13'(pair_nonzero));
-  assign left_next    = ({13{behind_load}} & left_behind) | ({13{~behind_load}} & left_head);
-
-  // A draw that ends without its count reached still sends a last flag, on a
-  // token without lanes if it must, so that its end is never lost.
-  assign group_last_now = draw_end | (rest_in_window & ~window_more);
-  assign group_token    = draw_end & ~group_has & ~last_sent_before;
-  assign group_load     = (group_has | draw_end) & ~last_sent_before;
+  // A draw that ends without a survivor left still sends a last flag, on a
+  // token without lanes, so that its end is never lost.
+  assign group_token = draw_end & ~group_has;
+  assign group_load  = group_has | draw_end;
 
   // Group register
 
@@ -418,6 +445,10 @@ module crs_compress (
   logic [23:0][3:0]  group_prior;
   logic [5:0][15:0]  group_inst_q;
   logic [5:0][11:0]  group_word_q;
+  logic              group_second;
+  logic [15:0]       group_second_inst;
+  logic [11:0]       group_second_word;
+  logic [5:0]        group_second_bit;
   logic [2:0]        group_shift;
   logic [1:0]        group_topology;
   logic              group_replay;
@@ -427,10 +458,11 @@ module crs_compress (
   logic [11:0]       group_draw_id;
 
   // Stall wait. While the beat register or the block output is held, a draw
-  // that goes on past the window waits for its next pair to land, because a
-  // short group made now would leave no sooner.
+  // that goes on past the four pairs waits for its next pair to land,
+  // because a short group made now would leave no sooner.
   assign stall_wait = (~decode_ready | output_held_q) & current_valid & ~current_last &
-                      (~pair_valid | (~pair_last & ~behind_valid));
+                      (~pair_valid | (~pair_last & ~behind_valid) |
+                       (~pair_last & ~behind_last & ~second_valid));
 
   // A group can leave in a stall fill cycle, because the fill looks at the
   // output as well as at the beat register.
@@ -438,43 +470,31 @@ module crs_compress (
 
   assign pair_pop   = (stage_enable & advance & pair_valid) | stall_fill;
   assign behind_pop = behind_load;
-  assign info_pop   = (stage_enable & (start_draw | start_next)) | stall_start;
+  assign second_pop = second_load;
+  assign info_pop   = (stage_enable & (start_draw | start_next)) | stall_fill;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       current_valid <= 1'b0;
-      last_sent     <= 1'b0;
     end else if (stage_enable) begin
       if (advance) begin
         current_valid <= start_next | (take_head & ~draw_end);
       end
-      if (start_draw | start_next | group_load) begin
-        last_sent <= group_load & group_last_now & ~start_next;
-      end
     end else if (stall_fill) begin
       current_valid <= 1'b1;
-      if (stall_start) begin
-        last_sent <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pair_pop) begin
-      left <= left_next;
     end
   end
 
   // The window is used up whenever a pair is ORed in, so the late remainder
-  // stays on a short path to the flops. In a stall fill the head remainder
-  // is part of the head pair, and the entry behind is not taken. The entry
-  // behind comes in less the survivors that the group took of it.
+  // stays on a short path to the flops. The pairs behind come in less the
+  // survivors that the group took of them.
   logic [127:0] current_next;
 
   assign current_next = ({128{~advance}} & remain[127:0]) |
                         ({128{advance & take_head}} & remain[255:128]) |
                         ({128{next_from_head | stall_fill}} & pair_bits) |
-                        ({128{behind_load}} & behind_rest);
+                        ({128{behind_load}} & behind_rest) |
+                        ({128{second_load}} & second_rest);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -486,11 +506,11 @@ module crs_compress (
 
   always_ff @(posedge clk) begin
     if (pair_pop) begin
-      current_last  <= behind_load ? behind_last  : pair_last;
-      current_inst0 <= behind_load ? behind_inst0 : pair_inst0;
-      current_inst1 <= behind_load ? behind_inst1 : pair_inst1;
-      current_word0 <= behind_load ? behind_word0 : pair_word0;
-      current_word1 <= behind_load ? behind_word1 : pair_word1;
+      current_last  <= second_load ? second_last  : behind_load ? behind_last  : pair_last;
+      current_inst0 <= second_load ? second_inst0 : behind_load ? behind_inst0 : pair_inst0;
+      current_inst1 <= second_load ? second_inst1 : behind_load ? behind_inst1 : pair_inst1;
+      current_word0 <= second_load ? second_word0 : behind_load ? behind_word0 : pair_word0;
+      current_word1 <= second_load ? second_word1 : behind_load ? behind_word1 : pair_word1;
     end
     if (info_pop) begin
       draw_shift      <= info_shift;
@@ -515,19 +535,23 @@ module crs_compress (
   // decision off the enables of its flops; group_valid qualifies it.
   always_ff @(posedge clk) begin
     if (stage_enable) begin
-      group_last       <= group_last_now;
-      group_lanes      <= group_token ? 4'd0 : lanes;
-      group_taken      <= {behind_taken, taken};
-      group_prior      <= chunk_prior;
-      group_inst_q     <= {behind_inst1, behind_inst0, pair_inst1, pair_inst0, current_inst1, current_inst0};
-      group_word_q     <= {behind_word1, behind_word0, pair_word1, pair_word0, current_word1, current_word0};
-      group_shift      <= start_draw ? info_shift      : draw_shift;
-      group_topology   <= start_draw ? info_topology   : draw_topology;
-      group_replay     <= start_draw ? info_replay     : draw_replay;
-      group_segmented  <= start_draw ? info_segmented  : draw_segmented;
-      group_first_inst <= start_draw ? info_first_inst : draw_first_inst;
-      group_index_base <= start_draw ? info_index_base : draw_index_base;
-      group_draw_id    <= start_draw ? info_draw_id    : draw_draw_id;
+      group_last        <= draw_end;
+      group_lanes       <= group_token ? 4'd0 : lanes;
+      group_taken       <= {behind_taken, taken};
+      group_prior       <= chunk_prior;
+      group_inst_q      <= {behind_inst1, behind_inst0, pair_inst1, pair_inst0, current_inst1, current_inst0};
+      group_word_q      <= {behind_word1, behind_word0, pair_word1, pair_word0, current_word1, current_word0};
+      group_second      <= second_take;
+      group_second_inst <= second_position[6] ? second_inst1 : second_inst0;
+      group_second_word <= second_position[6] ? second_word1 : second_word0;
+      group_second_bit  <= second_position[5:0];
+      group_shift       <= start_draw ? info_shift      : draw_shift;
+      group_topology    <= start_draw ? info_topology   : draw_topology;
+      group_replay      <= start_draw ? info_replay     : draw_replay;
+      group_segmented   <= start_draw ? info_segmented  : draw_segmented;
+      group_first_inst  <= start_draw ? info_first_inst : draw_first_inst;
+      group_index_base  <= start_draw ? info_index_base : draw_index_base;
+      group_draw_id     <= start_draw ? info_draw_id    : draw_draw_id;
     end
   end
 
@@ -603,6 +627,11 @@ module crs_compress (
       // words 6 and 7 never occur
       word_inst   = word[2] ? group_inst_q[{2'b10, word[0]}] : group_inst_q[word[1:0]];
       word_base   = word[2] ? group_word_q[{2'b10, word[0]}] : group_word_q[word[1:0]];
+      if (k == 3 && group_second) begin
+        bit_index = group_second_bit;
+        word_inst = group_second_inst;
+        word_base = group_second_word;
+      end
       decode_inst[k] = word_inst | 16'(bit_index >> group_shift);
       decode_prim[k] = {word_base, bit_index & low_mask};
     end

@@ -2,7 +2,10 @@
 // it takes one write and one read of two consecutive words, which always lie
 // in different banks. The read wins a bank, and the write then waits with
 // wr_ready low. The read crossbar is an AND-OR over the banks, selected by a
-// one-hot bank index registered along with the request.
+// one-hot bank index registered along with the request. Each bank's read
+// word is also tested for zero beside the crossbar and selected as one more
+// bit, so the replay sees whether a landing word is empty without an OR
+// behind the crossbar.
 module crs_mask_store (
   input  logic        clk,
   input  logic        rst,
@@ -18,6 +21,8 @@ module crs_mask_store (
   input  logic [11:0] rd_addr,
   output logic [63:0] rd_data0,
   output logic [63:0] rd_data1,
+  output logic        rd_nonzero0,
+  output logic        rd_nonzero1,
 
   input  logic        bist_sel,
   input  logic        bist_ce,
@@ -39,6 +44,7 @@ module crs_mask_store (
   logic [15:0] read_hit;
   logic [15:0] write_hit;
   logic [63:0] bank_rdata [16];
+  logic [15:0] bank_nonzero;
   logic [3:0]  select_q1;
   logic [15:0] select_q2;
 
@@ -90,6 +96,8 @@ module crs_mask_store (
       .bist_clear   (bist_clear),
       .fail         (fail[bank])
     );
+
+    assign bank_nonzero[bank] = |bank_rdata[bank];
   end
 
   // Crossbar select, one-hot on the first word's bank
@@ -98,6 +106,10 @@ module crs_mask_store (
     for (int bank = 0; bank < 16; bank++)
       select_q2[bank] <= select_q1 == 4'(bank);
   end
+
+  // Word flags, selected like the words
+  assign rd_nonzero0 = |(bank_nonzero & select_q2);
+  assign rd_nonzero1 = |({bank_nonzero[0], bank_nonzero[15:1]} & select_q2);
 
   // Read crossbar
   always_comb begin

@@ -4,9 +4,10 @@
 // free entry, and the next draw is accepted as soon as every read of the
 // current one has gone out. A draw that replays in full reads no mask word:
 // its pairs are made at landing from the primitive and instance counts.
-// The buffer head is a register of its own, so the compress reads it
-// straight from flops. The pair queued behind it can leave together with it,
-// when the compress uses up its whole window in one cycle.
+// A pair without survivors is dropped at landing, and the draw's count of
+// non-zero words puts its last flag on the last pair that has any. The
+// buffer head is a register of its own, so the compress reads it straight
+// from flops. The two pairs queued behind it can leave together with it.
 module crs_replay (
   input  logic         clk,
   input  logic         rst,
@@ -37,6 +38,8 @@ module crs_replay (
   output logic [11:0]  mask_rd_addr,
   input  logic [63:0]  mask_rd_data0,
   input  logic [63:0]  mask_rd_data1,
+  input  logic         mask_rd_nonzero0,
+  input  logic         mask_rd_nonzero1,
 
   // back to the intake side
   output logic [1:0]   landed_words,
@@ -72,6 +75,16 @@ module crs_replay (
   output logic [11:0]  behind_word1,
   input  logic         behind_pop,
 
+  // second pair queued behind the head
+  output logic         second_valid,
+  output logic [127:0] second_bits,
+  output logic         second_last,
+  output logic [15:0]  second_inst0,
+  output logic [15:0]  second_inst1,
+  output logic [11:0]  second_word0,
+  output logic [11:0]  second_word1,
+  input  logic         second_pop,
+
   // draw information head
   output logic [2:0]   info_shift,
   output logic [1:0]   info_topology,
@@ -80,7 +93,6 @@ module crs_replay (
   output logic [15:0]  info_first_inst,
   output logic [31:0]  info_index_base,
   output logic [11:0]  info_draw_id,
-  output logic [12:0]  info_nonzero_words,
   input  logic         info_pop,
 
   // end of a draw at the output stage
@@ -335,6 +347,63 @@ module crs_replay (
   assign made1 = wide ? (tail1 ? stride_tail : '1)
                       : (stride_pattern & (stage_last[1] ? instance_tail : '1));
 
+  // Zero pairs and the last flag. A draw's pairs after the one that took
+  // its last flag are dropped too, and its final pair is kept even when
+  // empty, so that a draw whose count is wrong still ends exactly once.
+  // The word flags come late from the crossbar, so everything else is
+  // settled from registers and the flags only select.
+  logic [63:0] land0;
+  logic [63:0] land1;
+  logic        word_nonzero0;
+  logic        word_nonzero1;
+  logic        one_nonzero;
+  logic        two_nonzero;
+  logic [12:0] nonzero_base;
+  logic [12:0] nonzero_now;
+  logic [1:0]  nonzero_taken;
+  logic        base_one;
+  logic        base_two;
+  logic [12:0] nonzero_left;
+  logic        count_reached;
+  logic        draw_closed;
+  logic        closed_now;
+  logic        first_owed;
+  logic        land_keep;
+  logic        land_first;
+  logic        land_last;
+  logic        land_drop;
+
+  assign land0 = stage_virtual[1] ? made0 : mask_rd_data0;
+  assign land1 = stage_half[1] ? 64'd0 : (stage_virtual[1] ? made1 : mask_rd_data1);
+
+  // The descriptor lands no later than the draw's first pair and after the
+  // last pair of the draw before. The words of a landing are taken off the
+  // count in the next cycle, from nonzero_taken, so the late flags end there.
+  assign nonzero_now   = nonzero_left - 13'(nonzero_taken);
+  assign nonzero_base  = desc_valid[1] ? desc_nonzero[1] : nonzero_now;
+  assign base_one      = nonzero_base == 13'd1;
+  assign base_two      = nonzero_base == 13'd2;
+
+  // A made word always has its bit 0 set.
+  assign word_nonzero0 = stage_virtual[1] | mask_rd_nonzero0;
+  assign word_nonzero1 = ~stage_half[1] & (stage_virtual[1] | mask_rd_nonzero1);
+  assign one_nonzero   = word_nonzero0 ^ word_nonzero1;
+  assign two_nonzero   = word_nonzero0 & word_nonzero1;
+
+  assign count_reached = (one_nonzero & base_one) | (two_nonzero & base_two);
+  assign closed_now    = draw_closed & ~stage_first[1];
+  assign land_keep     = ~closed_now & (word_nonzero0 | word_nonzero1 | stage_last[1]);
+  assign land_first    = stage_first[1] | first_owed;
+  assign land_last     = stage_last[1] | count_reached;
+  assign land_drop     = stage_valid[1] & ~land_keep;
+
+  always_ff @(posedge clk) begin
+    if (desc_valid[1] | stage_valid[1]) begin
+      nonzero_left  <= nonzero_base;
+      nonzero_taken <= stage_valid[1] ? {two_nonzero, one_nonzero} : 2'd0;
+    end
+  end
+
   // Pair buffer: the head register and five entries behind it
 
   localparam int QUEUED    = PAIRS - 1;
@@ -345,61 +414,82 @@ module crs_replay (
   logic [PAIR_BITS-1:0]             head;
   logic                             head_valid;
   logic [2:0]                       write_ptr;
+  logic [3:0]                       write_sum;
   logic [2:0]                       read_ptr;
   logic [2:0]                       second_ptr;
+  logic [2:0]                       third_ptr;
   logic [2:0]                       queued;
+  logic [2:0]                       queued_pulled;
+  logic [2:0]                       reserved_kept;
   logic [2:0]                       reserved_next;
+  logic [1:0]                       leave;
+  logic                             head_free;
   logic                             land_head;
+  logic                             land_slot;
   logic                             refill;
   logic                             refill_second;
   logic [1:0]                       queue_pull;
   logic                             queue_push;
-  logic [63:0]                      land0;
-  logic [63:0]                      land1;
 
-  assign land0   = stage_virtual[1] ? made0 : mask_rd_data0;
-  assign land1   = stage_half[1] ? 64'd0 : (stage_virtual[1] ? made1 : mask_rd_data1);
-  assign landing = {land1, land0, stage_first[1], stage_last[1], next_inst0, next_inst1, next_word0, next_word1};
+  assign landing = {land1, land0, land_first, land_last, next_inst0, next_inst1, next_word0, next_word1};
 
-  // With behind_pop the entry at read_ptr goes to the compress, and the head
-  // refills from the entry behind it.
+  // The entries at read_ptr and second_ptr go to the compress with
+  // behind_pop and second_pop. With one of them taken the head refills from
+  // the next entry. With both taken it refills a cycle later, to save a third
+  // read port on the entries.
   assign second_ptr    = (read_ptr == 3'(QUEUED - 1)) ? 3'd0 : read_ptr + 3'd1;
-  assign refill        = pair_pop & ~behind_pop & (queued != 3'd0);
-  assign refill_second = pair_pop & behind_pop & (queued > 3'd1);
-  assign queue_pull    = 2'(refill) + 2'(behind_pop) + 2'(refill_second);
-  assign land_head     = stage_valid[1] & (~head_valid | pair_pop) &
-                         (behind_pop ? (queued == 3'd1) : (queued == 3'd0));
-  assign queue_push    = stage_valid[1] & ~land_head;
+  assign third_ptr     = (second_ptr == 3'(QUEUED - 1)) ? 3'd0 : second_ptr + 3'd1;
+  assign leave         = 2'(behind_pop) + 2'(second_pop);
+  assign head_free     = ~head_valid | pair_pop;
+  assign refill        = head_free & ~behind_pop & (queued != 3'd0);
+  assign refill_second = pair_pop & behind_pop & ~second_pop & (queued > 3'd1);
+  assign queue_pull    = leave + 2'(refill | refill_second);
+  assign land_slot     = stage_valid[1] & head_free & (3'(leave) == queued);
+  assign land_head     = land_slot & land_keep;
+  assign queue_push    = stage_valid[1] & land_keep & ~land_slot;
 
+  // The free entry follows from read_ptr and queued, which keeps the late
+  // keep flag off a pointer of its own.
+  assign write_sum = 4'(read_ptr) + 4'(queued);
+  assign write_ptr = (write_sum >= 4'(QUEUED)) ? 3'(write_sum - 4'(QUEUED)) : 3'(write_sum);
+
+  // A dropped pair is written into the free entry at write_ptr all the same,
+  // to keep the late drop decision off the write enables.
   always_ff @(posedge clk) begin
-    if (queue_push)
+    if (stage_valid[1] & ~land_slot)
       entry[write_ptr] <= landing;
     if (refill)
       head <= entry[read_ptr];
     else if (refill_second)
       head <= entry[second_ptr];
-    else if (land_head)
+    else if (land_slot)
       head <= landing;
   end
 
-  assign reserved_next = reserved + 3'(read_go) - 3'(pair_pop) - 3'(behind_pop);
+  // The late drop only picks one of two counts.
+  assign reserved_kept = reserved + 3'(read_go) - 3'(pair_pop) - 3'(behind_pop) - 3'(second_pop);
+  assign reserved_next = land_drop ? reserved_kept - 3'd1 : reserved_kept;
+  assign queued_pulled = queued - 3'(queue_pull);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
-      write_ptr  <= 3'd0;
       read_ptr   <= 3'd0;
       queued     <= 3'd0;
       reserved   <= 3'd0;
+      first_owed  <= 1'b0;
+      draw_closed <= 1'b0;
     end else begin
+      if (stage_valid[1]) begin
+        first_owed  <= land_first & ~land_keep;
+        draw_closed <= closed_now | land_last;
+      end
       head_valid <= refill | refill_second | land_head | (head_valid & ~pair_pop);
-      if (queue_push)
-        write_ptr <= (write_ptr == 3'(QUEUED - 1)) ? 3'd0 : write_ptr + 3'd1;
       if (queue_pull == 2'd1)
         read_ptr <= second_ptr;
       else if (queue_pull == 2'd2)
-        read_ptr <= (second_ptr == 3'(QUEUED - 1)) ? 3'd0 : second_ptr + 3'd1;
-      queued   <= queued + 3'(queue_push) - 3'(queue_pull);
+        read_ptr <= third_ptr;
+      queued   <= queue_push ? queued_pulled + 3'd1 : queued_pulled;
       reserved <= reserved_next;
     end
   end
@@ -407,16 +497,21 @@ module crs_replay (
   assign pair_valid = head_valid;
   assign {pair_bits, pair_first, pair_last, pair_inst0, pair_inst1, pair_word0, pair_word1} = head;
 
-  // Entry behind the head. The compress knows from the head pair whether it
-  // starts a draw, so its first flag is not read.
+  // Entries behind the head. The compress knows from the head pair whether
+  // a draw starts, so their first flags are not read.
   logic [PAIR_BITS-1:0] queue_head;
+  logic [PAIR_BITS-1:0] queue_second;
   /* verilator lint_off UNUSEDSIGNAL */
   logic                 behind_first;
+  logic                 second_first;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign queue_head = entry[read_ptr];
+  assign queue_head   = entry[read_ptr];
+  assign queue_second = entry[second_ptr];
   assign behind_valid = queued != 3'd0;
+  assign second_valid = queued > 3'd1;
   assign {behind_bits, behind_first, behind_last, behind_inst0, behind_inst1, behind_word0, behind_word1} = queue_head;
+  assign {second_bits, second_first, second_last, second_inst0, second_inst1, second_word0, second_word1} = queue_second;
 
   assign landed_words = (stage_valid[1] & ~stage_virtual[1]) ? (stage_half[1] ? 2'd1 : 2'd2) : 2'd0;
 
@@ -429,7 +524,6 @@ module crs_replay (
   logic [INFOS-1:0][15:0] info_first_inst_q;
   logic [INFOS-1:0][31:0] info_index_base_q;
   logic [INFOS-1:0][11:0] info_draw_id_q;
-  logic [INFOS-1:0][12:0] info_nonzero_q;
   logic [1:0]             info_write;
   logic [1:0]             info_read;
   logic [2:0]             info_reserved;
@@ -445,7 +539,6 @@ module crs_replay (
       info_first_inst_q[info_write] <= desc_rd_data[54:39];
       info_index_base_q[info_write] <= desc_rd_data[86:55];
       info_draw_id_q[info_write]    <= desc_rd_data[98:87];
-      info_nonzero_q[info_write]    <= desc_nonzero[1];
     end
   end
 
@@ -456,7 +549,6 @@ module crs_replay (
   assign info_first_inst = info_first_inst_q[info_read];
   assign info_index_base = info_index_base_q[info_read];
   assign info_draw_id    = info_draw_id_q[info_read];
-  assign info_nonzero_words = info_nonzero_q[info_read];
 
   assign info_reserved_next = info_reserved + 3'(issue_fire) - 3'(info_pop);
 

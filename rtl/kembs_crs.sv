@@ -275,6 +275,8 @@ module kembs_crs #(
   logic [11:0]       mask_rd_addr;
   logic [63:0]       mask_rd_data0;
   logic [63:0]       mask_rd_data1;
+  logic              mask_rd_nonzero0;
+  logic              mask_rd_nonzero1;
   logic [WINDOW-1:0] word_closed;
   logic              word_valid;
   logic [5:0]        word_tag;
@@ -320,6 +322,8 @@ module kembs_crs #(
     .rd_addr      (mask_rd_addr),
     .rd_data0     (mask_rd_data0),
     .rd_data1     (mask_rd_data1),
+    .rd_nonzero0  (mask_rd_nonzero0),
+    .rd_nonzero1  (mask_rd_nonzero1),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
     .bist_we      (bist_we),
@@ -532,6 +536,14 @@ module kembs_crs #(
   logic [11:0]        behind_word0;
   logic [11:0]        behind_word1;
   logic               behind_pop;
+  logic               second_valid;
+  logic [127:0]       second_bits;
+  logic               second_last;
+  logic [15:0]        second_inst0;
+  logic [15:0]        second_inst1;
+  logic [11:0]        second_word0;
+  logic [11:0]        second_word1;
+  logic               second_pop;
   logic [2:0]         info_shift;
   logic [1:0]         info_topology;
   logic               info_replay;
@@ -539,7 +551,6 @@ module kembs_crs #(
   logic [15:0]        info_first_inst;
   logic [31:0]        info_index_base;
   logic [11:0]        info_draw_id;
-  logic [12:0]        info_nonzero_words;
   logic               info_pop;
   logic               draw_finished;
   logic               replay_idle;
@@ -564,6 +575,8 @@ module kembs_crs #(
     .mask_rd_addr      (mask_rd_addr),
     .mask_rd_data0     (mask_rd_data0),
     .mask_rd_data1     (mask_rd_data1),
+    .mask_rd_nonzero0  (mask_rd_nonzero0),
+    .mask_rd_nonzero1  (mask_rd_nonzero1),
     .landed_words      (landed_words),
     .draw_done         (draw_done),
     .walk_push         (walk_push),
@@ -590,6 +603,14 @@ module kembs_crs #(
     .behind_word0      (behind_word0),
     .behind_word1      (behind_word1),
     .behind_pop        (behind_pop),
+    .second_valid      (second_valid),
+    .second_bits       (second_bits),
+    .second_last       (second_last),
+    .second_inst0      (second_inst0),
+    .second_inst1      (second_inst1),
+    .second_word0      (second_word0),
+    .second_word1      (second_word1),
+    .second_pop        (second_pop),
     .info_shift        (info_shift),
     .info_topology     (info_topology),
     .info_replay       (info_replay),
@@ -597,7 +618,6 @@ module kembs_crs #(
     .info_first_inst   (info_first_inst),
     .info_index_base   (info_index_base),
     .info_draw_id      (info_draw_id),
-    .info_nonzero_words (info_nonzero_words),
     .info_pop          (info_pop),
     .draw_finished     (draw_finished),
     .replay_idle       (replay_idle)
@@ -673,6 +693,14 @@ module kembs_crs #(
     .behind_word0    (behind_word0),
     .behind_word1    (behind_word1),
     .behind_pop      (behind_pop),
+    .second_valid    (second_valid),
+    .second_bits     (second_bits),
+    .second_last     (second_last),
+    .second_inst0    (second_inst0),
+    .second_inst1    (second_inst1),
+    .second_word0    (second_word0),
+    .second_word1    (second_word1),
+    .second_pop      (second_pop),
     .info_shift      (info_shift),
     .info_topology   (info_topology),
     .info_replay     (info_replay),
@@ -680,7 +708,6 @@ module kembs_crs #(
     .info_first_inst (info_first_inst),
     .info_index_base (info_index_base),
     .info_draw_id    (info_draw_id),
-    .info_nonzero_words (info_nonzero_words),
     .info_pop        (info_pop),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
