@@ -18,6 +18,8 @@ module crs_replay_chain_dut (
   output logic [11:0]  mask_rd_addr,
   input  logic [63:0]  mask_rd_data0,
   input  logic [63:0]  mask_rd_data1,
+  input  logic         mask_rd_nonzero0,
+  input  logic         mask_rd_nonzero1,
   output logic         seg_rd_valid,
   output logic [7:0]   seg_rd_index,
   input  logic [31:0]  seg_rd_prim,
@@ -37,6 +39,9 @@ module crs_replay_chain_dut (
   logic [8:0]        walk_seg_count;
   logic              walk_room;
   logic              walk_pop;
+  logic              walk_info_valid;
+  logic [15:0]       walk_first_inst;
+  logic [15:0]       walk_inst_count;
   logic              pair_valid;
   logic [127:0]      pair_bits;
   logic              pair_first;
@@ -54,6 +59,14 @@ module crs_replay_chain_dut (
   logic [11:0]       behind_word0;
   logic [11:0]       behind_word1;
   logic              behind_pop;
+  logic              second_valid;
+  logic [127:0]      second_bits;
+  logic              second_last;
+  logic [15:0]       second_inst0;
+  logic [15:0]       second_inst1;
+  logic [11:0]       second_word0;
+  logic [11:0]       second_word1;
+  logic              second_pop;
   logic [2:0]        info_shift;
   logic [1:0]        info_topology;
   logic              info_replay;
@@ -61,7 +74,6 @@ module crs_replay_chain_dut (
   logic [15:0]       info_first_inst;
   logic [31:0]       info_index_base;
   logic [11:0]       info_draw_id;
-  logic [12:0]       info_nonzero_words;
   logic              info_pop;
   logic              draw_finished;
   logic              replay_idle;
@@ -83,6 +95,8 @@ module crs_replay_chain_dut (
   logic [3:0]        lookup_found;
   logic [3:0][17:0]  lookup_first;
   logic [3:0][31:0]  lookup_base;
+  logic              lookup_full;
+  logic [3:0][15:0]  lookup_inst;
   logic              out_valid;
   logic              out_ready;
   logic [3:0]        out_lanes;

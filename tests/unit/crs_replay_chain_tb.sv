@@ -25,6 +25,8 @@ module crs_replay_chain_tb;
   logic [11:0]  mask_rd_addr;
   logic [63:0]  mask_rd_data0;
   logic [63:0]  mask_rd_data1;
+  logic         mask_rd_nonzero0;
+  logic         mask_rd_nonzero1;
   logic         seg_rd_valid;
   logic [7:0]   seg_rd_index;
   logic [31:0]  seg_rd_prim;
@@ -62,6 +64,8 @@ module crs_replay_chain_tb;
     desc_rd_data   <= desc_req_valid ? desc_mem[desc_req] : {4{32'hDEAD_BEEF}};
     mask_rd_data0  <= mask_req_valid ? mask_mem[mask_req] : {2{32'hBAD0_BAD0}};
     mask_rd_data1  <= mask_req_valid ? mask_mem[12'(mask_req + 12'd1)] : {2{32'hBAD1_BAD1}};
+    mask_rd_nonzero0 <= mask_req_valid ? |mask_mem[mask_req] : 1'b1;
+    mask_rd_nonzero1 <= mask_req_valid ? |mask_mem[12'(mask_req + 12'd1)] : 1'b1;
     seg_rd_prim    <= seg_req_valid ? seg_prim_mem[seg_req] : 32'hBAD2_BAD2;
     seg_rd_offset  <= seg_req_valid ? seg_offset_mem[seg_req] : 32'hBAD3_BAD3;
   end
@@ -562,7 +566,7 @@ module crs_replay_chain_tb;
     repeat (limit_cycles) @(posedge clk);
     $display("ERROR time-out: %0d primitives left, %0d of %0d draws done, %0d draws to issue, issue_valid %0d ready %0d",
              expected.size(), done_seen, done_expected, draws.size(), issue_valid, issue_ready);
-    $display("debug a_valid %0d lookup_valid %b found %b prim %p fetched %0d landed %0d oldest %0d count %0d reserved %0d beat_valid %0d", dut.u_expand.a_valid, dut.lookup_valid, dut.lookup_found, dut.lookup_prim, dut.u_seg_walk.fetched, dut.u_seg_walk.landed, dut.u_seg_walk.oldest, dut.u_seg_walk.active_count, dut.u_replay.reserved, dut.beat_valid);
+    $display("debug a_valid %0d lookup_valid %b found %b prim %p fetched %0d oldest %0d count %0d reserved %0d beat_valid %0d", dut.u_expand.a_valid, dut.lookup_valid, dut.lookup_found, dut.lookup_prim, dut.u_seg_walk.fetched, dut.u_seg_walk.oldest, dut.u_seg_walk.active_count, dut.u_replay.reserved, dut.beat_valid);
     for (int k = 0; k < 8; k++) $display("record %0d first %0d", k, dut.u_seg_walk.record_first[k]);
     $display("debug queued %0d info_reserved %0d read_active %0d in_flight %0d", dut.u_seg_walk.queued, dut.u_replay.info_reserved, dut.u_replay.read_active, dut.u_replay.in_flight);
     $display("0 passed, 1 failed");
