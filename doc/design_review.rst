@@ -10,8 +10,9 @@ carries each fix. DR-44 to DR-49 were found while the FULL_REPLAY change was
 made as a metal ECO on release 1.3, by trial runs and by reading the routed
 netlist; the bit is now in the RTL, and the ECO's own rows (DR-46 to DR-48)
 ran at commit ``b64c461``. DR-50 to DR-53 were found after release 1.3, and
-DR-54 to DR-56 after release 1.6, by simulation at the ports and by reading
-the RTL. No reviewer outside that work read DR-44 to DR-56. The last column
+DR-54 to DR-56 after release 1.6 and DR-57 and DR-58 after release 1.7, by
+simulation at the ports and by reading the RTL. No reviewer outside that
+work read DR-44 to DR-58. The last column
 gives the run that covers each and its outcome on the design as it stands.
 
 .. list-table::
@@ -79,9 +80,9 @@ gives the run that covers each and its outcome on the design as it stands.
        cycles for a pair of n survivors. With random survivors that gives
        3.91 a cycle at 50 percent, 3.82 at 25 and 3.58 at 10.
      - medium
-     - The compress works on a window over the current and next pair,
-       topped up from the pair behind them (DR-56), and fills groups across
-       pair and instance boundaries within a draw.
+     - The compress fills each group from the current pair and the first
+       three pairs of the pair buffer, which holds no zero pair (DR-58), and
+       fills groups across pair and instance boundaries within a draw.
      - Workload run: 3.979 primitives a cycle over a sustained phase
        at 10, 25 and 50% survivors.
    * - DR-07
@@ -873,11 +874,48 @@ signoff SIGNOFF_FLAGS=--release``, each from a clean checkout, recorded in
        fewer than four survivors between them made a short beat while the
        draw's later pairs waited in the buffer.
      - medium
-     - While the window holds fewer than four survivors and the draw goes
-       on into the pair behind the head, that pair tops the beat up through
-       a prefix of its own and then enters the current half less what the
-       beat took. While the output is held, a draw that goes on past the
-       window waits for its next pair instead of making a short beat.
+     - The pair behind the head tops the beat up and then becomes the
+       current pair, less what the beat took. DR-58 widened this to a
+       fourth pair and took zero pairs out of the buffer. While the output
+       is held, a draw that goes on past the window waits for its next
+       pair instead of making a short beat.
      - Bench run ``pairs``: the four patterns, each at 3.9 a cycle or more
        (3.024, 2.977, 3.000 and 3.241 before the mend; 3.959, 3.918, 3.959
        and 4.000 after).
+   * - DR-57
+     - Strips and fans of two- and three-primitive records, every record
+       stored before the output opens, run below one record a cycle in
+       some draw lengths: nine three-primitive records at 2.30 a cycle, 10
+       to 24 at 2.65 to 2.84, nine two-primitive records at 1.83, and
+       draws of two or three records at 1.73 to 2.29. A one-instance draw
+       wrapped its fetch back to record 3 when the fetch reached the last
+       record before the lanes reached the tail, and read three records
+       that no lane needed while the next draw's reads waited. At a draw
+       boundary the last record's slot and the next draw's tail slots were
+       taken in a fixed order, and a draw of two or three records ended
+       before the next draw's records had landed.
+     - medium
+     - A one-instance draw never wraps. The last record's slot can be
+       reused once the draw can no longer wrap, a long draw behind another
+       takes the tail slots in the order they are freed, and once the next
+       draw is whole and fetched, free slots take the records of the draw
+       after it.
+     - Bench run ``segments``: draws of 2, 3, 9, 10, 14, 16, 20, 24 and 32
+       records of two and of three primitives, each at 0.975 of the
+       segment length or more.
+   * - DR-58
+     - 32 list draws of four word pairs holding 1, 1, 1 and 13 survivors,
+       all queued before the output opens, run at 3.16 a cycle (beats of 3,
+       4, 4, 4 and 1), and pairs of 0, 0, 0 and 16 at 3.24 with an empty
+       cycle in each draw. A group came from three pairs at most, and zero
+       pairs took places in that window, so three sparse or empty pairs
+       made a short beat or none while the draw's later pairs waited.
+     - medium
+     - The replay drops a pair without survivors at landing and puts the
+       draw's last flag on its last non-zero pair by a count of the draw's
+       non-zero words. Every pair that reaches the compress then holds a
+       survivor, so a group needs at most four pairs. The compress tops a
+       group up from the entry behind the head (two survivors at most) and
+       from the first survivor of the entry after that.
+     - Bench run ``pairs``: pairs of 0/0/0/16, 1/1/1/13, 3/0/0/13,
+       0/1/2/13 and 0/0/0/0/20, each at 3.9 a cycle or more.
