@@ -47,3 +47,7 @@ release_1_6,d288b0e,make signoff --release from a clean checkout: SIGNOFF PASS a
 three_repairs,3547141,detailed route and GDS and views (flow timing),43.1,0,11.1,15 tracks on 15 gcell edges,0,61518,56.17,23354
 record_1_7,5854216,make signoff --record from a clean checkout: SIGNOFF PASS (30 groups pass); 12 own checks pass,43.1,0,11.1,15 tracks on 15 gcell edges,0,61518,56.17,23354
 release_1_7,b86ff5f,make signoff --release from a clean checkout: SIGNOFF PASS at the release bars (31 groups pass; record 54 of 54; faults 13 of 13); 12 own checks pass,43.1,0,11.1,15 tracks on 15 gcell edges,0,61518,56.17,23354
+compress_or_at_landing,none (working tree with the first compress repair),detailed route and GDS (flow timing): setup missed through the OR of the landing pair,-87.6,-2240.6,11.1,not recorded,not recorded,not recorded,56.35,23429
+two_repairs,6113e5e,detailed route and GDS and views (flow timing),19.9,0,9.7,18 tracks on 18 gcell edges,0,62224,56.33,23421
+record_1_8,f5363a8,make signoff --record from a clean checkout: SIGNOFF PASS (30 groups pass); 12 own checks pass,19.9,0,9.7,18 tracks on 18 gcell edges,0,62224,56.33,23421
+release_1_8,45d8e88,make signoff --release from a clean checkout: SIGNOFF PASS at the release bars (31 groups pass; record 77 of 77; faults 13 of 13); 12 own checks pass,19.9,0,9.7,18 tracks on 18 gcell edges,0,62224,56.33,23421
