@@ -302,8 +302,8 @@ Scan
 Every flop is an ``SDFHx*`` scan flop except the six stages of the three
 reset synchronizers. There are 16 chains, from ``test_scan_in[i]`` to
 ``test_scan_out[i]``, of 894 or 895 flops, so one load takes 895 shift
-cycles. They hold the 14,226 registers and the 82 spare flops (see Spare
-cells). The chains below are those of release 1.7, as
+cycles. They hold the 14,232 registers and the 82 spare flops (see Spare
+cells). The chains below are those of release 1.8, as
 ``build/views/kembs_crs.scan`` traces them in the routed netlist; a new
 layout may change the lengths and the split of chain 0. Every scan flop has a QN output only, so the data inverts at each
 stage.
@@ -318,10 +318,10 @@ stage.
      - 895
      - flops 0 to 57 on ``apb_pclk``, lockup latch ``scan_lockup``, flops 58
        to 894 on ``clk``
-   * - 4, 8, 12
+   * - 1, 2, 4, 6, 8, 9, 10, 12, 14
      - 895
      - ``clk``
-   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15
+   * - 3, 5, 7, 11, 13, 15
      - 894
      - ``clk``
 
@@ -348,17 +348,17 @@ A test runs as follows.
    switch of ``test_scan_en`` against both clocks.
 4. Raise ``test_scan_en`` and shift out while the next pattern shifts in.
 
-Scan enable reaches all 14,308 scan flops, the memory enables and the test
-enable of each of the 1,834 clock gates through a buffer tree, which the
+Scan enable reaches all 14,314 scan flops, the memory enables and the test
+enable of each of the 1,836 clock gates through a buffer tree, which the
 flow builds and times at 900 MHz. While it is high every clock gate is
 open, so shifting reaches every flop whatever the gates' enables hold; in
 capture the gates work as in func. The sign-off times it in capture mode
 against the 10 ns clocks, with 40% of the period as the port's budget on
 ``clk``, and ``make scan-enable`` reads the tree at SS and FF on the routed
-netlist. In the layout of release 1.7 the tree takes 92.5 to 395.2 ps
-from the port to its 16,142 enable pins at SS, with a worst slew of 171.9
-ps, and hold at those pins has 57.4 ps to spare at FF (run
-``release_1_7``). The tester may change scan enable at any time after a
+netlist. In the layout of release 1.8 the tree takes 79.6 to 363.6 ps
+from the port to its 16,150 enable pins at SS, with a worst slew of 142.1
+ps, and hold at those pins has 51.8 ps to spare at FF (run
+``record_1_8``). The tester may change scan enable at any time after a
 clock edge, so long as it settles at the port within 4 ns of that edge.
 
 Shifting never writes a memory, because the collars hold its enables low

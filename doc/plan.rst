@@ -690,17 +690,15 @@ The 56 percent belongs to RTL freeze. Later work that recovers area lowers
 the figure, and the core stays as it is, so the own utilization check
 (``scripts/utilization.py``) judges that the rows span the frozen core,
 288.36 x 144.18 um, and that the design has not grown past the band
-allowed at freeze (56.5 percent), and reports the figure. Release 1.2
-fills 56.21 percent: its clock gates are larger cells than the selects
-that they replace, so the cell area fell little while the count fell by
-13,500. The tree builder had sized every clock gate to the double-clocked
-``ICGx8DC`` (0.70 um\ :sup:`2`, 2.7 times ``ICGx1``), though a gate drives
-about eight registers. The flow now bars the double-clocked sizes, so the
-gates come out as ``ICGx2`` to ``ICGx5`` (0.28 to 0.32 um\ :sup:`2`); with
-``FULL_REPLAY`` and the four repairs of DR-50 to DR-53 in the RTL, the
-layout filled 55.34 percent (run ``record_1_6``), where it filled 57.35
-with the large gates. The three repairs of DR-54 to DR-56, the compress's
-third pair above all, bring it to 56.17 percent (run ``record_1_7``).
+allowed at freeze (56.5 percent), and reports the figure. The tree
+builder sizes every clock gate to the double-clocked ``ICGx8DC`` (0.70
+um\ :sup:`2`, 2.7 times ``ICGx1``) unless told otherwise, though a gate
+drives about eight registers, so the flow bars the double-clocked sizes and
+the gates come out as ``ICGx2`` to ``ICGx5`` (0.28 to 0.32 um\ :sup:`2`).
+With the large gates one RTL filled 57.35 percent against 55.34 with the
+small ones (runs ``record_1_5`` and ``record_1_6``). The layout
+now fills 56.33 percent (run ``record_1_8``), which leaves 0.17 of a point,
+about 70 um\ :sup:`2` of cells, for later changes.
 
 Macro rows
 ~~~~~~~~~~

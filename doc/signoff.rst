@@ -1,12 +1,11 @@
 Statement of what was run
 =========================
 
-This is what was run to sign off Kembs-CRS as it stands, release 1.7, with
-``FULL_REPLAY`` and the seven repairs in the RTL (DR-50 to DR-56) and the
-flow's bar on the double-clocked clock gate sizes, on which netlist or
-layout, and with what result. Two runs were made, each one command on a
-clean clone beside the working checkout, with an empty ``build/``. The
-first, ``record_1_7``, on commit ``5854216``::
+This is what was run to sign off Kembs-CRS as it stands, release 1.8, with
+``FULL_REPLAY`` and the repairs of DR-50 to DR-58 in the RTL, on which
+netlist or layout, and with what result. Two runs were made, each one
+command on a clean clone beside the working checkout, with an empty
+``build/``. The first, ``record_1_8``, on commit ``f5363a8``::
 
    make signoff SIGNOFF_FLAGS=--record THREADS=4
 
@@ -16,47 +15,43 @@ installed sign-off command once in full::
    signoff run signoff/kembs_crs.toml -j 4 --out build/signoff/release --record
 
 and ran the project's own checks beside it. Its figures were then
-committed to ``runs/signoff.csv``. The second, ``release_1_7``, on commit
-``b86ff5f``, whose changes against ``5854216`` are the recorded figures and
-two notes (memory test, surviving mutants), ran::
+committed to ``runs/signoff.csv`` (commit ``45d8e88``). The second,
+``release_1_8``, on that commit, ran::
 
    make signoff SIGNOFF_FLAGS=--release THREADS=4
 
 the same layout, the whole sign-off at the release bars, which compares
 every figure with ``runs/signoff.csv``, plants the fault kept for a
 release and leaves nothing open, and every own check again. Both runs are
-recorded in ``runs/record_1_7.rst``. The sign-off command's verdict is the
+recorded in ``runs/record_1_8.rst``. The sign-off command's verdict is the
 only sign-off; the own checks cover targets that it does not measure.
 
-The verdict of ``release_1_7`` was SIGNOFF PASS: 31 groups passed, three
+The verdict of ``release_1_8`` was SIGNOFF PASS: 31 groups passed, three
 had nothing to judge (frozen, antenna, levels), the locked limits agreed
 with the configuration's copy, every recorded figure compared equal, and
 the faults group caught all 13 planted defects, the memory-lead fault kept
-for a release among them. All 12 own checks passed (3,483 s in all, the
-sign-off command 2,937 s). ``record_1_7`` gave SIGNOFF PASS too, with the
+for a release among them. All 12 own checks passed (4,209 s in all, the
+sign-off command 3,394 s). ``record_1_8`` gave SIGNOFF PASS too, with the
 record group not applicable and 12 of 12 faults, and the same own check
-results (3,414 s). The final DEF of both runs is the same file, and so are
-their figures, the simulator's time aside. Release 1.7 is commit
-``b86ff5f``; the repository keeps no tags.
+results (3,832 s). The final DEF of both runs is the same file, and so are
+their figures, the simulator's time aside. Release 1.8 is commit
+``45d8e88``; the repository keeps no tags.
 
-Release 1.6 (commit ``d288b0e``), the RTL before the three repairs of
-DR-54 to DR-56, was signed off at the release bars by runs ``record_1_6``
-and ``release_1_6`` (``runs/record_1_6.rst``). The layout before that one,
-with every clock gate at the double-clocked size, was run as
-``record_1_5`` and ``signoff_1_5`` (``runs/record_1_5.rst``) and ended
-SIGNOFF OPEN on the own utilization bar. Release 1.3 (commit ``9910ce6``)
-was signed off by runs ``record_1_3`` and ``release_1_3``
-(``runs/release_1_3.rst``); releases 1.2, 1.1 and 1.0 by ``record_1_2``
-and ``release_1_2``, ``record_1_1`` and ``release_1_1``, and ``closure_2``
-and ``release_1_0``. Release 1.4, the ``FULL_REPLAY`` metal ECO on release
-1.3, was recorded by ``record_1_4`` at commit ``d51193b`` and never run at
-the release bars (``runs/release_1_4.rst``).
+Earlier releases were signed off the same way: 1.7 (commit ``b86ff5f``)
+by ``record_1_7`` and ``release_1_7``, 1.6 (``d288b0e``) by ``record_1_6``
+and ``release_1_6``, 1.3 (``9910ce6``) by ``record_1_3`` and
+``release_1_3``, and 1.2, 1.1 and 1.0 by ``record_1_2`` and
+``release_1_2``, ``record_1_1`` and ``release_1_1``, and ``closure_2`` and
+``release_1_0``, each with its record in ``runs/``. Release 1.4, the
+``FULL_REPLAY`` metal ECO on release 1.3, was recorded by ``record_1_4`` at
+commit ``d51193b`` and never run at the release bars
+(``runs/release_1_4.rst``).
 
 Sign-off groups
 ---------------
 
 The items of each group are listed in ``build/signoff/release/report.json``
-of each run. The table gives ``release_1_7``; ``record_1_7`` had the same
+of each run. The table gives ``release_1_8``; ``record_1_8`` had the same
 counts except where its column says otherwise. The modes are func, bist,
 shift and capture, and the corners SS, TT and FF.
 
@@ -78,7 +73,7 @@ shift and capture, and the corners SS, TT and FF.
      - 10 of 10 items passed (the LEF and nine timing models)
    * - size
      - PASS
-     - 2 of 2 items passed (52,116 cells, buffers and ties aside)
+     - 2 of 2 items passed (51,907 cells, buffers and ties aside)
    * - structure
      - PASS
      - 7 of 7 items passed
@@ -105,16 +100,16 @@ shift and capture, and the corners SS, TT and FF.
      - 6 of 6 items passed
    * - power
      - PASS
-     - 4 of 4 items passed (128.0 mW at TT, workload run)
+     - 4 of 4 items passed (128.1 mW at TT, workload run)
    * - coverage
      - PASS
-     - 3 of 3 items passed (lines 99.01%, branches 97.69%)
+     - 3 of 3 items passed (lines 99.05%, branches 97.81%)
    * - bench
      - PASS
      - 16 of 16 items passed
    * - ir
      - PASS
-     - 2 of 2 items passed (VDD 1.89%, VSS 2.27%)
+     - 2 of 2 items passed (VDD 1.93%, VSS 2.45%)
    * - macros
      - PASS
      - 15 of 15 items passed
@@ -126,7 +121,7 @@ shift and capture, and the corners SS, TT and FF.
      - 25 of 25 items passed
    * - slack
      - PASS
-     - 96 of 96 items passed (setup +55.8 ps at SS, hold +8.3 ps at FF)
+     - 96 of 96 items passed (setup +43.0 ps at SS, hold +8.6 ps at FF)
    * - corners
      - PASS
      - 17 of 17 items passed
@@ -144,7 +139,7 @@ shift and capture, and the corners SS, TT and FF.
      - 3 of 3 items passed
    * - mutants
      - PASS
-     - 2 of 2 items passed (26 of 30; 18 of 20 in control)
+     - 2 of 2 items passed (26 of 30; 20 of 20 in control)
    * - exceptions
      - PASS
      - 3 of 3 items passed
@@ -165,16 +160,16 @@ shift and capture, and the corners SS, TT and FF.
      - 3 of 3 items passed
    * - faults
      - PASS
-     - 13 of 13 items passed, the memory-lead fault kept for a release among them (``record_1_7``: 12 of 12, without it)
+     - 13 of 13 items passed, the memory-lead fault kept for a release among them (``record_1_8``: 12 of 12, without it)
    * - record
      - PASS
-     - 54 of 54 items passed: the figures equal ``runs/signoff.csv`` (``record_1_7``: N/A, 52 figures written, not compared)
+     - 77 of 77 items passed: the figures equal ``runs/signoff.csv`` (``record_1_8``: N/A, 75 figures written, not compared)
 
 Own checks
 ----------
 
 These ran in both runs, each on the files of its own build, with the same
-results; the figures below are those of ``release_1_7``.
+results; the figures below are those of ``record_1_8``.
 
 .. list-table::
    :header-rows: 1
@@ -206,17 +201,17 @@ results; the figures below are those of ``release_1_7``.
      - routed netlist, through the APB port of the whole block
    * - memory clock leads
      - ``make memory-leads``
-     - 20 leads from 65.9 to 74.3 ps at SS, inside 60 to 80, and 29.2 to
-       36.1 ps at FF; hold at the 1,414 macro inputs at FF +10.6 ps, at
-       least 5, with 228 hold buffers on 118 pins
+     - 20 leads from 64.2 to 76.8 ps at SS, inside 60 to 80, and 30.3 to
+       34.9 ps at FF; hold at the 1,414 macro inputs at FF +11.1 ps, at
+       least 5, with 168 hold buffers on 95 pins
      - final netlist and the flow's extraction, open timer, one corner a
        session
    * - scan enable tree
      - ``make scan-enable``
-     - capture mode at SS and FF: all 16,142 enable pins timed (14,308
-       flops, 1,834 clock gates), setup +5,429.9 ps, hold +89.3 ps at SS
-       and +57.4 ps at FF, tree delay 92.5 to 395.2 ps on the setup paths
-       and slew 171.9 ps at SS
+     - capture mode at SS and FF: all 16,150 enable pins timed (14,314
+       flops, 1,836 clock gates), setup +5,477.3 ps, hold +90.5 ps at SS
+       and +51.8 ps at FF, tree delay 79.6 to 363.6 ps on the setup paths
+       and slew 142.1 ps at SS
      - final netlist and the flow's extraction, open timer
    * - reference model against the bench's mirror
      - ``make model-compare``
@@ -237,16 +232,20 @@ results; the figures below are those of ``release_1_7``.
      - final DEF
    * - Vt mix
      - ``scripts/vt_mix.py``
-     - SLVT 15.2% of 61,518 cells
+     - SLVT 18.2% of 62,224 cells
      - final DEF
    * - utilization
      - ``scripts/utilization.py``
      - pass: the rows span the frozen core, 288.36 x 144.18 um, and
-       utilization is 56.17%, within the 56.5% that the check allows
+       utilization is 56.33%, within the 56.5% that the check allows
      - final DEF
 
 The unit bench of the APB side's view of a core reset
 (``tests/unit/run_apb_reset.sh``) runs in CI, on the RTL, not in these runs.
+The unit chain bench of the expansion group
+(``tests/unit/crs_replay_chain_tb.sv``, nine edges from the issue register
+to the first beat) has no make target and ran by hand in Verilator on the
+RTL of commit ``f91ff14``, all six of its tests at seed 3.
 
 Not run, and estimates
 ----------------------
@@ -256,13 +255,13 @@ Not run, and estimates
   derates the macros by 10%, and their power is the specification's 3 mW
   each.
 - DRC ran the flow's KLayout deck on 90 of the die's 450 windows
-  (the command draws a sample of them); 58,120 markers lie in 16 rules that stock
+  (the command draws a sample of them); 57,261 markers lie in 16 rules that stock
   blocks break too and are not judged. The macros are black boxes taken as
   their LEF pins.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted.
 - Equivalence compares with scan enable and test mode low, without the scan
-  outputs; 51 of 44,770 compare points of the register check rest on 20,000
+  outputs; 56 of 44,784 compare points of the register check rest on 20,000
   random cycles, not a proof.
 - Power comes from the bench's workload activity without cell delays, so
   glitch power is left out.
@@ -283,8 +282,6 @@ Not run, and estimates
   keep the plan's 55 ps.
 - The four old surviving mutants are not proved equal to the design: the
   equivalence checks from reset end with no answer (``tests/mutants``).
-  Two new control mutants of the compress (98 and 107) survive the bench;
-  they change only the rate (``tests/mutants/README.rst``).
 - The models of the test modes leave out the crossing bounds, so their
   ``apb_pclk`` arcs of ``test_scan_en`` and ``rst_n`` are same-edge checks,
   stricter than the block's own constraints.

@@ -8,167 +8,123 @@ surviving primitive to attribute fetch as three 32-bit index-buffer offsets
 and a 16-bit instance ID, four primitives a cycle. It is one flat ASAP7 block
 at 900 MHz with 20 SRAM macros behind memory-test collars, and full scan.
 
-![routed layout](runs/record_1_7.png)
+![routed layout](runs/record_1_8.png)
 
-The picture is the routed layout of run `record_1_7` (cells drawn without
+The picture is the routed layout of run `record_1_8` (cells drawn without
 their wires): the macro rows along the north and south edges in facing
 pairs, the logic in the middle band, the draw and prepass pins on the west
 edge and the 514 attribute-fetch pins on the east edge. The pink boxes mark
 the 41 groups of spare cells.
 
-**Status: release 1.7, signed off at the release bars.** The design as it
-stands is commit `b86ff5f`. One `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of that commit (run `release_1_7`) gave SIGNOFF PASS:
+**Status: release 1.8, signed off at the release bars.** The design as it
+stands is commit `45d8e88`. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit (run `release_1_8`) gave SIGNOFF PASS:
 31 groups passed, three had nothing to judge (frozen, antenna, levels),
-the lock compared equal, every recorded figure compared equal (record 54
-of 54), all 13 planted faults were caught, the one kept for a release
-among them, and all 12 own checks passed. The
-figures were first recorded by `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of `5854216` (run `record_1_7`, same layout, also SIGNOFF
-PASS), and `release_1_7` compared them again. Both are in
-[runs/record_1_7.rst](runs/record_1_7.rst); [doc/signoff.rst](doc/signoff.rst)
-states what was run and what was not. The repository keeps no tags.
+the lock compared equal, every recorded figure compared equal (record 77
+of 77), all 13 planted faults were caught, the one kept for a release
+among them, and all 12 own checks passed. The figures were first recorded by `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of `f5363a8` (run `record_1_8`,
+same layout, also SIGNOFF PASS), and `release_1_8` compared them again. Both
+are in [runs/record_1_8.rst](runs/record_1_8.rst), and
+[doc/signoff.rst](doc/signoff.rst) states what was run and what was not.
+The repository keeps no tags.
 
-**Since release 1.6.** Three faults were repaired in the RTL, each with a
-bench case that failed before the repair, and the layout was built again
-in the same floorplan, pins, macro places and spare groups:
-
-- A core reset that ends before the APB side has taken it can no longer
-  let a request raised in that gap take effect. The APB side passes its
-  registered view of the core reset to the core, which serves no request
-  until it has seen that view come and go (DR-54).
-- The segment walk frees a tail slot as soon as a full beat is past its
-  record and reads into it in the same cycle, so strips and fans of
-  one-, two- and three-primitive segments keep one record a cycle in draws
-  of more than eight records (DR-55).
-- The compress tops a beat up from the pair behind the head when the
-  current and head pairs hold fewer than four survivors, so sparse and
-  zero pairs no longer make short beats while later pairs of the draw
-  wait (DR-56).
-
-**Release 1.6 over release 1.3.** The RTL changed, and the layout was
-built again from it in release 1.3's floorplan, pins, macro places and
-spare groups:
-
-- `FULL_REPLAY`, bit 0 of a new `CONTROL` register at 0x018, makes every draw
-  replay in full. It was first made as a metal-only ECO on release 1.3 from
-  spare cells (release 1.4, recorded by `record_1_4` and never run at the
-  release bars); it is now in the RTL, and the ECO's patches, scripts and
-  configuration stay in [eco/](eco/README.rst), outside the build, as they
-  ran at commit `b64c461`.
-- The five handshake outputs are gated by the core reset synchronizer, so no
-  port takes or sends a transfer at the first clock edge of a core reset
-  (DR-50).
-- The APB side registers its view of the core reset once, so an edge that
-  meets the reset cannot split its state machine (DR-51).
-- The compress fills a draw's first beat from two word pairs, so a draw whose
-  first pair holds fewer than four survivors no longer loses a beat (DR-52).
-- The segment walk keeps the first records of a long draw resident and
-  fetches the next draw's records ahead, so strips and fans keep one record
-  a cycle across instance and draw boundaries (DR-53).
-- The layout bars the double-clocked clock gate sizes, which the tree
-  builder had given every clock gate (0.70 um2 each against 0.28 to 0.32
-  for the sizes that it picks). With them the layout of these RTL changes
-  filled 57.35% of the frozen core (run `signoff_1_5`, SIGNOFF OPEN on the
-  own utilization bar of 56.5%).
-
-Release 1.7 is commit `b86ff5f` ([runs/record_1_7.rst](runs/record_1_7.rst)),
-release 1.6 commit `d288b0e` ([runs/record_1_6.rst](runs/record_1_6.rst)).
-The first layout of release 1.6's RTL changes (runs `record_1_5` and
-`signoff_1_5`, [runs/record_1_5.rst](runs/record_1_5.rst)) was not released.
-Release 1.3 is commit `9910ce6` ([runs/release_1_3.rst](runs/release_1_3.rst)),
-release 1.2 commit `eb49fb2` ([runs/release_1_2.rst](runs/release_1_2.rst)),
-release 1.1 commit `34357a6` ([runs/release_1_1.rst](runs/release_1_1.rst)),
-release 1.0 commit `82ef476` ([runs/release_1_0.rst](runs/release_1_0.rst)).
+Release 1.8 holds `FULL_REPLAY` and every repair listed in the review table
+(DR-50 to DR-58, [doc/design_review.rst](doc/design_review.rst)); each
+repair has a bench case that failed before it. Earlier releases and their
+records: 1.7 `b86ff5f` ([runs/record_1_7.rst](runs/record_1_7.rst)),
+1.6 `d288b0e` ([runs/record_1_6.rst](runs/record_1_6.rst)), 1.3 `9910ce6`
+([runs/release_1_3.rst](runs/release_1_3.rst)), 1.2 `eb49fb2`, 1.1
+`34357a6` and 1.0 `82ef476` (each with its `runs/release_1_N.rst`). Release
+1.4 was the `FULL_REPLAY` bit made as a metal-only ECO on release 1.3; the
+bit is now in the RTL, and the ECO's patches, scripts and configuration
+stay in [eco/](eco/README.rst), outside the build, as they ran at commit
+`b64c461`.
 
 **RTL freeze.** The RTL was frozen at commit `de5d9ef`, and the core was
 then sized for 56% utilization and fixed at 288.36 x 144.18 um (die
 290.52 x 146.34 um, 42,515 um2), commit `c63abe8`; the derivation is in
 `doc/plan.rst`, section Outline at RTL freeze, and the die area is a goal of
-the specification's locked limits. Two RTL changes came after the freeze
-for findings of the review of the first full pass (DR-19 and DR-20), and
-the changes above after release 1.3. The outline stays fixed: the
-utilization was 56.37% in release 1.3, 55.34% in release 1.6 and is 56.17%
-now, within the own bar of 56.5%.
+the specification's locked limits. The outline stays fixed through later
+RTL changes, and the layout now fills 56.33% of it, within the own bar of
+56.5%.
 
 ## Targets and results
 
-Each figure names its run. `release_1_7` is one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit `b86ff5f` (layout,
-views, the whole sign-off at the release bars and the own checks), recorded
-in [runs/record_1_7.rst](runs/record_1_7.rst). "own"
-marks the project's own checks of that run, "bench" a figure of the
-testbench's runs within it.
+Each figure names its run. `record_1_8` is one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `f5363a8` (layout,
+views, the whole sign-off and the own checks), and `release_1_8` the same
+command with `--release` on `45d8e88`, which rebuilt the same layout
+and compared every recorded figure; both are in
+[runs/record_1_8.rst](runs/record_1_8.rst). "own" marks the project's own
+checks of that run, "bench" a figure of the testbench's runs within it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 0.63 V, 100 C | sign-off setup slack +55.8 ps (draw intake port register to its first stage, at SS), hold +8.3 ps (a collar's write data register to its macro at FF), worst over modes and corners, extracted, 5% derates | `release_1_7` |
-| setup and hold in every mode, slow and fast corners | no negative slack | slack 96 of 96 items: func, bist, shift and capture at SS, TT and FF | `release_1_7` |
-| port budgets, clocks and constraints | budgets from the mean clock arrival; skew at port registers within 5% or 30 ps | clocks 32 of 32 (port register skew 9.0 ps at SS, clock slew 41.9 ps at TT), constrained 33 of 33, exceptions 3 of 3, sdc 39 of 39 | `release_1_7` |
-| scan shift and capture period | 100 MHz | clk and apb_pclk at 10 ns in shift and capture (sdc 39 of 39) | `release_1_7` |
-| scan enable | a buffer tree | timed in capture at 10 ns with 40% of the period as budget: 16,142 pins (14,308 flops, 1,834 clock gates), tree 92.5 to 395.2 ps and slew 171.9 ps at SS, setup +5,429.9 ps at SS, hold +89.3 ps at SS and +57.4 ps at FF | `release_1_7`, own |
-| macro clock lead | 60 to 80 ps before the collar registers | 65.9 to 74.3 ps at SS, extracted; 29.2 to 36.1 ps at FF, where hold at the macro inputs reads +10.6 ps with 228 hold buffers on 118 of the 1,414 pins | `release_1_7`, own |
-| surviving primitives a cycle | at least 3.9 | 3.979 in the workload; 3.938 to 4.000 in the sparse first-pair cases, 3.918 to 4.000 in the sparse pair patterns, 3.976 to 4.000 in the strip and fan cases of four-primitive segments | `release_1_7`, bench |
-| strips and fans of short segments | one record a cycle (two primitives a cycle with two-primitive segments) | 2.048 to 2.196 with two-primitive segments, all records stored, bench bound 1.95 | `release_1_7`, bench |
-| culled primitives a cycle | at least 127 | 128.3 | `release_1_7`, bench |
-| retire head to first primitive | at most 9 cycles | 9 edges from the issue register (unit chain bench); 13 edges from the ports, bench bound 13 | `release_1_7` bench, `tests/unit` |
-| small draws | 2 cycles a draw (queue port) | 1.97 | `release_1_7`, bench |
-| core reset and APB accesses | an access met by a core reset ends with `apb_pslverr` and never takes effect | 0 of 180 writes met by a short core reset take effect | `release_1_7`, bench |
-| placed cells | about 51,000 | 60,903 logic cells and 615 spare cells (taps and fill aside), 19.4% over without the spares; 52,206 at synthesis (open, see below) | `release_1_7` |
-| spare cells | about 1% of the placed cells, on a grid denser over the control logic, flops in the chains | 615 (1.01%) in 41 groups; every logic cell within 23.8 um of a group in the control zone and 37.0 um elsewhere (limits 25 and 40); 82 of 82 spare flops clocked from `clk` and on the chains | `release_1_7`, own floorplan check |
+| clock | 900 MHz at SS, 0.63 V, 100 C | sign-off setup slack +43.0 ps (draw intake port register to its first stage, at SS), hold +8.6 ps (a collar's address register to its macro at FF), worst over modes and corners, extracted, 5% derates | `record_1_8` |
+| setup and hold in every mode, slow and fast corners | no negative slack | slack 96 of 96 items: func, bist, shift and capture at SS, TT and FF | `record_1_8` |
+| port budgets, clocks and constraints | budgets from the mean clock arrival; skew at port registers within 5% or 30 ps | clocks 32 of 32 (port register skew 14.4 ps at most, clock slew 33.3 ps at TT), constrained 33 of 33, exceptions 3 of 3, sdc 39 of 39 | `record_1_8` |
+| scan shift and capture period | 100 MHz | clk and apb_pclk at 10 ns in shift and capture (sdc 39 of 39) | `record_1_8` |
+| scan enable | a buffer tree | timed in capture at 10 ns with 40% of the period as budget: 16,150 pins (14,314 flops, 1,836 clock gates), tree 79.6 to 363.6 ps and slew 142.1 ps at SS, setup +5,477.3 ps at SS, hold +90.5 ps at SS and +51.8 ps at FF | `record_1_8`, own |
+| macro clock lead | 60 to 80 ps before the collar registers | 64.2 to 76.8 ps at SS, extracted; 30.3 to 34.9 ps at FF, where hold at the macro inputs reads +11.1 ps with 168 hold buffers on 95 of the 1,414 pins | `record_1_8`, own |
+| surviving primitives a cycle | at least 3.9 | 3.979 in the workload; 3.938 to 4.000 in the sparse first-pair cases, 3.908 to 4.000 in the sparse and empty pair patterns, 4.000 in the strip and fan cases of four-primitive segments | `record_1_8`, bench |
+| strips and fans of short segments | one record a cycle, so at least 0.975 of the segment length with all records stored | two-primitive records 2.049 to 2.196, three-primitive records 3.000 to 3.051, over draws of 2 to 32 records (bench bounds 1.95 and 2.925) | `record_1_8`, bench |
+| culled primitives a cycle | at least 127 | 130.0 | `record_1_8`, bench |
+| retire head to first primitive | at most 9 cycles | 9 edges from the issue register (unit chain bench); 13 edges from the ports, bench bound 13 | `record_1_8` bench, `tests/unit` |
+| small draws | 2 cycles a draw (queue port) | 1.88 | `record_1_8`, bench |
+| core reset and APB accesses | an access met by a core reset ends with `apb_pslverr` and never takes effect | 0 of 180 writes met by a short core reset take effect | `record_1_8`, bench |
+| placed cells | about 51,000 | 61,609 logic cells and 615 spare cells (taps and fill aside), 20.8% over without the spares; 52,032 at synthesis (open, see below) | `record_1_8` |
+| spare cells | about 1% of the placed cells, on a grid denser over the control logic, flops in the chains | 615 (1.00%) in 41 groups; every logic cell within 23.8 um of a group in the control zone and 37.0 um elsewhere (limits 25 and 40); 82 of 82 spare flops clocked from `clk` and on the chains | `record_1_8`, own floorplan check |
 | in-flight window | planned 48, accepted 32 to 64 | 32 | first synthesis |
-| outline | 2:1, 56% utilization at RTL freeze | core 288.36 x 144.18 um, die 42,515 um2 (goal met); 56.29% routed at freeze, 56.17% now in the frozen core, within the 56.5% that the own check allows | `release_1_7`, own utilization check |
-| SLVT share | at most 35% | 15.2% | `release_1_7`, own Vt check |
-| static IR drop | 3% per rail, 3 mW per macro | VDD 1.89%, VSS 2.27% (estimate: the macros' power is the specification's 3 mW) | `release_1_7` |
-| power | none given | 128.0 mW at TT in the workload run (estimate: macro power as above) | `release_1_7` |
-| memory test | 20 macros within 20,000 cycles; one stuck bit flags exactly its macro | 21 of 21 cases on the routed netlist through the APB port (2,657 cycles from the start write) and on the RTL (2,572) | `release_1_7`, own |
-| scan | 16 chains within 10%; macro ports controllable and observable | 16 chains of 894 and 895 flops (82 spare flops among them); shift and 256 captures pass through every chain on the routed netlist; every macro output bit drives only its bypass | `release_1_7`, own |
-| function on netlists | bench passes on the synthesized and routed netlists | gatesim 24 of 24 | `release_1_7` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 in control; the four old survivors not proved (DR-38 to DR-41), two in the compress change only the rate | `release_1_7`, `tests/mutants` |
-| coverage | 90% of lines and branches | 99.0% lines, 97.7% branches | `release_1_7` |
-| equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (51 of 44,770 points by 64 random runs of 20,000 cycles); CI proves the repaired netlist | `release_1_7`, CI |
-| clock crossings | each listed with its scheme | 13 of 13 | `release_1_7` |
-| routing, DRC, LVS | no violation | routing 6 of 6 (0 violations); drc 3 of 3 (58,120 markers in 16 rules that stock blocks break too, not judged; 90 of 450 windows); lvs 7 of 7 (metal traced to cell pins, no device extraction in the kit) | `release_1_7` |
-| four-state reset | no control output unknown after reset | 8 control outputs known | `release_1_7`, own |
-| reference model | agrees with the bench's mirror | 66 draws: primitives, credits and `ERROR` bits agree (24 draws raise `ERROR`) | `release_1_7`, own |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (`make views`): LEF, SDC of each mode, and port timing models of func, shift and capture at SS, TT and FF, each written in a session of its own corner, resets as recovery and removal; LEF and Liberty in `views/` equal the rebuilt ones (rebuilt 10 of 10) | `release_1_7` |
+| outline | 2:1, 56% utilization at RTL freeze | core 288.36 x 144.18 um, die 42,515 um2 (goal met); 56.29% routed at freeze, 56.33% now in the frozen core, within the 56.5% that the own check allows | `record_1_8`, own utilization check |
+| SLVT share | at most 35% | 18.2% | `record_1_8`, own Vt check |
+| static IR drop | 3% per rail, 3 mW per macro | VDD 1.93%, VSS 2.45% (estimate: the macros' power is the specification's 3 mW) | `record_1_8` |
+| power | none given | 128.1 mW at TT in the workload run (estimate: macro power as above) | `record_1_8` |
+| memory test | 20 macros within 20,000 cycles; one stuck bit flags exactly its macro | 21 of 21 cases on the routed netlist through the APB port (2,657 cycles from the start write) and on the RTL (2,572) | `record_1_8`, own |
+| scan | 16 chains within 10%; macro ports controllable and observable | 16 chains of 894 and 895 flops (82 spare flops among them); shift and 256 captures pass through every chain on the routed netlist; every macro output bit drives only its bypass | `record_1_8`, own |
+| function on netlists | bench passes on the synthesized and routed netlists | gatesim 24 of 24 | `record_1_8` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 in control; the four old survivors not proved (DR-38 to DR-41) | `record_1_8`, `tests/mutants` |
+| coverage | 90% of lines and branches | 99.0% lines, 97.8% branches | `record_1_8` |
+| equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (56 of 44,784 points by 64 random runs of 20,000 cycles); CI proves the repaired netlist | `record_1_8`, CI |
+| clock crossings | each listed with its scheme | 13 of 13 | `record_1_8` |
+| routing, DRC, LVS | no violation | routing 6 of 6 (0 violations); drc 3 of 3 (57,261 markers in 16 rules that stock blocks break too, not judged; 90 of 450 windows); lvs 7 of 7 (metal traced to cell pins, no device extraction in the kit) | `record_1_8` |
+| four-state reset | no control output unknown after reset | 8 control outputs known | `record_1_8`, own |
+| reference model | agrees with the bench's mirror | 66 draws: primitives, credits and `ERROR` bits agree (24 draws raise `ERROR`) | `record_1_8`, own |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (`make views`): LEF, SDC of each mode, and port timing models of func, shift and capture at SS, TT and FF, each written in a session of its own corner, resets as recovery and removal; LEF and Liberty in `views/` equal the rebuilt ones (rebuilt 10 of 10) | `record_1_8` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 `doc/units.rst`, `doc/integration.rst`), the review tables with each
-finding's run and outcome (DR-01 to DR-56), the two Murphi models, the
+finding's run and outcome (DR-01 to DR-58), the two Murphi models, the
 Python reference model and its comparison with the bench's mirror, the full
-RTL with `FULL_REPLAY` and the seven repairs, the self-checking testbench (12
-runs) with a case for each repair, the unit bench of the APB side's reset
-view, the constraints for func, bist, shift and capture, the flow from
+RTL with `FULL_REPLAY` and the repairs of DR-50 to DR-58, the
+self-checking testbench (12 runs) with a case for each repair, the unit
+benches, the constraints for func, bist, shift and capture, the flow from
 synthesis with clock gating through the memory lead ECO and its hold repair
 to GDS and the hand-off views (LEF and the timing models of func, shift and
 capture committed in `views/`), the spare cells and their checks, `make
 signoff` end to end from a clean checkout, the utilization of the frozen
-core (56.17% against the own bar of 56.5%), and releases 1.0, 1.1, 1.2,
-1.3, 1.6 and 1.7. No row stands in `signoff/pending`, so the file is removed
-until an item is open again.
+core (56.33% against the own bar of 56.5%), and releases 1.0 to 1.3 and 1.6
+to 1.8. No row stands in `signoff/pending`, so the file is removed until an
+item is open again.
 
-Open, with their best figures below: the placed cell count (60,903
-logic cells and 615 spares against about 51,000), the four old surviving
-mutants, which stay unproved, and two new control mutants of the compress,
-which change only the rate. The other weaknesses below are known and
+Open, with their best figures below: the placed cell count (61,609 logic
+cells and 615 spares against about 51,000) and the four old surviving
+mutants, which stay unproved. The other weaknesses below are known and
 listed, not waived. The tools that run each step are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Known weaknesses
 
-- Placed logic cells: 60,903 without the 615 spare cells, against about
-  51,000 (19.4% over), at the smallest accepted window (32), in the layout
-  of `release_1_7`. Release 1.3 had 56,324 (10.4% over) and release 1.6
-  58,492 (14.7% over). `FULL_REPLAY` and the seven repairs take synthesis
-  from 46,862 to 52,206 cells; the compress's third pair (DR-56) alone adds
-  216 registers and 1,658 cells there. The same account on the new layout
-  (`make cell-account` on the layout of `three_repairs`, whose final DEF
-  equals `release_1_7`'s) reads 14,232 registers, 1,834 clock gates,
-  10,090 inverters and 1,181 hold buffers, and 10,410 cells in the
-  compress. The attempts
+- Placed logic cells: 61,609 without the 615 spare cells, against about
+  51,000 (20.8% over), at the smallest accepted window (32), in the layout
+  of `record_1_8`. Release 1.3 had 56,324 (10.4% over). `FULL_REPLAY` and
+  the repairs of DR-50 to DR-58 take synthesis from 46,862 to 52,032
+  cells. The account of this layout (`make cell-account` on the layout of
+  `two_repairs`, whose final DEF equals `record_1_8`'s) reads 14,238
+  registers, 1,836 clock gates, 10,258 inverters, 2,861 repair buffers and
+  1,388 hold buffers, and 11,247 cells in the compress. The attempts
   below were made on the RTL of release 1.1. Attempts: clock gates from synthesis
   (69,867 to 57,954, kept), synthesis at its highest effort (to 56,360,
   kept), registers free of their names and polarity (272 fewer at
@@ -195,10 +151,7 @@ listed, not waived. The tools that run each step are listed in
 - Four old mutants survive the bench (numbered 5, 7, 17 and 26 by the
   current mutation check): a reserved-topology draw queued as a fan, a
   replay in-flight counter bit, the side-table full threshold and a
-  segment-store chip enable stuck on. Two control mutants of the new
-  compress logic (98 and 107) survive too: they only cost cycles, in inputs
-  where the specification sets no bound that the design itself meets
-  (`tests/mutants/README.rst`). Mutant 99 of the segment walk gives wrong
+  segment-store chip enable stuck on (`tests/mutants/README.rst`). Mutant 99 of the segment walk gives wrong
   primitives and is caught by a long random case of the `segments` run; its
   catch rests on the volume of that traffic, not on a targeted input.
   Equivalence checks from reset of the whole block end with no answer after
@@ -209,10 +162,10 @@ listed, not waived. The tools that run each step are listed in
   checks on those pins killed both, but they reach inside the design, which
   the sign-off refuses, so they were not kept. 26 of 30 sits just above the
   bar of 85%, so another draw could fail.
-- Hold margin: +8.3 ps at sign-off, from a collar's write data register to
+- Hold margin: +8.6 ps at sign-off, from a collar's address register to
   its macro's input at FF. The branches behind the clock gates arrive at
   other times than their neighbours, which the hold repair covers with
-  1,181 buffers, 228 of them on 118 macro input pins (DR-43). Flat timing at the
+  1,388 buffers, 168 of them on 95 macro input pins (DR-43). Flat timing at the
   top may read hold inside the block a few ps lower.
 - The scan capture simulation is random (256 captures); the structural
   comparator check is the exact one. The scan and memory-test simulations
@@ -225,9 +178,9 @@ listed, not waived. The tools that run each step are listed in
   their arcs of `test_scan_en` and `rst_n` on `apb_pclk` are same-edge
   checks, stricter than the block's own constraints; `test_mode` has no arc
   in any model and must be static (`doc/integration.rst`).
-- The memory clock lead, 65.9 to 74.3 ps at SS, is 29.2 to 36.1 ps at FF
+- The memory clock lead, 64.2 to 76.8 ps at SS, is 30.3 to 34.9 ps at FF
   on the extraction, so it does not hold every macro input alone, as the
-  architecture expects; 228 hold buffers cover 118 of the 1,414 pins. The
+  architecture expects; 168 hold buffers cover 95 of the 1,414 pins. The
   constraints derate the macros' delays by 10% but not their hold check, so
   the timer takes the typical 50 ps hold where the plan counts 55 ps; the
   memory-lead check asks +5 ps of hold at FF to keep the difference, and
@@ -255,22 +208,31 @@ listed, not waived. The tools that run each step are listed in
 - An access to a core register after a core reset gets `apb_pslverr` until
   the third `apb_pclk` edge after the core leaves reset, one edge later than
   before the APB side registered its view of the reset.
-- The compress window holds the current and head pairs and is topped up
-  from the pair behind them. A draw on an idle block starts on its first
-  pair alone, to keep the latency, so the first draws of a burst queued
-  with the output closed can each lose a beat: the case of a first pair of
-  1 survivor and a second of 7 reads 3.938 at the bench's seed and 3.879,
-  under the target of 3.9, at seed 22 (only seeds 5, 22 and 23 were run;
-  release 1.6's RTL gave the same). Pairs of 4, 0, 2, 6 and 2, 0, 6 run at
-  3.07 and 2.72, where one pair read a cycle bounds them (scratch copies of
-  the bench).
+- A draw on an idle block starts on its first pair alone, to keep the
+  latency, so the first draws of a burst queued with the output closed can
+  each lose a beat: the case of a first pair of 1 survivor and a second of
+  7 reads 3.938 at the bench's seed and 3.879, under the target of 3.9, at
+  seed 22 (seeds 5, 22, 23 and 31 were run), and the pattern 1/1/1/13
+  reads 3.908 at every seed run. In steady state the compress gives four
+  lanes a cycle on that pattern. Its own limits lie only in sparse pairs,
+  where one pair read a cycle already bounds the rate near one or two: the
+  head refills a cycle late after a group that takes the head and both
+  entries behind it, and a group that ends exactly on the fourth pair
+  leaves an empty current pair for the next one.
+- The layout's area and slack move with small RTL changes: in trial
+  layouts of the compress repair, utilization ranged from 56.24% to 56.82%
+  and the flow's setup slack by about 20 ps, mostly through the number of
+  hold buffers that the clock tree step inserts on shift paths (900 to
+  2,900). The own bar of 56.5% leaves 0.17 of a point (about 70 um2) over
+  this layout, so a later RTL change may need area recovered first.
 - Strips and fans with 64 four-primitive records an instance need as many
-  reads as cycles, so their rate sits at the segment store's limit (3.998
-  in the bench; about 3.93 with other traffic in a scratch measurement).
+  reads as cycles, so their rate sits at the segment store's limit (4.000
+  in the bench; about 3.93 with other traffic in a scratch measurement on
+  release 1.7's RTL, not repeated).
   Records streamed while earlier draws are walked give one record every two
   cycles (the interface specification, Latency and throughput). Nine-record
   strips and fans of two- and three-primitive records with many instances
-  wait at each instance boundary for the last record's slot (2.70 and 3.23
+  wait at each instance boundary for the last record's slot (2.70 and 3.25
   a cycle in a scratch measurement), above one record a cycle but below
   what the resident records would allow.
 
@@ -288,11 +250,11 @@ unit bench of the APB side's view of a core reset, the flow from synthesis throu
 equivalence proof of that netlist against the RTL, the early constraint
 check on the placed design, the floorplan and scan rules, and the scan
 simulation and comparator check on the repaired netlist, and closes with a
-count of passed and failed steps. It took 465 s on a clean clone of
-`b86ff5f` on this machine, beside a sign-off run.
+count of passed and failed steps. It took 492 s on a clean clone of
+`f5363a8` on this machine, beside a sign-off run.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
-whole sign-off (2,937 s at four jobs in `release_1_7`, 58 minutes in all) with the own
+whole sign-off (3,244 s at four jobs in `record_1_8`, 64 minutes in all) with the own
 checks on the routed layout beside it, and fails if any of them fails; a failing own check
 listed in `signoff/pending` counts as open. `SIGNOFF_FLAGS` passes options
 to the sign-off command, such as `--record` or `--release`. Other targets:
